@@ -1,0 +1,114 @@
+Bubaque-IRX plan
+================
+
+Bubaque-IRX is the receiver of a digital vertical sounder, built in IHP
+SG13G2 as one flat level, ``irx_top``, with its pad ring, the core logic
+``irx_core`` and sixteen single-port SRAMs. The behaviour at the pins is
+specified in the interface document. This document gives the units, their
+interfaces and pipelines, the floorplan, the clocking and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+   * - Ingress
+     - ``sample_capture``, ``async_fifo``, ``packet_parser``
+     - ``io_clk``, then ``core_clk``
+   * - Configuration
+     - ``config_regs``
+     - ``core_clk``
+   * - Correlators
+     - ``correlator`` (four)
+     - ``core_clk``
+   * - Integrator
+     - ``integrator``
+     - ``core_clk``
+   * - Cube
+     - ``cube``, ``cube_port`` (sixteen), ``cube_sram`` (sixteen)
+     - ``core_clk``
+   * - Pass
+     - ``pass_sequencer``, ``lane`` (``N_LANES``), ``twiddle_rom``,
+       ``detector``, ``cross_spectra``, ``formatter``
+     - ``core_clk``
+   * - Direction
+     - ``phase_unit``
+     - ``core_clk``
+   * - Output
+     - ``async_fifo``, ``result_regs``
+     - ``core_clk``, then ``io_clk``
+   * - Infrastructure
+     - ``reset_sync``, ``sync_cell``, ``clock_gate``
+     - both
+
+Unit interfaces
+---------------
+
+Every interface below is in the ``core_clk`` domain, and every signal is
+active high. A ``valid``/``ready`` pair moves one item in each cycle in which
+both are high.
+
+Cube ports
+~~~~~~~~~~
+
+``cube`` holds sixteen ``cube_port`` and sixteen ``cube_sram``. Port
+``4 * a + j`` serves strip j of antenna a (instance ``u_port_a<a>_s<j>``).
+Word ``2g + h`` of strip j holds slot ``4j + 2h`` in bits 31:0 and slot
+``4j + 2h + 1`` in bits 63:32 of gate g, each as I in the lower and Q in the
+upper 16 bits.
+
+Each port has two request sets, one from the integrator and one from the
+pass, and ``pass_owns_cube`` selects between them. A request is ``req``,
+``we``, ``addr[7:0]`` and ``wdata[63:0]``. A request presented in cycle t is
+registered in the port at the end of cycle t, the SRAM samples it at the end
+of cycle t + 1, and for a read the port's read register captures the data at
+the end of cycle t + 2, so ``rdata`` is valid in cycle t + 3 and holds until
+the next read completes. A write in cycle t is seen by a read presented in
+cycle t + 1.
+
+Integrator and pass
+~~~~~~~~~~~~~~~~~~~
+
+The integrator raises ``dwell_done`` for one cycle after its last cube write
+of a dwell has been presented. From then until the next ``dwell_done`` it
+holds ``exponent[a][3:0]`` for each antenna and ``abandoned_count[7:0]``, the
+dwells abandoned since the previous ``dwell_done``. The pass sets
+``pass_owns_cube`` from the next cycle until its report's last word has been
+accepted by the output buffer, then clears it and raises ``pass_end`` for one
+cycle. While ``pass_owns_cube`` is high the integrator drops pulse headers.
+
+Three sticky flags go to the formatter as levels: ``overrun_flag`` (a header
+dropped during a pass, from the integrator), ``packet_error_flag`` (from the
+parser) and ``short_pulse_flag`` (from the integrator). The formatter samples
+them as it sends the report word T0 and raises ``flags_taken`` for one cycle,
+which clears all three. A header dropped between T0 and ``pass_end`` is
+therefore flagged in the next report.
+
+Settings
+~~~~~~~~
+
+``config_regs`` gives the active settings as plain outputs: ``code_a``,
+``code_b``, ``gate_offset[9:0]``, ``repeats_m1[3:0]``, ``threshold[31:0]``,
+``position[6][15:0]`` (x1, y1, x2, y2, x3, y3), ``fit_l[6][15:0]``,
+``fit_m[6][15:0]`` and ``echo_limit[7:0]``. They change only on
+``load_active``, which the integrator raises when it accepts a dwell start.
+
+Cross-spectra to direction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``xs_valid``, ``xs_ready``, ``xs_re[6][32:0]`` and ``xs_im[6][32:0]`` carry
+the six cross-spectra of one echo, pair 0 to 5. ``phase_unit`` holds a queue
+of two echoes and lowers ``xs_ready`` when it is full. It returns
+``fit_valid``, ``fit_ready``, ``fit_l[15:0]`` and ``fit_m[15:0]`` in echo
+order, and sustains one echo every 24 cycles.
+
+Report to output
+~~~~~~~~~~~~~~~~
+
+``formatter`` gives ``out_valid``, ``out_ready``, ``out_word[15:0]`` and
+``out_first`` (high on the first word of a report) to the output
+``async_fifo``, whose read side feeds ``result_regs`` on ``io_clk``.
