@@ -265,13 +265,16 @@ The receiver accepts a pulse header when it is the one that it expects:
   A header with the dwell start bit set. Its pair index is taken as 0. Any
   other header is dropped.
 * Within a dwell, after pulse A of pair p it expects B of pair p, and after B
-  of pair p it expects A of pair p + 1 without the dwell start bit.
+  of pair p it expects A of pair p + 1 without the dwell start bit. The dwell
+  start bit of a B header is ignored.
 
 A dwell start header is accepted at any time except during a pass. Within a
 dwell it abandons the dwell in progress and starts a new one. Any other
 unexpected header, and a short pulse, abandons the dwell in progress. The
 receiver then waits for the next dwell start. Each abandoned dwell counts in
-the next report's header.
+the next report's header. A dwell start that cuts a pulse short abandons that
+dwell once and sets the short pulse flag. Sample words outside an accepted
+pulse are ignored.
 
 The dwell is complete after the B pulse of its last pair. The Doppler pass
 then starts. A pass ends when its report's last word has entered the output
@@ -307,8 +310,10 @@ gate g and antenna a, on I and Q alike:
 * B pulse: ``x = x + rnd(yB, e)``.
 
 The antenna's flag is set when any value that it writes has an I or Q of
-magnitude 2^13 or more. At the end of each repeat the exponent of each antenna
-whose flag is set rises by 1, and the flags are cleared. This keeps every I and
+magnitude 2^13 or more. At the end of each repeat except the last, the
+exponent of each antenna whose flag is set rises by 1, and the flags are
+cleared. The exponent does not change after the last repeat, because no later
+A pulse could rescale the slots. This keeps every I and
 Q below 2^14 in magnitude at all times. The accumulated value of a cell is
 ``x * 2^e`` in units of the correlator output.
 
@@ -417,7 +422,13 @@ fits l and m by the configured matrix:
 
 ``sat16`` limits to -32768 to 32767. l and m are in units of 2^-15. For a
 fit matrix P (direction cosines per turn of phase), the host sends
-``G = round(P * 4096)``.
+``G = round(P * 4096)``, rounding halves up.
+
+Two limits of this method are worth knowing. The coarse fit uses the wrapped
+phases, so it corrects a wrapped pair only when that pair's weight in the fit
+is small. Arrays whose baselines stay under half a wavelength never wrap.
+Small cross-spectra are not scaled up before the phase steps, so the phase
+error grows from about 4 units at ``|C|`` of 2^14 to about 145 units at 2^8.
 
 Report
 ------

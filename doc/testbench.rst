@@ -1,0 +1,180 @@
+Bubaque-IRX testbench
+=====================
+
+The top-level testbench ``irx_tb`` drives ``irx_top`` at its pins only. It
+plays a prepared stimulus on the sample bus, collects every report word from
+the result bus and compares it with the words that the reference model
+expects. Each run of the testbench plays one case, named by ``+test=NAME``,
+from two files in ``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.stim.hex``
+     - one entry for each sample-bus word, run of equal words, reset pulse or
+       clock stop
+   * - ``NAME.expect.hex``
+     - every report word in order, with the first word of each report and the
+       reports that a reset may cut marked, and a mark at each reset
+
+Both files are written by ``tb/gen_cases.py``, which builds the stimulus with
+the model's stimulus helpers, feeds every word that the receiver takes to the
+model and writes the reports that the model sends.
+
+Clocks and bus timing
+---------------------
+
+``io_clk`` runs at 50 ns and ``core_clk`` at the period given by
+``+period_ns`` (7.407 ns if none is given). ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0. The testbench changes ``smp_data`` and
+``smp_tag`` 25 ns after each rising edge of ``io_clk`` and samples
+``res_data``, ``res_valid`` and ``res_frame`` 40 ns after it, so that both
+buses are used within their specified timing.
+
+Checks
+------
+
+Every run makes these checks:
+
+* Each word sent with ``res_valid`` high equals the next expected word, and
+  ``res_frame`` is high exactly on the first word of each report. The first
+  mismatches are printed with their index, the word received and the word
+  expected.
+* While ``res_valid`` is low, ``res_data`` and ``res_frame`` are 0.
+* From 1 ns after ``rst_n`` falls, and for as long as it is low, the three
+  outputs are 0. After reset no word may appear before the next expected
+  report.
+* At each reset every report before it is complete, apart from the one
+  report that the case marks as cut, which may stop after any number of
+  words (including none).
+* At the end every expected word has arrived, within 25,000 ``io_clk``
+  cycles of the last stimulus entry.
+* Each pass takes at most 16,000 ``core_clk`` cycles, measured as the
+  interface specification defines the pass time. Passes during which
+  ``io_clk`` was stopped are not timed.
+
+A watchdog stops a run that exceeds its stimulus length by more than the
+drain time. The last line is ``BENCH PASS`` when no check failed, else
+``BENCH FAIL``. The workload run also prints ``FIGURE pass_cycles N``, the
+longest pass in ``core_clk`` cycles.
+
+The testbench does not depend on the timing of the design. Report words may
+come with any gaps, and the generator keeps every event whose outcome
+depends on timing away from the moments where it could change the result:
+
+* a dwell start follows a dwell end by at least 3,000 ``io_clk`` cycles,
+  unless the case provokes an overrun;
+* a pulse header or packet that sets a report flag during a pass comes
+  within 300 ``io_clk`` cycles of the dwell end, well before the report's
+  word T0 can be sent;
+* a word that the receiver may or may not take as it leaves reset is an idle
+  sample, and the model is given only words that the receiver surely takes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Run
+     - Stimulus
+     - What it checks
+   * - ``workload``
+     - three dwells back to back: every cell above threshold with the echo
+       limit at 255, then echoes only in gates 112 to 127 (pair 0 alone lit,
+       so every bin of those gates is above threshold and every other cell is
+       0), then every cell above threshold with gate offset 37 and two
+       repeats
+     - reports under sustained load, and the longest pass (``FIGURE
+       pass_cycles``), whose worst case is the late-echo dwell
+   * - ``reset_traffic``
+     - resets in a pulse, in a pass and in a long report, each followed by a
+       packet in the first cycle that the receiver takes; settings left
+       pending by the last reset
+     - a cut report, report sequence back to 0, settings back to their reset
+       values
+   * - ``reset_short``
+     - 200 ns resets, the power-on reset included, with their start stepped
+       across the ``io_clk`` period, landing in packets, pulses and idle time,
+       then in a report and at the start of a pass
+     - reset at the minimum length at every phase of a transfer between the
+       clocks, and a correct dwell on the settings sent after the last reset
+   * - ``reset_domain``
+     - ``rst_n`` released while ``io_clk`` is stopped, then while
+       ``core_clk`` is stopped with packets sent to the running side
+     - each domain alone out of reset, no word taken while the core is in
+       reset, normal dwells afterwards
+   * - ``queue_stall``
+     - four gates whose 16 bins are all above threshold (two of them
+       adjacent) among a scene of steady echoes, then the same dwell with the
+       echo limit inside the second flat gate
+     - stalls at the direction unit's queue, with no echo lost or reordered
+   * - ``full_scale``
+     - one dwell of 16 repeats with -128 samples; interference sets the block
+       exponents to 3, 2, 1 and 0, an echo of accumulated size 6,400 on every
+       antenna sits exactly at the threshold and a slightly weaker one below
+       it; two equal echoes at bins 1 and 3 near full scale on antenna 0
+     - the exponent rule at the largest integration count, detection on the
+       fixed scale with unequal exponents, and the transform near full scale
+   * - ``dwell_sync``
+     - a reset released at pair 4 of a dwell, a dwell start and a B pulse
+       during the next pass, a dwell with the A header of pair 6 missing and a
+       dwell start within a dwell
+     - pulses dropped until a dwell start, the overrun flag, the abandoned
+       count
+   * - ``config_timing``
+     - new settings (codes, gate window, threshold, positions, fit, echo
+       limit) between the pulses of a dwell, and an echo limit and an early
+       dwell start during its pass
+     - the running dwell and its report use the old settings, the later of two
+       packets stands, the next dwell uses the new settings
+   * - ``packets``
+     - a reset that ends inside a fit-matrix packet whose later words look
+       like dwell starts, settings sent before the first dwell start, a
+       truncated packet, unknown packet types with packet-like words behind
+       them, a pulse cut short by a packet, packets directly followed by a
+       pulse header
+     - no false pulse after reset, settings before the first dwell start
+       used, packet error and short pulse flags, then cleared
+   * - ``scenes``
+     - three seeded random scenes with arrival directions on two arrays, with
+       varied code pairs, gate offsets, repeats, thresholds and echo limits
+     - amplitudes, echo list and direction fit on general data
+   * - ``io_stop``
+     - ``io_clk`` stopped for 3 cycles in a pulse, for 1, 900 and 7 cycles
+       during a report of 1,152 words, and for 100 cycles between reports
+     - no sample lost, the pass holds and the report resumes intact
+
+Building and running
+--------------------
+
+You build the testbench with Verilator on the RTL and the SRAM and standard
+cell models of the PDK::
+
+    verilator --binary --timing -Wno-fatal --top-module irx_tb +define+FUNCTIONAL \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+        rtl/*.sv tb/irx_tb.sv -Mdir build/tb/obj
+
+and run each case from the project's root::
+
+    build/tb/obj/Virx_tb +test=workload +period_ns=7.143
+
+Regenerating the cases
+----------------------
+
+The cases are committed. After a change to the model, its stimulus helpers
+or the generator, you write them again with::
+
+    python3 tb/gen_cases.py            # every run
+    python3 tb/gen_cases.py packets    # one run
+
+The generator is seeded (``--seed``, with a fixed default), so the files
+change only when their inputs do. It prints each run's length and the
+reports that it expects. It stops with an error when a case would depend on
+timing that the specification leaves free, for example a control word late
+in a pass or a reset edge that meets an ``io_clk`` edge.
