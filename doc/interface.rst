@@ -520,6 +520,8 @@ After reset:
 * the sample bus is ignored until ``smp_tag`` has been low and then rises.
   That control word starts the first packet, so you can send configuration
   packets before the first dwell start;
+* the words of the first 8 ``io_clk`` cycles after ``rst_n`` rises may be
+  lost, so ``smp_tag`` must not rise within those cycles;
 * ``res_valid``, ``res_data`` and ``res_frame`` are 0 from the start of reset
   until the first word of the next report.
 

@@ -69,8 +69,18 @@ depends on timing away from the moments where it could change the result:
 * a pulse header or packet that sets a report flag during a pass comes
   within 300 ``io_clk`` cycles of the dwell end, well before the report's
   word T0 can be sent;
-* a word that the receiver may or may not take as it leaves reset is an idle
-  sample, and the model is given only words that the receiver surely takes.
+* the model is given only the words that the receiver surely takes after a
+  reset, from the third rising edge of ``io_clk`` after ``rst_n`` rises (the
+  first edge after the ``io_clk`` domain leaves reset), and later when
+  ``core_clk`` was stopped as ``rst_n`` rose;
+* a control word never follows a sample that the receiver may or may not
+  have taken as it leaves reset, so both agree on when the first packet
+  starts.
+
+Note that the first word after each reset is a deliberate test of the
+specification's reset timing. The word sampled on the third rising edge of
+``io_clk`` after ``rst_n`` rises is an idle sample, and a packet starts on
+the next edge.
 
 Runs
 ----
@@ -121,10 +131,11 @@ Runs
        fixed scale with unequal exponents, and the transform near full scale
    * - ``dwell_sync``
      - a reset released at pair 4 of a dwell, a dwell start and a B pulse
-       during the next pass, a dwell with the A header of pair 6 missing and a
-       dwell start within a dwell
-     - pulses dropped until a dwell start, the overrun flag, the abandoned
-       count
+       during the next pass, a dwell with the A header of pair 6 missing, a
+       dwell start within a dwell and a dwell start whose pair index is 42
+     - pulses dropped until a dwell start, the overrun flag with no short
+       pulse flag, the abandoned count, the pair index of a dwell start taken
+       as 0
    * - ``config_timing``
      - new settings (codes, gate window, threshold, positions, fit, echo
        limit) between the pulses of a dwell, and an echo limit and an early
@@ -133,16 +144,22 @@ Runs
        packets stands, the next dwell uses the new settings
    * - ``packets``
      - a reset that ends inside a fit-matrix packet whose later words look
-       like dwell starts, settings sent before the first dwell start, a
-       truncated packet, unknown packet types with packet-like words behind
-       them, a pulse cut short by a packet, packets directly followed by a
-       pulse header
+       like dwell starts, settings sent before the first dwell start with
+       unused bits set, a truncated packet, unknown packet types with
+       packet-like words behind them, a pulse cut short by a packet, packets
+       directly followed by a pulse header, then a pulse of 700 chips at gate
+       offset 1023
      - no false pulse after reset, settings before the first dwell start
-       used, packet error and short pulse flags, then cleared
+       used and the later of two packets standing, packet error and short
+       pulse flags and their clearing, the full width of the gate offset
    * - ``scenes``
      - three seeded random scenes with arrival directions on two arrays, with
-       varied code pairs, gate offsets, repeats, thresholds and echo limits
-     - amplitudes, echo list and direction fit on general data
+       varied code pairs, gate offsets (0, 60 and 1), repeats (3, 1 and 4),
+       thresholds and echo limits, idle samples after each pulse of the
+       second; a strong echo in the first crosses 2^13 only in the last
+       repeat, and one in the third sits exactly at a threshold above 65,535
+     - amplitudes, echo list and direction fit on general data, the exponent
+       rule at the last repeat, both words of the threshold
    * - ``io_stop``
      - ``io_clk`` stopped for 3 cycles in a pulse, for 1, 900 and 7 cycles
        during a report of 1,152 words, and for 100 cycles between reports
@@ -151,18 +168,27 @@ Runs
 Building and running
 --------------------
 
-You build the testbench with Verilator on the RTL and the SRAM and standard
-cell models of the PDK::
+You build the testbench with Verilator on the RTL and the SRAM, standard
+cell and pad models of the PDK. The pad models drive their pad pins, which
+Verilator reports as an assignment to an input, so that check is turned
+off::
 
-    verilator --binary --timing -Wno-fatal --top-module irx_tb +define+FUNCTIONAL \
-        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
+    verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN --top-module irx_tb +define+FUNCTIONAL \
+        $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+        $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $LIB/sg13g2_stdcell/verilog/sg13g2_udp.v \
+        $LIB/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+        $LIB/sg13g2_io/verilog/sg13g2_io.v \
         rtl/*.sv tb/irx_tb.sv -Mdir build/tb/obj
 
 and run each case from the project's root::
 
     build/tb/obj/Virx_tb +test=workload +period_ns=7.143
+
+To follow a run, add ``+verbose=1``, which prints each dwell end, reset edge
+and report start, or ``+verbose=2``, which also prints every word received
+next to the word expected.
 
 Regenerating the cases
 ----------------------
