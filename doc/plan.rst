@@ -112,3 +112,67 @@ Report to output
 ``formatter`` gives ``out_valid``, ``out_ready``, ``out_word[15:0]`` and
 ``out_first`` (high on the first word of a report) to the output
 ``async_fifo``, whose read side feeds ``result_regs`` on ``io_clk``.
+
+Doppler pass
+------------
+
+The pass starts when the integrator presents its last cube write of a dwell.
+The sequencer transforms the 128 gates in place, stage by stage. Each lane
+operation reads two words of one antenna's gate, runs two butterflies and
+writes the two words back ten cycles after the read. All lanes work in
+lockstep on different antennas, and the order of the operations is fixed so
+that no port sees a read and a write in one cycle and no stage reads a word
+before the previous stage has written it. The transform of all gates takes
+``64 * ceil(512 / (2 * N_LANES)) + 10`` cycles.
+
+The detector trails the transforms. It reads each finished gate on the strips
+that the sequencer leaves free, forms ``S`` for every bin, the gate amplitude
+and the bins above threshold, and then reads each echo again so that the
+cross-spectrum step can take the same words. Cross-spectra use the multiplier
+slots that the transform leaves free on lane 0. The formatter merges the gate
+amplitudes, the echoes and the direction unit's fits into the report.
+
+Pass budget
+~~~~~~~~~~~
+
+The pass must end within 16,000 ``core_clk`` cycles. The transforms take
+16,384 lane operations of one butterfly, and cross-spectra at most
+``255 * 6 = 1,530`` products. A report holds ``132 + 4 * 255 = 1,152`` words
+at most, and one word leaves in each ``io_clk`` cycle, which is 6.75
+``core_clk`` cycles at 135 MHz and 7.0 at 140 MHz.
+
+The worst case has every echo in the last gates. With all 255 echoes in gates
+112 to 127, the first of them can be sent only after 113 of the 128 gates are
+transformed, and then 1,038 words remain to be sent.
+
+.. list-table:: Worst case at 140 MHz, before pipeline latency
+   :header-rows: 1
+
+   * - ``N_LANES``
+     - Transform cycles
+     - Transforms to gate 112
+     - Remaining words
+     - Pass
+     - Margin
+   * - 2
+     - 8,202
+     - 7,241
+     - 7,266
+     - 14,507
+     - 9%
+   * - 3
+     - 5,514
+     - 4,868
+     - 7,266
+     - 12,134
+     - 24%
+   * - 4
+     - 4,106
+     - 3,625
+     - 7,266
+     - 10,891
+     - 32%
+
+The detector's second read of each echo and the direction unit's latency come
+on top. The workload run of the testbench measures the whole pass at the pins
+(see the README for the figure and its run).

@@ -1,0 +1,74 @@
+// Cube port
+
+module cube_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pass_owns_cube,
+
+  input  logic        int_req,
+  input  logic        int_we,
+  input  logic [7:0]  int_addr,
+  input  logic [63:0] int_wdata,
+
+  input  logic        pass_req,
+  input  logic        pass_we,
+  input  logic [7:0]  pass_addr,
+  input  logic [63:0] pass_wdata,
+
+  output logic        sram_men,
+  output logic        sram_wen,
+  output logic        sram_ren,
+  output logic [7:0]  sram_addr,
+  output logic [63:0] sram_wdata,
+  input  logic [63:0] sram_rdata,
+
+  output logic [63:0] rdata
+);
+
+  logic        req;
+  logic        we;
+  logic [7:0]  addr;
+  logic [63:0] wdata;
+  logic        read_pending;
+
+  // Select the request set
+  assign req = pass_owns_cube ? pass_req : int_req;
+  assign we = pass_owns_cube ? pass_we : int_we;
+  assign addr = pass_owns_cube ? pass_addr : int_addr;
+  assign wdata = pass_owns_cube ? pass_wdata : int_wdata;
+
+  // Register control at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_men <= 1'b0;
+      sram_wen <= 1'b0;
+      sram_ren <= 1'b0;
+    end else begin
+      sram_men <= req;
+      sram_wen <= req & we;
+      sram_ren <= req & ~we;
+    end
+  end
+
+  // Register address and write data without an enable, the macro ignores them when idle
+  always_ff @(posedge clk) begin
+    sram_addr <= addr;
+    sram_wdata <= wdata;
+  end
+
+  // Capture read data the cycle after the macro samples the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= sram_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= sram_rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+# Bubaque-IRX chip sign-off
+include = ["signoff/irx_top.limits.toml", "signoff/irx_top.$rev.toml"]
+name = "irx_top-$rev"
+design = "design.json"
+patience = 4
+
+[vars]
+rev = "rev135"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Operation and scan shift, from one SDC
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/irx_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/irx_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Scan is stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into six chains during placement"
+
+# Kit corners, with the pad views beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
