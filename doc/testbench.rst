@@ -70,17 +70,24 @@ depends on timing away from the moments where it could change the result:
   within 300 ``io_clk`` cycles of the dwell end, well before the report's
   word T0 can be sent;
 * the model is given only the words that the receiver surely takes after a
-  reset, from the third rising edge of ``io_clk`` after ``rst_n`` rises (the
-  first edge after the ``io_clk`` domain leaves reset), and later when
-  ``core_clk`` was stopped as ``rst_n`` rose;
+  reset, from the ninth rising edge of ``io_clk`` after ``rst_n`` rises, or
+  when ``core_clk`` was stopped as ``rst_n`` rose, from the ninth edge after
+  the core side has surely left reset;
+* ``smp_tag`` never rises in the first eight ``io_clk`` cycles after
+  ``rst_n`` rises, so those words are either samples or control words that
+  began before the release, and the receiver ignores them whether it takes
+  them or not;
 * a control word never follows a sample that the receiver may or may not
   have taken as it leaves reset, so both agree on when the first packet
   starts.
 
 Note that the first word after each reset is a deliberate test of the
-specification's reset timing. The word sampled on the third rising edge of
+specification's reset timing. The word sampled on the ninth rising edge of
 ``io_clk`` after ``rst_n`` rises is an idle sample, and a packet starts on
-the next edge.
+the next edge. In ``reset_traffic`` the bus carries control words that look
+like dwell starts from the fall of ``rst_n`` up to that sample, so the sample
+alone arms the receiver for the packet. A receiver that loses that sample
+ignores the packet, and one that is armed too early starts a false dwell.
 
 Runs
 ----
@@ -101,11 +108,12 @@ Runs
      - reports under sustained load, and the longest pass (``FIGURE
        pass_cycles``), whose worst case is the late-echo dwell
    * - ``reset_traffic``
-     - resets in a pulse, in a pass and in a long report, each followed by a
-       packet in the first cycle that the receiver takes; settings left
-       pending by the last reset
+     - resets in a pulse, in a pass and in a long report on a code pair
+       other than the reset one, the last two with control words held on the
+       bus up to the first cycle that the receiver takes and a packet right
+       after it, and settings left pending by the last reset
      - a cut report, report sequence back to 0, settings back to their reset
-       values
+       values, no word lost from the ninth cycle after release
    * - ``reset_short``
      - 200 ns resets, the power-on reset included, with their start stepped
        across the ``io_clk`` period, landing in packets, pulses and idle time,
@@ -203,4 +211,5 @@ The generator is seeded (``--seed``, with a fixed default), so the files
 change only when their inputs do. It prints each run's length and the
 reports that it expects. It stops with an error when a case would depend on
 timing that the specification leaves free, for example a control word late
-in a pass or a reset edge that meets an ``io_clk`` edge.
+in a pass, ``smp_tag`` rising within eight cycles of a release or a reset
+edge that meets an ``io_clk`` edge.

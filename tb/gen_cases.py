@@ -47,6 +47,10 @@ FLAG_WINDOW = 300
 
 FULL_SCALE = 127
 
+# The words of the first 8 io_clk cycles after a release may be lost, so the
+# model takes words from the 9th and smp_tag must not rise before it.
+LOST_CYCLES = 8
+
 
 class CaseError(Exception):
     pass
@@ -66,6 +70,7 @@ class Case:
         self.reset_window = None
         self.released = True
         self.dead_low = False
+        self.last_tag = 0
         self.pending_resets = []
         self.core_stops = []
         self.pass_started = None
@@ -88,23 +93,26 @@ class Case:
         return self.time + EDGE_OFFSET
 
     def _release_state(self, edge):
-        """Whether the word sampled at this edge reaches the receiver: 'live', 'dead' or 'unsure'."""
+        """Whether the word sampled at this edge reaches the receiver ('live', 'dead' or 'unsure'),
+        and the number of io_clk edges since rst_n rose (0 before it, None long after it)."""
         while self.pending_resets and edge > self.pending_resets[0][0]:
             fall, rise = self.pending_resets.pop(0)
             self._enter_reset(fall, rise)
-        if self.reset_window is None:
-            return "live"
-        rise, core_free, ready, edges = self.reset_window
-        if edge < rise:
-            return "dead"
-        edges += 1
-        self.reset_window = (rise, core_free, ready, edges)
-        if edges == 1 or edge < core_free:
-            return "dead"
-        if edges == 2 or edge <= ready:
-            return "unsure"
+        window = self.reset_window
+        if window is None:
+            return "live", None
+        if edge < window["rise"]:
+            return "dead", 0
+        window["since_rise"] += 1
+        since_rise = window["since_rise"]
+        if edge < window["core_free"]:
+            return "dead", since_rise
+        if edge > window["count_from"]:
+            window["counted"] += 1
+        if window["counted"] <= LOST_CYCLES:
+            return "unsure", since_rise
         self.reset_window = None
-        return "live"
+        return "live", since_rise
 
     def _enter_reset(self, fall, rise):
         # A reset cuts the running pass, so its report may be partly sent.
@@ -119,16 +127,26 @@ class Case:
         self.released = False
         self.dead_low = False
 
-        # The core side leaves reset two core edges after rst_n rises or
-        # core_clk restarts, and the io side may take two io edges to see it.
+        # Count the lost cycles from rst_n rising, or from the moment that the core side
+        # has surely left reset when core_clk was stopped as rst_n rose.
         core_free = rise
         for start, end in self.core_stops:
             if start <= rise <= end:
                 core_free = end
-        ready = core_free + 3 * CORE_PERIOD_MAX
+        count_from = rise
         if core_free > rise:
-            ready += 3 * IO_PERIOD
-        self.reset_window = (rise, core_free, ready, 0)
+            count_from = core_free + 3 * CORE_PERIOD_MAX
+        self.reset_window = dict(rise=rise, core_free=core_free, count_from=count_from,
+                                 since_rise=0, counted=0)
+
+    def _next_word_live(self):
+        """Whether the next word is the first that the receiver surely takes after a reset."""
+        window = self.reset_window
+        if self.pending_resets or window is None:
+            return False
+        edge = self._edge_time()
+        return (edge >= window["rise"] and edge >= window["core_free"]
+                and window["counted"] + (edge > window["count_from"]) > LOST_CYCLES)
 
     def word(self, data, tag):
         edge = self._edge_time()
@@ -136,9 +154,14 @@ class Case:
             for moment in (fall, rise):
                 if abs(edge - moment) < 2.0:
                     raise CaseError("%s: reset edge at %.1f ns meets io_clk edge" % (self.name, moment))
-        state = self._release_state(edge)
+        state, since_rise = self._release_state(edge)
+        if tag and not self.last_tag and since_rise and since_rise <= LOST_CYCLES:
+            raise CaseError("%s: smp_tag rises in cycle %d after rst_n rises" % (self.name, since_rise))
+        self.last_tag = tag
         mark = False
         if state == "live":
+            # The receiver may have taken a sample before this word and armed its parser, or
+            # not, so the first word that the model takes must then be a sample as well.
             if not self.released:
                 if self.dead_low and tag:
                     raise CaseError("%s: first word taken after a reset must be a sample" % self.name)
@@ -151,7 +174,7 @@ class Case:
             if self.receiver.running and not running:
                 self.pass_started = self.cycles
                 mark = True
-        elif edge > self.reset_window[0]:
+        elif since_rise:
             # A sample that the receiver may or may not take arms it, so no
             # control word may follow until a word that it surely takes.
             if state == "unsure" and tag and self.dead_low:
@@ -175,6 +198,23 @@ class Case:
         self.word(0, 0)
         while not self.released or self.pending_resets:
             self.word(0, 0)
+
+    def hold_release(self, data):
+        """Send the control word data from the fall of rst_n through every cycle that may be
+        lost, then an idle sample in the first cycle that the receiver surely takes.
+
+        The parser is not armed after a reset, so the held words must all be ignored, and the
+        sample is the only word that can arm it for a packet that follows.
+        """
+        if not self.pending_resets:
+            raise CaseError("%s: no reset to hold control words across" % self.name)
+        while self.pending_resets and self._edge_time() < self.pending_resets[0][0]:
+            self.word(0, 0)
+        while not self._next_word_live():
+            self.word(data, 1)
+        self.word(0, 0)
+        if not self.released:
+            raise CaseError("%s: sample after the held control words not taken" % self.name)
 
     def reset(self, delay, length):
         """Pull rst_n low delay ns after the next word is driven, for length ns."""
@@ -446,13 +486,15 @@ def case_reset_traffic(seed):
     """Resets in a dwell, in a pass and in a report, each followed at once by traffic."""
     case = Case("reset_traffic", seed)
     rng = case.rng
-    few = dict(threshold=600, echo_limit=12, positions=ARRAY)
-    many = dict(threshold=0, echo_limit=255, positions=ARRAY)
+    codes = dict(code_a=CODE_PAIRS[1][0], code_b=CODE_PAIRS[1][1])
+    few = dict(threshold=600, echo_limit=12, positions=ARRAY, **codes)
+    many = dict(threshold=0, echo_limit=255, positions=ARRAY, **codes)
 
     # reset in the middle of a pulse
     case.wait_release()
     case.send(settings_words(**few))
-    pulses = pulses_of(stim.dwell(random_scene(rng, 10), ARRAY, noise=1.0, seed=rng.random()))
+    pulses = pulses_of(stim.dwell(random_scene(rng, 10), ARRAY, noise=1.0, seed=rng.random(),
+                                  **codes))
     case.send(join(pulses[:9]))
     case.send(pulses[9][:201])
     case.reset(delay=33, length=600)
@@ -460,24 +502,24 @@ def case_reset_traffic(seed):
     case.send(join(pulses[10:12]))
     case.wait_release()
 
-    # reset in the pass
+    # reset in the pass, with dwell starts held on the bus until the first word taken
     case.send(settings_words(**few))
-    case.send(stim.dwell(random_scene(rng, 10), ARRAY, noise=1.0, seed=rng.random()))
+    case.send(stim.dwell(random_scene(rng, 10), ARRAY, noise=1.0, seed=rng.random(), **codes))
     case.require_pass("dwell before the pass reset")
     case.idle(60)
     case.reset(delay=7, length=300)
-    case.wait_release()
+    case.hold_release(0x1400)
 
     # reset in the report, with settings pending that the reset must clear
     case.send(settings_words(**many))
-    case.send(stim.dwell(random_scene(rng, 20), ARRAY, noise=2.0, seed=rng.random()))
+    case.send(stim.dwell(random_scene(rng, 20), ARRAY, noise=2.0, seed=rng.random(), **codes))
     case.require_pass("dwell before the report reset")
     case.idle(40)
     case.send(stim.echo_limit_packet(3))
     case.send(stim.gate_window_packet(11, 2))
     case.idle(560)
     case.reset(delay=44, length=250)
-    case.wait_release()
+    case.hold_release(0x1400)
 
     # the next dwell runs on reset values apart from the threshold
     case.send(stim.threshold_packet(0))
@@ -562,7 +604,7 @@ def case_reset_domain(seed):
     case.send(join(pulses[:2]) + pulses[2][:50])
     case.reset(delay=3, length=330)
     case.stop_core(delay=3 + 230, length=4000)
-    case.idle(12)
+    case.idle(20)
     case.send(stim.threshold_packet(0) + stim.echo_limit_packet(200))
     case.idle(60)
     case.wait_release()
