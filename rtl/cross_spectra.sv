@@ -47,9 +47,9 @@ module cross_spectra (
     half <= {half[2:0], echo_half};
   end
 
-  always_ff @(posedge clk) begin
-    if (load[3]) begin
-      for (int a = 0; a < 4; a++) begin
+  for (genvar a = 0; a < 4; a++) begin : g_antenna
+    always_ff @(posedge clk) begin
+      if (load[3]) begin
         spectrum[a] <= half[3] ? side_word[a][63:32] : side_word[a][31:0];
       end
     end

@@ -203,12 +203,15 @@ module detector (
   end
 
   // Sum the aligned magnitudes of the four antennas, both slots of a word at once
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 4; a++) begin
-      for (int e = 0; e < 2; e++) begin
+  for (genvar a = 0; a < 4; a++) begin : g_antenna
+    for (genvar e = 0; e < 2; e++) begin : g_slot
+      always_ff @(posedge clk) begin
         aligned[a][e] <= magnitude_of(side_word[a][32 * e +: 32]) >> align[a];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       sum[e] <= 19'(aligned[0][e]) + 19'(aligned[1][e]) + 19'(aligned[2][e]) + 19'(aligned[3][e]);
     end
@@ -309,7 +312,7 @@ module detector (
         end
         SCAN_WAIT: begin
           if (tag_valid[5] && tag_echo[5]) begin
-            echo_value <= sum[tag_slot[5][0]][17:2];
+            echo_value <= tag_slot[5][0] ? sum[1][17:2] : sum[0][17:2];
             scan_state <= SCAN_ECHO;
           end
         end

@@ -89,8 +89,10 @@ module formatter (
           end
         end
         WORD_NEXT: begin
-          if (rec_valid) begin
-            word <= rec_echo ? WORD_E0 : WORD_G;
+          if (rec_valid && rec_echo) begin
+            word <= WORD_E0;
+          end else if (rec_valid) begin
+            word <= WORD_G;
           end else if (det_done) begin
             word <= WORD_T0;
           end

@@ -105,6 +105,10 @@ module pass_sequencer #(
   logic [1:0]  side_strip_3;
   logic [3:0]  read_strip_hot;
   logic [3:0]  write_strip_hot;
+  logic [3:0]  read_valid;
+  logic [3:0]  write_valid;
+  logic [3:0][6:0] read_gate;
+  logic [3:0][6:0] write_gate;
 
   // Decode one schedule position
   function automatic step_t decode(input logic [13:0] position, input logic active);
@@ -115,6 +119,9 @@ module pass_sequencer #(
     logic [9:0] item0;
     logic [9:0] item;
     logic [1:0] lane;
+    logic [N_LANES-1:0] lane_valid;
+    logic [3:0]         valid;
+    logic [3:0][6:0]    gate;
     stage = position[5:4];
     op = position[2:1];
     second = position[0];
@@ -124,14 +131,17 @@ module pass_sequencer #(
     step.second = second;
     step.last_stage = (stage == 2'd3);
     for (int l = 0; l < N_LANES; l++) begin
-      step.lane_valid[l] = active && ((item0 + 10'(l)) < 10'(ITEMS));
+      lane_valid[l] = active && ((item0 + 10'(l)) < 10'(ITEMS));
     end
     for (int a = 0; a < 4; a++) begin
       lane = 2'(a) - item0[1:0];
       item = item0 + 10'(lane);
-      step.valid[a] = active && (32'(lane) < N_LANES) && (item < 10'(ITEMS));
-      step.gate[a] = item[8:2];
+      valid[a] = active && (32'(lane) < N_LANES) && (item < 10'(ITEMS));
+      gate[a] = item[8:2];
     end
+    step.lane_valid = lane_valid;
+    step.valid = valid;
+    step.gate = gate;
     case (stage)
       2'd0: begin
         step.strip = {second, op[0]};
@@ -199,8 +209,11 @@ module pass_sequencer #(
     end
   end
 
+  // Clear the count at the start because the previous pass still reports all 128 gates there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      gates_done <= 8'd0;
+    end else if (start) begin
       gates_done <= 8'd0;
     end else begin
       gates_done <= done_gates;
@@ -228,20 +241,26 @@ module pass_sequencer #(
     end
   end
 
+  // Unpack the step fields that are indexed by antenna
+  assign read_valid = read_step.valid;
+  assign write_valid = write_step.valid;
+  assign read_gate = read_step.gate;
+  assign write_gate = write_step.gate;
+
   // Build the sixteen request sets
   always_comb begin
     read_strip_hot = 4'b0001 << read_step.strip;
     write_strip_hot = 4'b0001 << write_step.strip;
-    side_free = ~((|read_step.valid ? read_strip_hot : 4'b0000) | (|write_step.valid ? write_strip_hot : 4'b0000));
+    side_free = ~((|read_valid ? read_strip_hot : 4'b0000) | (|write_valid ? write_strip_hot : 4'b0000));
     for (int a = 0; a < 4; a++) begin
       for (int j = 0; j < 4; j++) begin
-        pass_we[4 * a + j] = write_step.valid[a] && write_strip_hot[j];
-        pass_req[4 * a + j] = pass_we[4 * a + j] || (read_step.valid[a] && read_strip_hot[j]) || (side_req && (side_strip == 2'(j)));
+        pass_we[4 * a + j] = write_valid[a] && write_strip_hot[j];
+        pass_req[4 * a + j] = pass_we[4 * a + j] || (read_valid[a] && read_strip_hot[j]) || (side_req && (side_strip == 2'(j)));
         pass_wdata[4 * a + j] = write_data[a];
         if (pass_we[4 * a + j]) begin
-          pass_addr[4 * a + j] = {write_step.gate[a], write_step.half};
-        end else if (read_step.valid[a] && read_strip_hot[j]) begin
-          pass_addr[4 * a + j] = {read_step.gate[a], read_step.half};
+          pass_addr[4 * a + j] = {write_gate[a], write_step.half};
+        end else if (read_valid[a] && read_strip_hot[j]) begin
+          pass_addr[4 * a + j] = {read_gate[a], read_step.half};
         end else begin
           pass_addr[4 * a + j] = side_addr;
         end
@@ -284,9 +303,9 @@ module pass_sequencer #(
   always_comb begin
     for (int l = 0; l < N_LANES; l++) begin
       lane_word[l] = channel[2'(delay_4.first + 2'(l))];
-      lane_capture_a[l] = delay_4.lane_valid[l] && !delay_4.second;
-      lane_bf_valid[l] = delay_5.lane_valid[l];
     end
+    lane_capture_a = delay_4.lane_valid & {N_LANES{!delay_4.second}};
+    lane_bf_valid = delay_5.lane_valid;
     lane_second = delay_5.second;
     lane_last_stage = delay_5.last_stage;
     lane_trivial = (delay_5.twiddle[1:0] == 2'b00);

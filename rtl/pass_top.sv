@@ -105,6 +105,10 @@ module pass_top #(
   logic [2:0]               cross_res_tag;
   logic [32:0]              cross_res_re;
   logic [32:0]              cross_res_im;
+  logic [N_LANES-1:0]       lane_op_valid;
+  logic [N_LANES-1:0][2:0]  lane_op_tag;
+  logic [N_LANES-1:0][31:0] lane_op_u;
+  logic [N_LANES-1:0][31:0] lane_op_v;
 
   // Stop the lane and data channel clocks outside a pass
   clock_gate u_lane_gate (
@@ -160,6 +164,12 @@ module pass_top #(
     .lane_write_word (lane_write_word)
   );
 
+  // Route the cross-spectrum operations to lane 0 and hold the other lanes idle
+  assign lane_op_valid = N_LANES'(cross_op_valid);
+  assign lane_op_tag = (3 * N_LANES)'(cross_op_tag);
+  assign lane_op_u = (32 * N_LANES)'(cross_op_u);
+  assign lane_op_v = (32 * N_LANES)'(cross_op_v);
+
   // Lanes, only lane 0 takes cross-spectrum operations
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
     lane u_lane (
@@ -176,10 +186,10 @@ module pass_top #(
       .twiddle_cos_minus_sin (twiddle_cos_minus_sin),
       .twiddle_cos_plus_sin  (twiddle_cos_plus_sin),
       .mult_free       (lane_mult_free[l]),
-      .cross_valid     ((l == 0) ? cross_op_valid : 1'b0),
-      .cross_tag       ((l == 0) ? cross_op_tag : 3'd0),
-      .cross_u         ((l == 0) ? cross_op_u : 32'd0),
-      .cross_v         ((l == 0) ? cross_op_v : 32'd0),
+      .cross_valid     (lane_op_valid[l]),
+      .cross_tag       (lane_op_tag[l]),
+      .cross_u         (lane_op_u[l]),
+      .cross_v         (lane_op_v[l]),
       .cross_res_valid (lane_cross_valid[l]),
       .cross_res_tag   (lane_cross_tag[l]),
       .cross_res_re    (lane_cross_re[l]),
