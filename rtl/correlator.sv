@@ -28,12 +28,13 @@ module correlator (
   logic [15:0]        code;
   logic signed [7:0]  tap_i [16];
   logic signed [7:0]  tap_q [16];
+  logic signed [7:0]  pick_i [4];
+  logic signed [7:0]  pick_q [4];
   logic [3:0]         chips;
   logic signed [8:0]  term_i [4];
   logic signed [8:0]  term_q [4];
-  logic signed [10:0] quad_i;
-  logic signed [10:0] quad_q;
-  logic [4:0]         zeros;
+  logic signed [9:0]  pair_i [2];
+  logic signed [9:0]  pair_q [2];
   logic signed [11:0] acc_i;
   logic signed [11:0] acc_q;
   logic signed [11:0] start_i;
@@ -76,39 +77,46 @@ module correlator (
     end
   end
 
-  // apply code chip i to the sample of chip gate_offset + g + i
-  // A -1 chip inverts the sample, and the missing +1 of each negation is added with the first group.
+  // prepare the next group of four chips one cycle ahead
+  // Group k takes code chip 4k + m and the sample in tap 15 - 4k - m after the shift. Group 0
+  // is prepared while the sample shifts in, so it reads one tap lower and the incoming code.
   always_comb begin
-    zeros = 5'd0;
-    for (int k = 0; k < 16; k++) begin
-      zeros = zeros + 5'(!code[k]);
-    end
     for (int m = 0; m < 4; m++) begin
-      term_i[m] = 9'(tap_i[15-m]);
-      term_q[m] = 9'(tap_q[15-m]);
-      chips[m]  = code[m];
+      pick_i[m] = tap_i[14-m];
+      pick_q[m] = tap_q[14-m];
+      chips[m]  = in_code_b ? code_b[m] : code_a[m];
       for (int k = 1; k < 4; k++) begin
-        if (phase[k]) begin
-          term_i[m] = 9'(tap_i[15-4*k-m]);
-          term_q[m] = 9'(tap_q[15-4*k-m]);
+        if (phase[k-1]) begin
+          pick_i[m] = tap_i[15-4*k-m];
+          pick_q[m] = tap_q[15-4*k-m];
           chips[m]  = code[4*k+m];
         end
       end
-      if (!chips[m]) begin
-        term_i[m] = ~term_i[m];
-        term_q[m] = ~term_q[m];
-      end
     end
-    quad_i = 11'(term_i[0]) + 11'(term_i[1]) + 11'(term_i[2]) + 11'(term_i[3]);
-    quad_q = 11'(term_q[0]) + 11'(term_q[1]) + 11'(term_q[2]) + 11'(term_q[3]);
-    start_i = phase[0] ? 12'(zeros) : acc_i;
-    start_q = phase[0] ? 12'(zeros) : acc_q;
+  end
+
+  // apply the code chips, a -1 chip negates the sample, and add them in pairs
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      term_i[m] = chips[m] ? 9'(pick_i[m]) : -9'(pick_i[m]);
+      term_q[m] = chips[m] ? 9'(pick_q[m]) : -9'(pick_q[m]);
+    end
   end
 
   always_ff @(posedge gated_clk) begin
+    for (int n = 0; n < 2; n++) begin
+      pair_i[n] <= 10'(term_i[2*n]) + 10'(term_i[2*n+1]);
+      pair_q[n] <= 10'(term_q[2*n]) + 10'(term_q[2*n+1]);
+    end
+  end
+
+  assign start_i = phase[0] ? 12'sd0 : acc_i;
+  assign start_q = phase[0] ? 12'sd0 : acc_q;
+
+  always_ff @(posedge gated_clk) begin
     if (|phase) begin
-      acc_i <= start_i + 12'(quad_i);
-      acc_q <= start_q + 12'(quad_q);
+      acc_i <= start_i + 12'(pair_i[0]) + 12'(pair_i[1]);
+      acc_q <= start_q + 12'(pair_q[0]) + 12'(pair_q[1]);
     end
   end
 

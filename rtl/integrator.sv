@@ -211,113 +211,147 @@ module integrator (
 
   // read-modify-write of one cube cell per gate
   // Each antenna has at most one operation in flight and the bus words are paced four cycles
-  // apart, so steps 4 to 7 of all antennas share one datapath without collisions.
-  logic [3:0]         final_write;
-  logic [3:0]         done_mask;
-  logic [15:0]        exponent_next;
+  // apart, so the fetch and the arithmetic stages are shared by all antennas without collisions.
+  logic [3:0]         candidate;
+  logic               squash_q;
+  logic               start_q;
+  logic [6:0]         y_gate;
+  logic signed [15:0] round_i;
+  logic signed [15:0] round_q;
+  logic [3:0]         round_exponent;
+
   logic [3:0]         take;
-  logic [3:0]         fetch;
-  logic [6:0]         gate [4];
+  logic [3:0]         select_step;
   logic [1:0]         strip [4];
   logic [3:0]         half;
   logic [3:0]         first;
   logic [3:0]         rescale;
-  logic [3:0]         repeat_end;
-  logic [3:0]         final_pulse;
+  logic [3:0]         close_gate;
+  logic [3:0]         final_gate;
   logic signed [11:0] z_i [4];
   logic signed [11:0] z_q [4];
   logic [3:0]         e [4];
   logic [3:0]         d;
   logic [3:0]         flag;
 
-  logic [2:0]         shared_step;
+  logic [15:0]        port_select;
+  logic               fetch;
   logic [1:0]         shared_antenna;
+  logic [63:0]        port_word;
   logic [63:0]        read_word;
+  logic               modify;
   logic [31:0]        old_cell;
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
-  logic signed [15:0] scaled_i;
-  logic signed [15:0] scaled_q;
-  logic signed [15:0] new_i;
-  logic signed [15:0] new_q;
+  logic [16:0]        addend_a_i;
+  logic [16:0]        addend_a_q;
+  logic [16:0]        addend_b_i;
+  logic [16:0]        addend_b_q;
+  logic [15:0]        new_i;
+  logic [15:0]        new_q;
+  logic [15:0]        write_port;
   logic [63:0]        wdata;
-  logic [31:0]        written;
+  logic               written_valid;
   logic signed [15:0] written_i;
   logic signed [15:0] written_q;
   logic               hit;
   logic               repeat_flag;
   logic               rise;
   logic               repeat_close;
-  logic [5:0]         read_port;
+  logic [3:0]         final_write;
+  logic [3:0]         done_mask;
 
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
+  logic [6:0]         y_gate_next;
   logic [3:0]         y_exponent;
-  logic signed [17:0] half_lsb;
-  logic signed [17:0] round_sum_i;
-  logic signed [17:0] round_sum_q;
+  logic signed [15:0] half_lsb;
 
-  // rnd(y, e) on the correlator output of this cycle
+  // pick the gate output of this cycle
   always_comb begin
-    y_i        = corr_i[11:0];
-    y_q        = corr_q[11:0];
-    y_exponent = e[0];
+    y_i         = corr_i[11:0];
+    y_q         = corr_q[11:0];
+    y_gate_next = corr_gate[6:0];
+    y_exponent  = e[0];
     for (int a = 1; a < 4; a++) begin
       if (corr_valid[a]) begin
-        y_i        = corr_i[12*a +: 12];
-        y_q        = corr_q[12*a +: 12];
-        y_exponent = e[a];
+        y_i         = corr_i[12*a +: 12];
+        y_q         = corr_q[12*a +: 12];
+        y_gate_next = corr_gate[7*a +: 7];
+        y_exponent  = e[a];
       end
     end
   end
 
-  assign half_lsb    = (y_exponent == 4'd0) ? 18'sd0 : 18'sd1 <<< (y_exponent - 4'd1);
-  assign round_sum_i = 18'(y_i) + half_lsb;
-  assign round_sum_q = 18'(y_q) + half_lsb;
+  assign half_lsb = (y_exponent == 4'd0) ? 16'sd0 : 16'sd1 <<< (y_exponent - 4'd1);
+
+  // register the event decision and the gate output
+  // The cube operations run one cycle behind the event decision and take the registered
+  // squash, so a dropped or restarted dwell cancels the same operations as before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      squash_q  <= 1'b0;
+      start_q   <= 1'b0;
+      candidate <= 4'd0;
+    end else begin
+      squash_q <= squash;
+      start_q  <= start_accept;
+      for (int a = 0; a < 4; a++) begin
+        candidate[a] <= corr_valid[a] && corr_tag[a] == live_tag && live;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    y_gate         <= y_gate_next;
+    round_i        <= 16'(y_i) + half_lsb;
+    round_q        <= 16'(y_q) + half_lsb;
+    round_exponent <= y_exponent;
+  end
 
   for (genvar a = 0; a < 4; a++) begin : g_antenna
-    logic [3:0]         step;
-    logic [3:0]         req;
-    logic               we;
-    logic [7:0]         addr;
+    logic [2:0] step;
+    logic [3:0] req;
+    logic       we;
+    logic [7:0] addr;
 
-    assign take[a] = corr_valid[a] && corr_tag[a] == live_tag && live && !squash;
+    assign take[a] = candidate[a] && !squash_q;
 
-    // step 1 read presented, step 4 read data valid
+    // step 0 read presented, step 2 port selected
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        step <= 4'd0;
-      end else if (squash) begin
-        step <= 4'd0;
+        step <= 3'd0;
+      end else if (squash_q) begin
+        step <= 3'd0;
       end else begin
-        step <= {step[2:0], take[a]};
+        step <= {step[1:0], take[a]};
       end
     end
 
-    assign fetch[a] = step[3];
+    assign select_step[a] = step[2];
 
     // capture the gate context
+    // The live settings still hold the values of the cycle before, because no header is
+    // decided within four cycles of a gate output.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate[a]        <= 7'd0;
-        strip[a]       <= 2'd0;
-        half[a]        <= 1'b0;
-        first[a]       <= 1'b0;
-        rescale[a]     <= 1'b0;
-        repeat_end[a]  <= 1'b0;
-        final_pulse[a] <= 1'b0;
-        z_i[a]         <= 12'sd0;
-        z_q[a]         <= 12'sd0;
+        strip[a]      <= 2'd0;
+        half[a]       <= 1'b0;
+        first[a]      <= 1'b0;
+        rescale[a]    <= 1'b0;
+        close_gate[a] <= 1'b0;
+        final_gate[a] <= 1'b0;
+        z_i[a]        <= 12'sd0;
+        z_q[a]        <= 12'sd0;
       end else if (take[a]) begin
-        gate[a]        <= corr_gate[7*a +: 7];
-        strip[a]       <= live_slot[3:2];
-        half[a]        <= live_slot[0];
-        first[a]       <= live_first;
-        rescale[a]     <= live_rescale && d[a];
-        repeat_end[a]  <= live_repeat_end;
-        final_pulse[a] <= live_final;
-        z_i[a]         <= 12'(round_sum_i >>> y_exponent);
-        z_q[a]         <= 12'(round_sum_q >>> y_exponent);
+        strip[a]      <= live_slot[3:2];
+        half[a]       <= live_slot[0];
+        first[a]      <= live_first;
+        rescale[a]    <= live_rescale && d[a];
+        close_gate[a] <= live_repeat_end && y_gate == 7'd127;
+        final_gate[a] <= live_final && y_gate == 7'd127;
+        z_i[a]        <= 12'(round_i >>> round_exponent);
+        z_q[a]        <= 12'(round_q >>> round_exponent);
       end
     end
 
@@ -328,15 +362,11 @@ module integrator (
         we   <= 1'b0;
         addr <= 8'd0;
       end else begin
-        req <= 4'd0;
-        we  <= 1'b0;
+        req <= write_port[4*a +: 4] & {4{!squash_q}};
+        we  <= |write_port[4*a +: 4] && !squash_q;
         if (take[a]) begin
           req[live_slot[3:2]] <= 1'b1;
-          addr                <= {corr_gate[7*a +: 7], live_slot[1]};
-        end
-        if (shared_step[1] && shared_antenna == 2'(a) && !squash) begin
-          req[strip[a]] <= 1'b1;
-          we            <= 1'b1;
+          addr                <= {y_gate, live_slot[1]};
         end
       end
     end
@@ -349,80 +379,100 @@ module integrator (
     end
   end
 
-  // shared steps: 5 rescale, 6 add and write, 7 flag
-  always_comb begin
-    read_port = 6'd0;
-    for (int a = 0; a < 4; a++) begin
-      if (fetch[a]) begin
-        read_port = 6'(4*a) + 6'(strip[a]);
-      end
-    end
-  end
-
+  // select the port whose read data arrives next
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shared_step    <= 3'd0;
+      port_select    <= 16'd0;
+      fetch          <= 1'b0;
       shared_antenna <= 2'd0;
-    end else if (squash) begin
-      shared_step <= 3'd0;
     end else begin
-      shared_step <= {shared_step[1:0], |fetch};
+      fetch <= |select_step && !squash_q;
       for (int a = 0; a < 4; a++) begin
-        if (fetch[a]) begin
+        for (int j = 0; j < 4; j++) begin
+          port_select[4*a+j] <= select_step[a] && strip[a] == 2'(j);
+        end
+        if (select_step[a]) begin
           shared_antenna <= 2'(a);
         end
       end
     end
   end
 
+  // take the read word straight from the port
+  always_comb begin
+    port_word = 64'd0;
+    for (int p = 0; p < 16; p++) begin
+      port_word = port_word | (cube_rdata[64*p +: 64] & {64{port_select[p]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      read_word <= port_word;
+    end
+  end
+
+  // prepare the addends
+  // rnd(x, 1) + z is formed as (x + 2z + 1) / 2 and x + z as (2x + 2z) / 2, so one adder serves
+  // both cases.
   assign old_cell = half[shared_antenna] ? read_word[63:32] : read_word[31:0];
   assign old_i    = old_cell[15:0];
   assign old_q    = old_cell[31:16];
-  assign new_i    = scaled_i + 16'(z_i[shared_antenna]);
-  assign new_q    = scaled_q + 16'(z_q[shared_antenna]);
 
   always_ff @(posedge clk) begin
-    if (|fetch) begin
-      read_word <= cube_rdata[64*read_port +: 64];
+    if (first[shared_antenna]) begin
+      addend_a_i <= 17'd0;
+      addend_a_q <= 17'd0;
+    end else if (rescale[shared_antenna]) begin
+      addend_a_i <= 17'(old_i);
+      addend_a_q <= 17'(old_q);
+    end else begin
+      addend_a_i <= {old_i, 1'b0};
+      addend_a_q <= {old_q, 1'b0};
     end
-    if (shared_step[0]) begin
-      if (first[shared_antenna]) begin
-        scaled_i <= 16'sd0;
-        scaled_q <= 16'sd0;
-      end else if (rescale[shared_antenna]) begin
-        scaled_i <= 16'((17'(old_i) + 17'sd1) >>> 1);
-        scaled_q <= 16'((17'(old_q) + 17'sd1) >>> 1);
-      end else begin
-        scaled_i <= old_i;
-        scaled_q <= old_q;
-      end
-    end
-    if (shared_step[1]) begin
-      if (half[shared_antenna]) begin
-        wdata <= {new_q, new_i, read_word[31:0]};
-      end else begin
-        wdata <= {read_word[63:32], new_q, new_i};
+    addend_b_i <= {16'(z_i[shared_antenna]), rescale[shared_antenna]};
+    addend_b_q <= {16'(z_q[shared_antenna]), rescale[shared_antenna]};
+  end
+
+  // add and write back
+  assign new_i = 16'((addend_a_i + addend_b_i) >> 1);
+  assign new_q = 16'((addend_a_q + addend_b_q) >> 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      modify        <= 1'b0;
+      write_port    <= 16'd0;
+      written_valid <= 1'b0;
+    end else begin
+      modify        <= fetch && !squash_q;
+      write_port    <= 16'd0;
+      written_valid <= |write_port && !squash_q;
+      if (modify && !squash_q) begin
+        write_port[4*shared_antenna + 2'(strip[shared_antenna])] <= 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (half[shared_antenna]) begin
+      wdata <= {new_q, new_i, read_word[31:0]};
+    end else begin
+      wdata <= {read_word[63:32], new_q, new_i};
+    end
+    written_i <= new_i;
+    written_q <= new_q;
+  end
+
   // flag and exponent
-  assign written      = half[shared_antenna] ? wdata[63:32] : wdata[31:0];
-  assign written_i    = written[15:0];
-  assign written_q    = written[31:16];
-  assign hit          = shared_step[2] && (written_i >= 16'sd8192 || written_i <= -16'sd8192
-                                           || written_q >= 16'sd8192 || written_q <= -16'sd8192);
+  assign hit          = written_valid && (written_i >= 16'sd8192 || written_i <= -16'sd8192
+                                          || written_q >= 16'sd8192 || written_q <= -16'sd8192);
   assign repeat_flag  = flag[shared_antenna] || hit;
   assign rise         = repeat_flag && e[shared_antenna] != 4'hF;
-  assign repeat_close = shared_step[2] && repeat_end[shared_antenna] && gate[shared_antenna] == 7'd127;
+  assign repeat_close = written_valid && close_gate[shared_antenna];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      final_write[a] = shared_step[2] && shared_antenna == 2'(a) && final_pulse[a] && gate[a] == 7'd127;
-      exponent_next[4*a +: 4] = e[a];
-      if (repeat_close && shared_antenna == 2'(a)) begin
-        exponent_next[4*a +: 4] = e[a] + 4'(rise);
-      end
+      final_write[a] = written_valid && shared_antenna == 2'(a) && final_gate[a];
     end
   end
 
@@ -433,7 +483,7 @@ module integrator (
       end
       d    <= 4'd0;
       flag <= 4'd0;
-    end else if (start_accept) begin
+    end else if (start_q) begin
       for (int a = 0; a < 4; a++) begin
         e[a] <= 4'd0;
       end
@@ -449,6 +499,7 @@ module integrator (
   end
 
   // hand the dwell over once every antenna has written its last gate
+  // The last write of a dwell never closes a repeat, so the exponents are settled by then.
   assign all_done = &(done_mask | final_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -459,13 +510,13 @@ module integrator (
       abandoned_count <= 8'd0;
     end else begin
       dwell_done <= all_done;
-      if (all_done || start_accept) begin
+      if (all_done || start_q) begin
         done_mask <= 4'd0;
       end else begin
         done_mask <= done_mask | final_write;
       end
       if (all_done) begin
-        exponent        <= exponent_next;
+        exponent        <= {e[3], e[2], e[1], e[0]};
         abandoned_count <= abandoned;
       end
     end
