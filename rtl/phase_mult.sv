@@ -1,35 +1,45 @@
-// Pipelined Booth multiplier
+// Booth multiplier to carry-save form
 module phase_mult #(
   parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter int WIDTH = 32
 ) (
-  input  logic                         clk,
-  input  logic [A_WIDTH-1:0]           a,
-  input  logic [B_WIDTH-1:0]           b,
-  output logic [A_WIDTH+B_WIDTH-1:0]   product
+  input  logic               clk,
+  input  logic [A_WIDTH-1:0] a,
+  input  logic [B_WIDTH-1:0] b,
+  output logic [WIDTH-1:0]   sum,
+  output logic [WIDTH-1:0]   carry
 );
 
-  localparam int WIDTH = A_WIDTH + B_WIDTH;
   localparam int ROWS = (B_WIDTH + 1) / 2;
 
-  logic [A_WIDTH-1:0]  a_q;
-  logic [B_WIDTH-1:0]  b_q;
-  logic [2*ROWS:0]     digits;
-  logic [WIDTH-1:0]    row [9];
-  logic [WIDTH-1:0]    sum [7];
-  logic [WIDTH-1:0]    carry [7];
-  logic [WIDTH-1:0]    sum_q;
-  logic [WIDTH-1:0]    carry_q;
+  logic [A_WIDTH-1:0] a_q;
+  logic [B_WIDTH-1:0] b_q;
+  logic [2*ROWS:0]    digits;
+  logic [WIDTH-1:0]   row [9];
+  logic [WIDTH-1:0]   first_sum [3];
+  logic [WIDTH-1:0]   first_carry [3];
+  logic [WIDTH-1:0]   second_sum [2];
+  logic [WIDTH-1:0]   second_carry [2];
+  logic [WIDTH-1:0]   third_sum;
+  logic [WIDTH-1:0]   third_carry;
+  logic [WIDTH-1:0]   last_sum;
+  logic [WIDTH-1:0]   last_carry;
 
-  function automatic void compress(
-    input  logic [WIDTH-1:0] p,
-    input  logic [WIDTH-1:0] q,
-    input  logic [WIDTH-1:0] r,
-    output logic [WIDTH-1:0] s,
-    output logic [WIDTH-1:0] c
+  function automatic logic [WIDTH-1:0] parity(
+    input logic [WIDTH-1:0] p,
+    input logic [WIDTH-1:0] q,
+    input logic [WIDTH-1:0] r
   );
-    s = p ^ q ^ r;
-    c = ((p & q) | (p & r) | (q & r)) << 1;
+    return p ^ q ^ r;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] majority(
+    input logic [WIDTH-1:0] p,
+    input logic [WIDTH-1:0] q,
+    input logic [WIDTH-1:0] r
+  );
+    return ((p & q) | (p & r) | (q & r)) << 1;
   endfunction
 
   // register the operands
@@ -64,24 +74,24 @@ module phase_mult #(
   end
 
   // reduce to sum and carry
-  always_comb begin
-    compress(row[0], row[1], row[2], sum[0], carry[0]);
-    compress(row[3], row[4], row[5], sum[1], carry[1]);
-    compress(row[6], row[7], row[8], sum[2], carry[2]);
-    compress(sum[0], carry[0], sum[1], sum[3], carry[3]);
-    compress(carry[1], sum[2], carry[2], sum[4], carry[4]);
-    compress(sum[3], carry[3], sum[4], sum[5], carry[5]);
-    compress(sum[5], carry[5], carry[4], sum[6], carry[6]);
+  for (genvar g = 0; g < 3; g++) begin : g_first
+    assign first_sum[g] = parity(row[3*g], row[3*g + 1], row[3*g + 2]);
+    assign first_carry[g] = majority(row[3*g], row[3*g + 1], row[3*g + 2]);
   end
 
-  always_ff @(posedge clk) begin
-    sum_q <= sum[6];
-    carry_q <= carry[6];
-  end
+  assign second_sum[0] = parity(first_sum[0], first_carry[0], first_sum[1]);
+  assign second_carry[0] = majority(first_sum[0], first_carry[0], first_sum[1]);
+  assign second_sum[1] = parity(first_carry[1], first_sum[2], first_carry[2]);
+  assign second_carry[1] = majority(first_carry[1], first_sum[2], first_carry[2]);
+  assign third_sum = parity(second_sum[0], second_carry[0], second_sum[1]);
+  assign third_carry = majority(second_sum[0], second_carry[0], second_sum[1]);
+  assign last_sum = parity(third_sum, third_carry, second_carry[1]);
+  assign last_carry = majority(third_sum, third_carry, second_carry[1]);
 
-  // add the two rows
+  // leave the final add to the consumer
   always_ff @(posedge clk) begin
-    product <= sum_q + carry_q;
+    sum <= last_sum;
+    carry <= last_carry;
   end
 
 endmodule

@@ -21,9 +21,15 @@ module phase_unit (
   logic         capture_clk;
   logic [197:0] held_re;
   logic [197:0] held_im;
+  logic [5:0]   fill_step;
   logic         filling;
-  logic [2:0]   fill_index;
-  logic         fill_done;
+  logic [5:0]   check_step;
+  logic [5:0]   place_step;
+  logic         placing;
+  logic [32:0]  pair_re;
+  logic [32:0]  pair_im;
+  logic [32:0]  place_re;
+  logic [32:0]  place_im;
   logic         queued;
   logic         queue_shift;
   logic         queue_clk;
@@ -32,6 +38,10 @@ module phase_unit (
   logic [16:0]  norm_x;
   logic [16:0]  norm_y;
   logic [4:0]   frame;
+  logic [4:0]   frame_next;
+  logic         ring_step;
+  logic         phase_step;
+  logic         result_step;
   logic         in_ring;
   logic         in_fit;
   logic         in_fine;
@@ -43,8 +53,7 @@ module phase_unit (
   logic         phase_shift;
   logic         phase_clk;
   logic [15:0]  phase;
-  logic [15:0]  fit_dir_l;
-  logic [15:0]  fit_dir_m;
+  logic         store_step;
   logic         result;
 
   // capture one echo
@@ -63,35 +72,56 @@ module phase_unit (
     held_im <= xs_im;
   end
 
-  // normalise the held echo into the queue, one pair a cycle
+  // Normalise the held echo into the queue, one pair a cycle over three
+  // stages. The last stage selects its pair from the held echo again, so
+  // the echo is held until that stage is done.
+  always_comb begin
+    pair_re = '0;
+    pair_im = '0;
+    place_re = '0;
+    place_im = '0;
+    for (int k = 0; k < 6; k++) begin
+      pair_re = pair_re | ({33{fill_step[k]}} & held_re[33*k +: 33]);
+      pair_im = pair_im | ({33{fill_step[k]}} & held_im[33*k +: 33]);
+      place_re = place_re | ({33{place_step[k]}} & held_re[33*k +: 33]);
+      place_im = place_im | ({33{place_step[k]}} & held_im[33*k +: 33]);
+    end
+  end
+
   phase_normalise u_normalise (
-    .re (held_re[33*fill_index +: 33]),
-    .im (held_im[33*fill_index +: 33]),
-    .x  (norm_x),
-    .y  (norm_y)
+    .clk     (clk),
+    .re      (pair_re),
+    .im      (pair_im),
+    .re_late (place_re),
+    .im_late (place_im),
+    .x       (norm_x),
+    .y       (norm_y)
   );
 
-  assign fill_done = filling && (fill_index == 3'd5);
+  assign filling = |fill_step;
+  assign placing = |place_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-      filling <= 1'b0;
-      fill_index <= '0;
+      fill_step <= '0;
+      check_step <= '0;
+      place_step <= '0;
       queued <= 1'b0;
     end else begin
       if (capture) begin
         held <= 1'b1;
-      end else if (fill_done) begin
+      end else if (place_step[5]) begin
         held <= 1'b0;
       end
-      if (fill_done) begin
-        filling <= 1'b0;
-      end else if (!filling && held && !queued) begin
-        filling <= 1'b1;
+      if (!filling && check_step == 6'd0 && !placing && held && !queued) begin
+        fill_step <= 6'd1;
+      end else begin
+        fill_step <= {fill_step[4:0], 1'b0};
       end
-      fill_index <= filling ? fill_index + 3'd1 : 3'd0;
-      if (fill_done) begin
+      check_step <= fill_step;
+      place_step <= check_step;
+      if (place_step[5]) begin
         queued <= 1'b1;
       end else if (frame_end) begin
         queued <= 1'b0;
@@ -100,7 +130,7 @@ module phase_unit (
   end
 
   // shift the queue on fill and on drain into the ring
-  assign queue_shift = filling || (in_ring && advance && frame < 5'd6);
+  assign queue_shift = placing || (in_ring && advance && ring_step);
 
   clock_gate u_queue_gate (
     .clk         (clk),
@@ -120,22 +150,33 @@ module phase_unit (
 
   // step the frame while any echo is in flight
   assign busy = queued || in_ring || in_fit || in_fine;
-  assign freeze = in_fine && (frame == 5'd19) && fit_valid;
+  assign freeze = store_step && fit_valid;
   assign advance = busy && !freeze;
   assign frame_end = advance && (frame == 5'd23);
+
+  always_comb begin
+    frame_next = frame;
+    if (!busy) begin
+      frame_next = 5'd23;
+    end else if (advance) begin
+      frame_next = (frame == 5'd23) ? 5'd0 : frame + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame <= 5'd23;
+      ring_step <= 1'b0;
+      phase_step <= 1'b1;
+      result_step <= 1'b0;
       in_ring <= 1'b0;
       in_fit <= 1'b0;
       in_fine <= 1'b0;
     end else begin
-      if (!busy) begin
-        frame <= 5'd23;
-      end else if (advance) begin
-        frame <= (frame == 5'd23) ? 5'd0 : frame + 5'd1;
-      end
+      frame <= frame_next;
+      ring_step <= frame_next < 5'd6;
+      phase_step <= frame_next >= 5'd21 || frame_next <= 5'd2;
+      result_step <= frame_next == 5'd21;
       if (frame_end) begin
         in_ring <= queued;
         in_fit <= in_ring;
@@ -151,7 +192,7 @@ module phase_unit (
     .gated_clk   (pipe_clk)
   );
 
-  assign phase_shift = advance && (frame >= 5'd21 || frame <= 5'd2);
+  assign phase_shift = advance && phase_step;
 
   clock_gate u_phase_gate (
     .clk         (clk),
@@ -162,38 +203,40 @@ module phase_unit (
 
   // phases and fit
   phase_cordic u_cordic (
-    .clk   (pipe_clk),
-    .frame (frame),
-    .x_in  (queue_x[0]),
-    .y_in  (queue_y[0]),
-    .phase (phase)
+    .clk    (pipe_clk),
+    .insert (ring_step),
+    .x_in   (queue_x[0]),
+    .y_in   (queue_y[0]),
+    .phase  (phase)
   );
 
   phase_fit u_fit (
-    .clk       (pipe_clk),
-    .phase_clk (phase_clk),
-    .frame     (frame),
-    .phase_in  (phase),
-    .position  (position),
-    .fit_l     (fit_l),
-    .fit_m     (fit_m),
-    .dir_l     (fit_dir_l),
-    .dir_m     (fit_dir_m)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .advance    (advance),
+    .scan_en    (scan_en),
+    .pipe_clk   (pipe_clk),
+    .phase_clk  (phase_clk),
+    .frame_next (frame_next),
+    .phase_in   (phase),
+    .position   (position),
+    .fit_l      (fit_l),
+    .fit_m      (fit_m),
+    .store_step (store_step),
+    .dir_l      (dir_l),
+    .dir_m      (dir_m)
   );
 
-  // hold the result until it is taken
-  assign result = advance && in_fine && (frame == 5'd19);
+  // Offer the result from the fit's own registers. The fit stops before it
+  // writes the next l while the result is still offered.
+  assign result = advance && in_fine && result_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_valid <= 1'b0;
-      dir_l <= '0;
-      dir_m <= '0;
     end else begin
       if (result) begin
         fit_valid <= 1'b1;
-        dir_l <= fit_dir_l;
-        dir_m <= fit_dir_m;
       end else if (fit_ready) begin
         fit_valid <= 1'b0;
       end
