@@ -26,8 +26,8 @@ module cross_spectra (
 );
 
   logic             busy;
-  logic [3:0]       load;
-  logic [3:0]       half;
+  logic [4:0]       load;
+  logic [4:0]       half;
   logic [3:0][31:0] spectrum;
   logic [2:0]       issued;
   logic [5:0]       collected;
@@ -37,20 +37,20 @@ module cross_spectra (
   // Take the four spectra when the side read returns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load <= 4'd0;
+      load <= 5'd0;
     end else begin
-      load <= {load[2:0], echo_start};
+      load <= {load[3:0], echo_start};
     end
   end
 
   always_ff @(posedge clk) begin
-    half <= {half[2:0], echo_half};
+    half <= {half[3:0], echo_half};
   end
 
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     always_ff @(posedge clk) begin
-      if (load[3]) begin
-        spectrum[a] <= half[3] ? side_word[a][63:32] : side_word[a][31:0];
+      if (load[4]) begin
+        spectrum[a] <= half[4] ? side_word[a][63:32] : side_word[a][31:0];
       end
     end
   end

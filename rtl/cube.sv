@@ -3,7 +3,7 @@
 module cube (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              pass_owns_cube,
+  input  logic              owns_next,
 
   input  logic [15:0]       int_req,
   input  logic [15:0]       int_we,
@@ -29,7 +29,7 @@ module cube (
   cube_port u_port_a0_s0 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[0]),
     .int_we         (int_we[0]),
     .int_addr       (int_addr[0]),
@@ -60,7 +60,7 @@ module cube (
   cube_port u_port_a0_s1 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[1]),
     .int_we         (int_we[1]),
     .int_addr       (int_addr[1]),
@@ -91,7 +91,7 @@ module cube (
   cube_port u_port_a0_s2 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[2]),
     .int_we         (int_we[2]),
     .int_addr       (int_addr[2]),
@@ -122,7 +122,7 @@ module cube (
   cube_port u_port_a0_s3 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[3]),
     .int_we         (int_we[3]),
     .int_addr       (int_addr[3]),
@@ -154,7 +154,7 @@ module cube (
   cube_port u_port_a1_s0 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[4]),
     .int_we         (int_we[4]),
     .int_addr       (int_addr[4]),
@@ -185,7 +185,7 @@ module cube (
   cube_port u_port_a1_s1 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[5]),
     .int_we         (int_we[5]),
     .int_addr       (int_addr[5]),
@@ -216,7 +216,7 @@ module cube (
   cube_port u_port_a1_s2 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[6]),
     .int_we         (int_we[6]),
     .int_addr       (int_addr[6]),
@@ -247,7 +247,7 @@ module cube (
   cube_port u_port_a1_s3 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[7]),
     .int_we         (int_we[7]),
     .int_addr       (int_addr[7]),
@@ -279,7 +279,7 @@ module cube (
   cube_port u_port_a2_s0 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[8]),
     .int_we         (int_we[8]),
     .int_addr       (int_addr[8]),
@@ -310,7 +310,7 @@ module cube (
   cube_port u_port_a2_s1 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[9]),
     .int_we         (int_we[9]),
     .int_addr       (int_addr[9]),
@@ -341,7 +341,7 @@ module cube (
   cube_port u_port_a2_s2 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[10]),
     .int_we         (int_we[10]),
     .int_addr       (int_addr[10]),
@@ -372,7 +372,7 @@ module cube (
   cube_port u_port_a2_s3 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[11]),
     .int_we         (int_we[11]),
     .int_addr       (int_addr[11]),
@@ -404,7 +404,7 @@ module cube (
   cube_port u_port_a3_s0 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[12]),
     .int_we         (int_we[12]),
     .int_addr       (int_addr[12]),
@@ -435,7 +435,7 @@ module cube (
   cube_port u_port_a3_s1 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[13]),
     .int_we         (int_we[13]),
     .int_addr       (int_addr[13]),
@@ -466,7 +466,7 @@ module cube (
   cube_port u_port_a3_s2 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[14]),
     .int_we         (int_we[14]),
     .int_addr       (int_addr[14]),
@@ -497,7 +497,7 @@ module cube (
   cube_port u_port_a3_s3 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req[15]),
     .int_we         (int_we[15]),
     .int_addr       (int_addr[15]),

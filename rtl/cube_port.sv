@@ -3,7 +3,7 @@
 module cube_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pass_owns_cube,
+  input  logic        owns_next,
 
   input  logic        int_req,
   input  logic        int_we,
@@ -30,12 +30,22 @@ module cube_port (
   logic [7:0]  addr;
   logic [63:0] wdata;
   logic        read_pending;
+  logic        pass_owns;
+
+  // Keep a local copy of the owner, loaded with the formatter's next value so that it switches with pass_owns_cube
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_owns <= 1'b0;
+    end else begin
+      pass_owns <= owns_next;
+    end
+  end
 
   // Select the request set
-  assign req = pass_owns_cube ? pass_req : int_req;
-  assign we = pass_owns_cube ? pass_we : int_we;
-  assign addr = pass_owns_cube ? pass_addr : int_addr;
-  assign wdata = pass_owns_cube ? pass_wdata : int_wdata;
+  assign req = pass_owns ? pass_req : int_req;
+  assign we = pass_owns ? pass_we : int_we;
+  assign addr = pass_owns ? pass_addr : int_addr;
+  assign wdata = pass_owns ? pass_wdata : int_wdata;
 
   // Register control at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin

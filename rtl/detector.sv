@@ -83,10 +83,10 @@ module detector (
   logic        rec_free;
 
   // Magnitude pipeline
-  logic [5:0]       tag_valid;
-  logic [5:0]       tag_echo;
-  logic [5:0]       tag_last;
-  logic [5:0][3:0]  tag_slot;
+  logic [6:0]       tag_valid;
+  logic [6:0]       tag_echo;
+  logic [6:0]       tag_last;
+  logic [6:0][3:0]  tag_slot;
   logic [3:0][1:0][16:0] aligned;
   logic [1:0][18:0] sum;
   logic [1:0]       above;
@@ -192,14 +192,14 @@ module detector (
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[4:0], side_req};
+      tag_valid <= {tag_valid[5:0], side_req};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_echo <= {tag_echo[4:0], scan_req};
-    tag_last <= {tag_last[4:0], sweep_last};
-    tag_slot <= {tag_slot[4:0], scan_req ? scan_slot : {sweep_word, 1'b0}};
+    tag_echo <= {tag_echo[5:0], scan_req};
+    tag_last <= {tag_last[5:0], sweep_last};
+    tag_slot <= {tag_slot[5:0], scan_req ? scan_slot : {sweep_word, 1'b0}};
   end
 
   // Sum the aligned magnitudes of the four antennas, both slots of a word at once
@@ -221,7 +221,7 @@ module detector (
   assign above[1] = (32'(sum[1]) >= threshold_scaled);
   assign pair_max = (sum[1] > sum[0]) ? sum[1] : sum[0];
   assign amp_next = (pair_max > acc_amp) ? pair_max : acc_amp;
-  assign mask_next = acc_mask | (16'(above) << tag_slot[5]);
+  assign mask_next = acc_mask | (16'(above) << tag_slot[6]);
 
   // Accumulate the sweep results of one gate
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,8 +242,8 @@ module detector (
       if (scan_state == SCAN_IDLE && summary_valid) begin
         summary_valid <= 1'b0;
       end
-      if (tag_valid[5] && !tag_echo[5]) begin
-        if (tag_last[5]) begin
+      if (tag_valid[6] && !tag_echo[6]) begin
+        if (tag_last[6]) begin
           summary_valid <= 1'b1;
           summary_gate <= acc_gate;
           summary_amp <= amp_next[17:2];
@@ -311,8 +311,8 @@ module detector (
           end
         end
         SCAN_WAIT: begin
-          if (tag_valid[5] && tag_echo[5]) begin
-            echo_value <= tag_slot[5][0] ? sum[1][17:2] : sum[0][17:2];
+          if (tag_valid[6] && tag_echo[6]) begin
+            echo_value <= tag_slot[6][0] ? sum[1][17:2] : sum[0][17:2];
             scan_state <= SCAN_ECHO;
           end
         end

@@ -6,6 +6,7 @@ module formatter (
   input  logic            dwell_done,
   output logic            pass_start,
   output logic            pass_owns_cube,
+  output logic            owns_next,
   output logic            pass_end,
 
   input  logic [3:0][3:0] exponent,
@@ -62,6 +63,9 @@ module formatter (
   assign rec_ready = (word == WORD_NEXT);
   assign accepted = out_valid && out_ready;
 
+  // Give the next owner to the cube ports, which keep their own copies of pass_owns_cube
+  assign owns_next = pass_start || (pass_owns_cube && !((word == WORD_T1) && out_ready));
+
   // Step through the report words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,11 +74,11 @@ module formatter (
       pass_end <= 1'b0;
       sequence_number <= 8'd0;
     end else begin
+      pass_owns_cube <= owns_next;
       pass_end <= 1'b0;
       case (word)
         WORD_IDLE: begin
           if (pass_start) begin
-            pass_owns_cube <= 1'b1;
             word <= WORD_H0;
           end
         end
@@ -130,7 +134,6 @@ module formatter (
         WORD_T1: begin
           if (accepted) begin
             word <= WORD_IDLE;
-            pass_owns_cube <= 1'b0;
             pass_end <= 1'b1;
             sequence_number <= sequence_number + 8'd1;
           end

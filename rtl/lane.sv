@@ -1,20 +1,16 @@
 // Butterfly and cross-spectrum lane
 
-module lane (
+module lane #(
+  parameter bit CROSS = 1'b0
+) (
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic               capture_a,
   input  logic [63:0]        word_in,
-
-  input  logic               bf_valid,
-  input  logic               bf_second,
-  input  logic               bf_last_stage,
-  input  logic               bf_trivial,
-  input  logic               bf_quarter,
-  input  logic signed [15:0] twiddle_cos,
-  input  logic signed [16:0] twiddle_cos_minus_sin,
-  input  logic signed [16:0] twiddle_cos_plus_sin,
+  input  logic               step_valid,
+  input  logic               step_second,
+  input  logic               step_last_stage,
+  input  logic [2:0]         step_twiddle,
 
   output logic               mult_free,
   input  logic               cross_valid,
@@ -30,24 +26,50 @@ module lane (
   output logic [63:0]        write_word
 );
 
-  // Operand words
-  logic [63:0] word_a;
-  logic [31:0] pend_a;
-  logic [31:0] pend_b;
-  logic [31:0] op_a;
-  logic [31:0] op_b;
+  // Step of the word on word_in and of the word before it
+  logic               word_valid;
+  logic               word_second;
+  logic               word_last_stage;
+  logic [2:0]         word_twiddle;
+  logic               prev_valid;
+  logic               prev_second;
+  logic               prev_last_stage;
+  logic [2:0]         prev_twiddle;
+  logic [63:0]        word_a;
+  logic [31:0]        pend_a;
+  logic [31:0]        pend_b;
+  logic               first_load;
+  logic               second_load;
+  logic               prev_trivial;
+
+  // Operand stage
+  logic               o_valid;
+  logic               o_second;
+  logic               o_last_stage;
+  logic [2:0]         o_twiddle;
+  logic [31:0]        o_a;
+  logic [31:0]        o_b;
+  logic               o_cross;
+  logic [2:0]         o_tag;
+  logic [31:0]        o_u;
+  logic [31:0]        o_v;
 
   // Stage 1 values and registers
-  logic signed [16:0] a_i;
-  logic signed [16:0] a_q;
-  logic signed [16:0] b_i;
-  logic signed [16:0] b_q;
-  logic signed [16:0] diff_i;
-  logic signed [16:0] diff_q;
-  logic signed [15:0] x_a_i;
-  logic signed [15:0] x_a_q;
-  logic signed [15:0] x_b_i;
-  logic signed [15:0] x_b_q;
+  logic signed [17:0] a_i;
+  logic signed [17:0] a_q;
+  logic signed [17:0] b_i;
+  logic signed [17:0] b_q;
+  logic signed [17:0] x_a_i;
+  logic signed [17:0] x_a_q;
+
+  // Only the cross-spectrum lane uses the second operand, and the halved differences keep 16 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [17:0] x_b_i;
+  logic signed [17:0] x_b_q;
+  logic signed [17:0] round_i;
+  logic signed [17:0] round_q;
+  logic signed [17:0] round_neg_i;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               s1_valid;
   logic               s1_second;
   logic               s1_last_stage;
@@ -56,14 +78,14 @@ module lane (
   logic [2:0]         s1_tag;
   logic [31:0]        s1_out_a;
   logic [31:0]        s1_out_b_trivial;
-  logic signed [17:0] s1_u_sum;
-  logic signed [16:0] s1_u_i;
-  logic signed [16:0] s1_u_q;
-  logic signed [15:0] s1_v_c;
-  logic signed [16:0] s1_v_cms;
-  logic signed [16:0] s1_v_cps;
+  logic [17:0]        s1_u_sum;
+  logic [16:0]        s1_u_i;
+  logic [16:0]        s1_u_q;
+  logic [15:0]        mult_c;
+  logic [16:0]        mult_cms;
+  logic [16:0]        mult_cps;
 
-  // Stage 2 registers
+  // Stage 2 registers, products in carry-save form
   logic               s2_valid;
   logic               s2_second;
   logic               s2_last_stage;
@@ -72,14 +94,31 @@ module lane (
   logic [2:0]         s2_tag;
   logic [31:0]        s2_out_a;
   logic [31:0]        s2_out_b_trivial;
-  logic signed [33:0] s2_k1;
-  logic signed [33:0] s2_k2;
-  logic signed [33:0] s2_k3;
 
-  // Stage 3 values and result registers
-  logic signed [34:0] rounding;
-  logic signed [32:0] sum_re;
-  logic signed [32:0] sum_im;
+  // The cosine has 16 bits, so its last Booth row and correction are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [66:0]        s2_k1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [66:0]        s2_k2;
+  logic [66:0]        s2_k3;
+
+  // Stage 3 registers, both results in carry-save form
+  logic               s3_valid;
+  logic               s3_second;
+  logic               s3_last_stage;
+  logic               s3_trivial;
+  logic               s3_cross;
+  logic [2:0]         s3_tag;
+  logic [31:0]        s3_out_a;
+  logic [31:0]        s3_out_b_trivial;
+  logic [65:0]        s3_re;
+  logic [65:0]        s3_im;
+  logic [32:0]        fixed_re;
+  logic [32:0]        fixed_im;
+
+  // Result registers
+  logic [32:0]        sum_re;
+  logic [32:0]        sum_im;
   logic               r_valid;
   logic               r_second;
   logic               r_last_stage;
@@ -87,87 +126,215 @@ module lane (
   logic [31:0]        r_out_b;
 
   // Write words
-  logic [63:0] hold_first;
-  logic [63:0] hold_second;
-  logic        hold_last_stage;
-  logic        write_phase;
+  logic [63:0]        hold;
+  logic               hold_last_stage;
+  logic [31:0]        hold_b;
+  logic               write_phase;
 
-  // Capture the first word of each pair
-  always_ff @(posedge clk) begin
-    if (capture_a) begin
-      word_a <= word_in;
+  // Add three rows in carry-save form, modulo 2^33
+  function automatic logic [65:0] compress(input logic [32:0] x, input logic [32:0] y, input logic [32:0] z);
+    logic [31:0] carry;
+    carry = (x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]);
+    return {carry, 1'b0, x ^ y ^ z};
+  endfunction
+
+  // Add five rows in carry-save form
+  function automatic logic [65:0] sum_rows(input logic [32:0] r0, input logic [32:0] r1, input logic [32:0] r2,
+                                           input logic [32:0] r3, input logic [32:0] r4);
+    logic [65:0] level_1;
+    logic [65:0] level_2;
+    level_1 = compress(r0, r1, r2);
+    level_2 = compress(level_1[32:0], level_1[65:33], r3);
+    return compress(level_2[32:0], level_2[65:33], r4);
+  endfunction
+
+  // Multiply u by v, or by -v, in radix-4 Booth rows reduced to sum and carry, modulo 2^33
+  function automatic logic [66:0] product(input logic [17:0] u, input logic [16:0] v, input logic negate);
+    logic [8:0][32:0] rows;
+    logic [32:0]      mult;
+    logic [32:0]      partial;
+    logic [8:0]       neg;
+    logic             b0;
+    logic             b1;
+    logic             b2;
+    logic             one;
+    logic             two;
+    logic [65:0]      l1_0;
+    logic [65:0]      l1_1;
+    logic [65:0]      l1_2;
+    logic [65:0]      l2_0;
+    logic [65:0]      l2_1;
+    logic [65:0]      l3_0;
+    logic [65:0]      l4_0;
+    mult = 33'(signed'(u));
+    for (int k = 0; k < 9; k++) begin
+      b0 = (k == 0) ? 1'b0 : v[2 * k - 1];
+      b1 = v[2 * k];
+      b2 = (k == 8) ? v[16] : v[2 * k + 1];
+      one = b0 ^ b1;
+      two = (b2 & ~b1 & ~b0) | (~b2 & b1 & b0);
+      neg[k] = negate ? (~b2 & (b1 | b0)) : (b2 & ~(b1 & b0));
+      partial = ({33{one}} & mult) | ({33{two}} & {mult[31:0], 1'b0});
+      rows[k] = ((partial ^ {33{neg[k]}}) << (2 * k)) | ((k > 0) ? (33'(neg[k - 1]) << (2 * k - 2)) : 33'd0);
+    end
+
+    // Reduce nine rows to two in four levels
+    l1_0 = compress(rows[0], rows[1], rows[2]);
+    l1_1 = compress(rows[3], rows[4], rows[5]);
+    l1_2 = compress(rows[6], rows[7], rows[8]);
+    l2_0 = compress(l1_0[32:0], l1_0[65:33], l1_1[32:0]);
+    l2_1 = compress(l1_1[65:33], l1_2[32:0], l1_2[65:33]);
+    l3_0 = compress(l2_0[32:0], l2_0[65:33], l2_1[32:0]);
+    l4_0 = compress(l3_0[32:0], l3_0[65:33], l2_1[65:33]);
+    return {neg[8], l4_0};
+  endfunction
+
+  // Keep the step of the word on the input and of the word before it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      prev_valid <= 1'b0;
+    end else begin
+      word_valid <= step_valid;
+      prev_valid <= word_valid;
     end
   end
 
-  // Pick butterfly operands, the second butterfly comes from the pending pair
-  assign op_a = bf_second ? pend_a : word_a[31:0];
-  assign op_b = bf_second ? pend_b : (bf_last_stage ? word_a[63:32] : word_in[31:0]);
-
   always_ff @(posedge clk) begin
-    if (bf_valid & ~bf_second) begin
-      pend_a <= bf_last_stage ? word_in[31:0] : word_a[63:32];
-      pend_b <= word_in[63:32];
-    end
+    word_second <= step_second;
+    word_last_stage <= step_last_stage;
+    word_twiddle <= step_twiddle;
+    prev_second <= word_second;
+    prev_last_stage <= word_last_stage;
+    prev_twiddle <= word_twiddle;
+    word_a <= word_in;
   end
 
-  assign a_i = 17'(signed'(op_a[15:0]));
-  assign a_q = 17'(signed'(op_a[31:16]));
-  assign b_i = 17'(signed'(op_b[15:0]));
-  assign b_q = 17'(signed'(op_b[31:16]));
-  assign diff_i = a_i - b_i;
-  assign diff_q = a_q - b_q;
+  // The first butterfly runs when the second word arrives, the second one a cycle later
+  assign first_load = word_valid & word_second;
+  assign second_load = prev_valid & prev_second;
+  assign prev_trivial = (prev_twiddle[1:0] == 2'b00);
+  assign mult_free = ~(first_load | second_load) | prev_trivial;
 
-  assign x_a_i = signed'(cross_u[15:0]);
-  assign x_a_q = signed'(cross_u[31:16]);
-  assign x_b_i = signed'(cross_v[15:0]);
-  assign x_b_q = signed'(cross_v[31:16]);
+  // Register the butterfly operands, the pending pair feeds the second butterfly
+  always_ff @(posedge clk) begin
+    pend_a <= word_last_stage ? word_in[31:0] : word_a[63:32];
+    pend_b <= word_in[63:32];
+    o_a <= second_load ? pend_a : word_a[31:0];
+    o_b <= second_load ? pend_b : (word_last_stage ? word_a[63:32] : word_in[31:0]);
+    o_second <= second_load;
+    o_last_stage <= second_load ? prev_last_stage : word_last_stage;
+    o_twiddle <= prev_twiddle;
+    o_tag <= cross_tag;
+    o_u <= cross_u;
+    o_v <= cross_v;
+  end
 
-  assign mult_free = ~bf_valid | bf_trivial;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      o_valid <= 1'b0;
+      o_cross <= 1'b0;
+    end else begin
+      o_valid <= first_load | second_load;
+      o_cross <= CROSS & cross_valid;
+    end
+  end
 
   // Stage 1: halved sum, trivial rotation and multiplier operands
+  assign a_i = 18'(signed'(o_a[15:0]));
+  assign a_q = 18'(signed'(o_a[31:16]));
+  assign b_i = 18'(signed'(o_b[15:0]));
+  assign b_q = 18'(signed'(o_b[31:16]));
+  assign x_a_i = 18'(signed'(o_u[15:0]));
+  assign x_a_q = 18'(signed'(o_u[31:16]));
+  assign x_b_i = 18'(signed'(o_v[15:0]));
+  assign x_b_q = 18'(signed'(o_v[31:16]));
+
+  // Twiddle index 4 multiplies by -j, and -floor(x / 2) is floor((1 - x) / 2)
+  assign round_i = (a_i - b_i + 18'sd1) >>> 1;
+  assign round_q = (a_q - b_q + 18'sd1) >>> 1;
+  assign round_neg_i = (b_i - a_i + 18'sd1) >>> 1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_cross <= 1'b0;
     end else begin
-      s1_valid <= bf_valid;
-      s1_cross <= cross_valid;
+      s1_valid <= o_valid;
+      s1_cross <= o_cross;
     end
   end
 
-  // Twiddle index 4 multiplies by -j, and floor((1 - x) / 2) is -floor(x / 2)
   always_ff @(posedge clk) begin
-    s1_second <= bf_second;
-    s1_last_stage <= bf_last_stage;
-    s1_trivial <= bf_trivial;
-    s1_tag <= cross_tag;
-    s1_out_a[15:0] <= 16'((18'(a_i) + 18'(b_i) + 18'sd1) >>> 1);
-    s1_out_a[31:16] <= 16'((18'(a_q) + 18'(b_q) + 18'sd1) >>> 1);
-    if (bf_quarter) begin
-      s1_out_b_trivial[15:0] <= 16'((18'(diff_q) + 18'sd1) >>> 1);
-      s1_out_b_trivial[31:16] <= 16'(-(18'(diff_i) >>> 1));
+    s1_second <= o_second;
+    s1_last_stage <= o_last_stage;
+    s1_trivial <= (o_twiddle[1:0] == 2'b00);
+    s1_tag <= o_tag;
+    s1_out_a[15:0] <= 16'((a_i + b_i + 18'sd1) >>> 1);
+    s1_out_a[31:16] <= 16'((a_q + b_q + 18'sd1) >>> 1);
+    if (o_twiddle[2]) begin
+      s1_out_b_trivial <= {16'(round_neg_i), 16'(round_q)};
     end else begin
-      s1_out_b_trivial[15:0] <= 16'((18'(diff_i) + 18'sd1) >>> 1);
-      s1_out_b_trivial[31:16] <= 16'((18'(diff_q) + 18'sd1) >>> 1);
+      s1_out_b_trivial <= {16'(round_q), 16'(round_i)};
     end
-    if (cross_valid) begin
+    if (o_cross) begin
       s1_u_i <= 17'(x_a_i);
       s1_u_q <= 17'(x_a_q);
-      s1_u_sum <= 18'(x_a_i) + 18'(x_a_q);
-      s1_v_c <= x_b_i;
-      s1_v_cms <= 17'(x_b_i) - 17'(x_b_q);
-      s1_v_cps <= 17'(x_b_i) + 17'(x_b_q);
+      s1_u_sum <= x_a_i + x_a_q;
     end else begin
-      s1_u_i <= diff_i;
-      s1_u_q <= diff_q;
-      s1_u_sum <= 18'(diff_i) + 18'(diff_q);
-      s1_v_c <= twiddle_cos;
-      s1_v_cms <= twiddle_cos_minus_sin;
-      s1_v_cps <= twiddle_cos_plus_sin;
+      s1_u_i <= 17'(a_i - b_i);
+      s1_u_q <= 17'(a_q - b_q);
+      s1_u_sum <= a_i + a_q - b_i - b_q;
     end
   end
 
-  // Stage 2: three products, C (uI + uQ), uQ (C - S) and uI (C + S)
+  // Only the cross-spectrum lane registers data multipliers, the others look the twiddle up
+  if (CROSS) begin : g_cross
+    logic signed [15:0] rom_c;
+    logic signed [16:0] rom_cms;
+    logic signed [16:0] rom_cps;
+    logic [15:0]        s1_v_c;
+    logic [16:0]        s1_v_cms;
+    logic [16:0]        s1_v_cps;
+
+    twiddle_rom u_twiddle (
+      .index         (o_twiddle),
+      .cosine        (rom_c),
+      .cos_minus_sin (rom_cms),
+      .cos_plus_sin  (rom_cps)
+    );
+
+    always_ff @(posedge clk) begin
+      if (o_cross) begin
+        s1_v_c <= 16'(x_b_i);
+        s1_v_cms <= 17'(x_b_i - x_b_q);
+        s1_v_cps <= 17'(x_b_i + x_b_q);
+      end else begin
+        s1_v_c <= rom_c;
+        s1_v_cms <= rom_cms;
+        s1_v_cps <= rom_cps;
+      end
+    end
+
+    assign mult_c = s1_v_c;
+    assign mult_cms = s1_v_cms;
+    assign mult_cps = s1_v_cps;
+  end else begin : g_plain
+    logic [2:0] s1_twiddle;
+
+    always_ff @(posedge clk) begin
+      s1_twiddle <= o_twiddle;
+    end
+
+    twiddle_rom u_twiddle (
+      .index         (s1_twiddle),
+      .cosine        (mult_c),
+      .cos_minus_sin (mult_cms),
+      .cos_plus_sin  (mult_cps)
+    );
+  end
+
+  // Stage 2: C (uI + uQ), -uQ (C - S) and -uI (C + S) as partial product sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -185,45 +352,65 @@ module lane (
     s2_tag <= s1_tag;
     s2_out_a <= s1_out_a;
     s2_out_b_trivial <= s1_out_b_trivial;
-    s2_k1 <= 34'(s1_u_sum * s1_v_c);
-    s2_k2 <= 34'(s1_u_q * s1_v_cms);
-    s2_k3 <= 34'(s1_u_i * s1_v_cps);
+    s2_k1 <= product(s1_u_sum, 17'(signed'(mult_c)), 1'b0);
+    s2_k2 <= product(18'(signed'(s1_u_q)), mult_cms, 1'b1);
+    s2_k3 <= product(18'(signed'(s1_u_i)), mult_cps, 1'b1);
   end
 
-  // Stage 3: uI C + uQ S and uQ C - uI S, rounded for the butterfly
-  assign rounding = s2_cross ? 35'sd0 : 35'sd16384;
-  assign sum_re = 33'(35'(s2_k1) - 35'(s2_k2) + rounding);
-  assign sum_im = 33'(35'(s2_k1) - 35'(s2_k3) + rounding);
+  // Stage 3: k1 - k2 and k1 - k3 with the Booth corrections and the butterfly rounding
+  assign fixed_re = {16'd0, s2_k2[66], 1'b0, ~s2_cross, 14'd0};
+  assign fixed_im = {16'd0, s2_k3[66], 1'b0, ~s2_cross, 14'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_cross <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_cross <= s2_cross;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_second <= s2_second;
+    s3_last_stage <= s2_last_stage;
+    s3_trivial <= s2_trivial;
+    s3_tag <= s2_tag;
+    s3_out_a <= s2_out_a;
+    s3_out_b_trivial <= s2_out_b_trivial;
+    s3_re <= sum_rows(s2_k1[32:0], s2_k1[65:33], s2_k2[32:0], s2_k2[65:33], fixed_re);
+    s3_im <= sum_rows(s2_k1[32:0], s2_k1[65:33], s2_k3[32:0], s2_k3[65:33], fixed_im);
+  end
+
+  // Stage 4: final additions, rounded for the butterfly
+  assign sum_re = s3_re[32:0] + s3_re[65:33];
+  assign sum_im = s3_im[32:0] + s3_im[65:33];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
       cross_res_valid <= 1'b0;
     end else begin
-      r_valid <= s2_valid;
-      cross_res_valid <= s2_cross;
+      r_valid <= s3_valid;
+      cross_res_valid <= s3_cross;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_second <= s2_second;
-    r_last_stage <= s2_last_stage;
-    r_out_a <= s2_out_a;
-    r_out_b <= s2_trivial ? s2_out_b_trivial : {sum_im[30:15], sum_re[30:15]};
-    cross_res_tag <= s2_tag;
+    r_second <= s3_second;
+    r_last_stage <= s3_last_stage;
+    r_out_a <= s3_out_a;
+    r_out_b <= s3_trivial ? s3_out_b_trivial : {sum_im[30:15], sum_re[30:15]};
+    cross_res_tag <= s3_tag;
     cross_res_re <= sum_re;
     cross_res_im <= sum_im;
   end
 
-  // Hold both butterflies of a pair for the two write words
+  // Delay the butterflies for the two write words
   always_ff @(posedge clk) begin
-    if (r_valid & ~r_second) begin
-      hold_first <= {r_out_b, r_out_a};
-    end
-    if (r_valid & r_second) begin
-      hold_second <= {r_out_b, r_out_a};
-      hold_last_stage <= r_last_stage;
-    end
+    hold <= {r_out_b, r_out_a};
+    hold_last_stage <= r_last_stage;
+    hold_b <= hold[63:32];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,15 +425,15 @@ module lane (
   always_comb begin
     if (write_phase) begin
       if (hold_last_stage) begin
-        write_word = hold_second;
+        write_word = hold;
       end else begin
-        write_word = {hold_second[63:32], hold_first[63:32]};
+        write_word = {hold[63:32], hold_b};
       end
     end else begin
       if (r_last_stage) begin
-        write_word = hold_first;
+        write_word = hold;
       end else begin
-        write_word = {r_out_a, hold_first[31:0]};
+        write_word = {r_out_a, hold[31:0]};
       end
     end
   end

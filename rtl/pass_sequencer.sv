@@ -21,16 +21,11 @@ module pass_sequencer #(
   output logic [15:0][63:0]         pass_wdata,
   input  logic [15:0][63:0]         cube_rdata,
 
-  output logic [N_LANES-1:0]        lane_capture_a,
   output logic [N_LANES-1:0][63:0]  lane_word,
-  output logic [N_LANES-1:0]        lane_bf_valid,
-  output logic                      lane_second,
-  output logic                      lane_last_stage,
-  output logic                      lane_trivial,
-  output logic                      lane_quarter,
-  output logic signed [15:0]        twiddle_cos,
-  output logic signed [16:0]        twiddle_cos_minus_sin,
-  output logic signed [16:0]        twiddle_cos_plus_sin,
+  output logic [N_LANES-1:0]        lane_step_valid,
+  output logic                      lane_step_second,
+  output logic                      lane_step_last_stage,
+  output logic [2:0]                lane_step_twiddle,
   input  logic [N_LANES-1:0][63:0]  lane_write_word
 );
 
@@ -39,9 +34,8 @@ module pass_sequencer #(
   localparam int BATCH_ITEMS = 2 * N_LANES;
   localparam int BATCHES = (ITEMS + BATCH_ITEMS - 1) / BATCH_ITEMS;
   localparam int POSITIONS = 64 * BATCHES;
-  localparam int WRITE_DELAY = 10;
+  localparam int WRITE_DELAY = 12;
   localparam int LAST_COUNT = POSITIONS + WRITE_DELAY - 1;
-  localparam int DONE_OFFSET = WRITE_DELAY + 1;
 
   typedef struct packed {
     logic [3:0]         valid;
@@ -56,14 +50,6 @@ module pass_sequencer #(
   } step_t;
 
   typedef struct packed {
-    logic [3:0]         valid;
-    logic [3:0][6:0]    gate;
-    logic [1:0]         strip;
-    logic               half;
-  } write_step_t;
-
-  typedef struct packed {
-    logic               any;
     logic [N_LANES-1:0] lane_valid;
     logic [1:0]         first;
     logic [1:0]         strip;
@@ -75,48 +61,63 @@ module pass_sequencer #(
   logic        busy;
   logic [13:0] count;
   logic        finished;
-  logic [13:0] write_position;
-  logic [7:0]  done_batches;
-  logic [9:0]  done_items;
-  logic [7:0]  done_gates;
-  step_t       read_next;
 
-  // The write side takes only the addresses from its decoded step
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Schedule pointers, one for reads and one for writes
+  logic        read_run;
+  logic [5:0]  read_low;
+  logic [9:0]  read_base;
+  logic [9:0]  read_base_half;
+  logic        write_run;
+  logic [5:0]  write_low;
+  logic [9:0]  write_base;
+  logic [9:0]  write_base_half;
+  step_t       read_next;
   step_t       write_next;
+  logic [7:0]  done_gates;
+
+  // Registered steps, the write step keeps only what the requests need
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       read_step;
+  step_t       write_step;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  step_t       read_step;
-  write_step_t write_step;
+  // Request sets for the coming cycle
+  logic [3:0]       read_valid;
+  logic [3:0]       write_valid;
+  logic [3:0][6:0]  read_gate;
+  logic [3:0][6:0]  write_gate;
+  logic [3:0]       read_strip_hot;
+  logic [3:0]       write_strip_hot;
+  logic [15:0]      req_next;
+  logic [15:0]      we_next;
+  logic [15:0][7:0] addr_next;
+  logic [3:0][63:0] wdata_next;
   logic [3:0][63:0] write_data;
+
+  // Read return
   lane_step_t  lane_step;
   lane_step_t  delay_1;
   lane_step_t  delay_2;
   lane_step_t  delay_3;
-  lane_step_t  delay_4;
 
-  // The last delay stage feeds only the butterfly controls
+  // The last delay stage feeds only the lane steps
   /* verilator lint_off UNUSEDSIGNAL */
-  lane_step_t  delay_5;
+  lane_step_t  delay_4;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][63:0] channel;
+  logic [N_LANES-1:0][1:0] channel_antenna;
+  logic [N_LANES-1:0][1:0] channel_strip;
   logic [1:0]  side_strip_1;
   logic [1:0]  side_strip_2;
   logic [1:0]  side_strip_3;
-  logic [3:0]  read_strip_hot;
-  logic [3:0]  write_strip_hot;
-  logic [3:0]  read_valid;
-  logic [3:0]  write_valid;
-  logic [3:0][6:0] read_gate;
-  logic [3:0][6:0] write_gate;
+  logic [3:0][1:0] side_select;
 
-  // Decode one schedule position
-  function automatic step_t decode(input logic [13:0] position, input logic active);
+  // Decode one schedule position from its place in the batch and the batch's first item, which covers the half
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic step_t decode(input logic [5:0] position, input logic [9:0] item0, input logic active);
     step_t      step;
     logic [1:0] stage;
     logic [1:0] op;
     logic       second;
-    logic [9:0] item0;
     logic [9:0] item;
     logic [1:0] lane;
     logic [N_LANES-1:0] lane_valid;
@@ -125,7 +126,6 @@ module pass_sequencer #(
     stage = position[5:4];
     op = position[2:1];
     second = position[0];
-    item0 = 10'(BATCH_ITEMS * position[13:6]) + 10'(position[3] ? N_LANES : 0);
     step = '0;
     step.first = item0[1:0];
     step.second = second;
@@ -142,35 +142,33 @@ module pass_sequencer #(
     step.lane_valid = lane_valid;
     step.valid = valid;
     step.gate = gate;
+
+    // Order the operations of each stage so that writes, twelve positions behind, never meet a read
     case (stage)
       2'd0: begin
-        step.strip = {second, op[0]};
-        step.half = op[1];
-        step.twiddle = {op[0], op[1], second};
+        step.strip = {second, op[1]};
+        step.half = op[0];
+        step.twiddle = {op[1], op[0], second};
       end
       2'd1: begin
-        step.strip = {op[0], second};
-        step.half = op[1];
-        step.twiddle = {op[1], second, 1'b0};
+        step.strip = {op[1], second};
+        step.half = op[0];
+        step.twiddle = {op[0], second, 1'b0};
       end
       2'd2: begin
-        step.strip = {op[0], op[1]};
+        step.strip = op;
         step.half = second;
         step.twiddle = {second, 2'b00};
       end
       default: begin
-        case (op)
-          2'd0: step.strip = 2'd2;
-          2'd1: step.strip = 2'd1;
-          2'd2: step.strip = 2'd0;
-          default: step.strip = 2'd3;
-        endcase
+        step.strip = {op[0], op[1]};
         step.half = second;
         step.twiddle = 3'd0;
       end
     endcase
     return step;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Count schedule positions, writes trail reads by a fixed delay
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,32 +176,73 @@ module pass_sequencer #(
       busy <= 1'b0;
       finished <= 1'b0;
       count <= '0;
+      read_run <= 1'b0;
+      write_run <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
       finished <= 1'b0;
       count <= '0;
+      read_run <= 1'b1;
+      write_run <= 1'b0;
     end else if (busy) begin
       count <= count + 14'd1;
+      if (count == 14'(POSITIONS - 1)) begin
+        read_run <= 1'b0;
+      end
+      if (count == 14'(WRITE_DELAY - 1)) begin
+        write_run <= 1'b1;
+      end
       if (count == 14'(LAST_COUNT)) begin
         busy <= 1'b0;
         finished <= 1'b1;
+        write_run <= 1'b0;
       end
     end
   end
 
-  assign write_position = count - 14'(WRITE_DELAY);
-  assign read_next = decode(count, busy && (count < 14'(POSITIONS)));
-  assign write_next = decode(write_position, busy && (count >= 14'(WRITE_DELAY)));
+  // Step the pointers, each batch moves the first item on by two per lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_low <= '0;
+      read_base <= '0;
+      read_base_half <= '0;
+      write_low <= '0;
+      write_base <= '0;
+      write_base_half <= '0;
+    end else if (start) begin
+      read_low <= '0;
+      read_base <= '0;
+      read_base_half <= 10'(N_LANES);
+      write_low <= '0;
+      write_base <= '0;
+      write_base_half <= 10'(N_LANES);
+    end else begin
+      if (read_run) begin
+        read_low <= read_low + 6'd1;
+        if (read_low == 6'd63) begin
+          read_base <= read_base + 10'(BATCH_ITEMS);
+          read_base_half <= read_base_half + 10'(BATCH_ITEMS);
+        end
+      end
+      if (write_run) begin
+        write_low <= write_low + 6'd1;
+        if (write_low == 6'd63) begin
+          write_base <= write_base + 10'(BATCH_ITEMS);
+          write_base_half <= write_base_half + 10'(BATCH_ITEMS);
+        end
+      end
+    end
+  end
 
-  // Report gates whose last write has been presented
-  assign done_batches = 8'((count - 14'(DONE_OFFSET)) >> 6);
-  assign done_items = 10'(BATCH_ITEMS * done_batches);
+  assign read_next = decode(read_low, read_low[3] ? read_base_half : read_base, read_run);
+  assign write_next = decode(write_low, write_low[3] ? write_base_half : write_base, write_run);
 
+  // Report gates whose last write has been presented, the batch under way is not yet complete
   always_comb begin
     if (finished) begin
       done_gates = 8'd128;
-    end else if (busy && (count >= 14'(DONE_OFFSET))) begin
-      done_gates = (done_items >= 10'(ITEMS)) ? 8'd128 : {1'b0, done_items[8:2]};
+    end else if (write_run) begin
+      done_gates = {1'b0, write_base[8:2]};
     end else begin
       done_gates = 8'd0;
     end
@@ -220,24 +259,13 @@ module pass_sequencer #(
     end
   end
 
-  // Register the requests of the coming cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_step <= '0;
       write_step <= '0;
     end else begin
       read_step <= read_next;
-      write_step.valid <= write_next.valid;
-      write_step.gate <= write_next.gate;
-      write_step.strip <= write_next.strip;
-      write_step.half <= write_next.half;
-    end
-  end
-
-  // Take each antenna's write word from the lane that served it, on the clock that stops outside a pass
-  always_ff @(posedge data_clk) begin
-    for (int a = 0; a < 4; a++) begin
-      write_data[a] <= lane_write_word[2'(2'(a) - write_next.first)];
+      write_step <= write_next;
     end
   end
 
@@ -247,29 +275,64 @@ module pass_sequencer #(
   assign read_gate = read_step.gate;
   assign write_gate = write_step.gate;
 
-  // Build the sixteen request sets
+  // Build the sixteen request sets of the next cycle
   always_comb begin
     read_strip_hot = 4'b0001 << read_step.strip;
     write_strip_hot = 4'b0001 << write_step.strip;
     side_free = ~((|read_valid ? read_strip_hot : 4'b0000) | (|write_valid ? write_strip_hot : 4'b0000));
     for (int a = 0; a < 4; a++) begin
       for (int j = 0; j < 4; j++) begin
-        pass_we[4 * a + j] = write_valid[a] && write_strip_hot[j];
-        pass_req[4 * a + j] = pass_we[4 * a + j] || (read_valid[a] && read_strip_hot[j]) || (side_req && (side_strip == 2'(j)));
-        pass_wdata[4 * a + j] = write_data[a];
-        if (pass_we[4 * a + j]) begin
-          pass_addr[4 * a + j] = {write_gate[a], write_step.half};
+        we_next[4 * a + j] = write_valid[a] && write_strip_hot[j];
+        req_next[4 * a + j] = we_next[4 * a + j] || (read_valid[a] && read_strip_hot[j]) || (side_req && (side_strip == 2'(j)));
+        if (we_next[4 * a + j]) begin
+          addr_next[4 * a + j] = {write_gate[a], write_step.half};
         end else if (read_valid[a] && read_strip_hot[j]) begin
-          pass_addr[4 * a + j] = {read_gate[a], read_step.half};
+          addr_next[4 * a + j] = {read_gate[a], read_step.half};
         end else begin
-          pass_addr[4 * a + j] = side_addr;
+          addr_next[4 * a + j] = side_addr;
         end
       end
     end
   end
 
-  // Delay the read step to the lanes
-  assign lane_step.any = |read_step.valid;
+  // Take each antenna's write word from the lane that served it
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      wdata_next[a] = lane_write_word[0];
+      for (int l = 1; l < N_LANES; l++) begin
+        if (2'(2'(a) - write_step.first) == 2'(l)) begin
+          wdata_next[a] = lane_write_word[l];
+        end
+      end
+    end
+  end
+
+  // Register every request at the sequencer so that the ports see flip-flops only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_req <= '0;
+      pass_we <= '0;
+    end else begin
+      pass_req <= req_next;
+      pass_we <= we_next;
+    end
+  end
+
+  // Address and data stop with the clock outside a pass, the ports ignore them then
+  always_ff @(posedge data_clk) begin
+    pass_addr <= addr_next;
+    write_data <= wdata_next;
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      for (int j = 0; j < 4; j++) begin
+        pass_wdata[4 * a + j] = write_data[a];
+      end
+    end
+  end
+
+  // Delay the read step to the read data
   assign lane_step.lane_valid = read_step.lane_valid;
   assign lane_step.first = read_step.first;
   assign lane_step.strip = read_step.strip;
@@ -283,52 +346,47 @@ module pass_sequencer #(
       delay_2 <= '0;
       delay_3 <= '0;
       delay_4 <= '0;
-      delay_5 <= '0;
     end else begin
       delay_1 <= lane_step;
       delay_2 <= delay_1;
       delay_3 <= delay_2;
       delay_4 <= delay_3;
-      delay_5 <= delay_4;
     end
   end
 
-  // Register the lane read data at the channel mouth
-  always_ff @(posedge data_clk) begin
-    for (int a = 0; a < 4; a++) begin
-      channel[a] <= cube_rdata[4 * a + 32'(delay_3.strip)];
-    end
-  end
-
-  always_comb begin
+  // Keep one copy of the read data select per lane
+  always_ff @(posedge clk) begin
     for (int l = 0; l < N_LANES; l++) begin
-      lane_word[l] = channel[2'(delay_4.first + 2'(l))];
+      channel_antenna[l] <= delay_3.first + 2'(l);
+      channel_strip[l] <= delay_3.strip;
     end
-    lane_capture_a = delay_4.lane_valid & {N_LANES{!delay_4.second}};
-    lane_bf_valid = delay_5.lane_valid;
-    lane_second = delay_5.second;
-    lane_last_stage = delay_5.last_stage;
-    lane_trivial = (delay_5.twiddle[1:0] == 2'b00);
-    lane_quarter = delay_5.twiddle[2];
   end
 
-  twiddle_rom u_twiddle (
-    .index         (delay_5.twiddle),
-    .cosine        (twiddle_cos),
-    .cos_minus_sin (twiddle_cos_minus_sin),
-    .cos_plus_sin  (twiddle_cos_plus_sin)
-  );
+  // Register each lane's word straight from the port read registers
+  always_ff @(posedge data_clk) begin
+    for (int l = 0; l < N_LANES; l++) begin
+      lane_word[l] <= cube_rdata[{channel_antenna[l], channel_strip[l]}];
+    end
+  end
 
-  // Side reads return four cycles after the request
+  assign lane_step_valid = delay_4.lane_valid;
+  assign lane_step_second = delay_4.second;
+  assign lane_step_last_stage = delay_4.last_stage;
+  assign lane_step_twiddle = delay_4.twiddle;
+
+  // Side reads return five cycles after the request
   always_ff @(posedge clk) begin
     side_strip_1 <= side_strip;
     side_strip_2 <= side_strip_1;
     side_strip_3 <= side_strip_2;
+    for (int a = 0; a < 4; a++) begin
+      side_select[a] <= side_strip_3;
+    end
   end
 
   always_ff @(posedge data_clk) begin
     for (int a = 0; a < 4; a++) begin
-      side_word[a] <= cube_rdata[4 * a + 32'(side_strip_3)];
+      side_word[a] <= cube_rdata[4 * a + 32'(side_select[a])];
     end
   end
 

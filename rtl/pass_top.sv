@@ -54,17 +54,13 @@ module pass_top #(
 
   // Sequencer to lanes
   logic [7:0]               gates_done;
-  logic [N_LANES-1:0]       lane_capture_a;
   logic [N_LANES-1:0][63:0] lane_word;
-  logic [N_LANES-1:0]       lane_bf_valid;
-  logic                     lane_second;
-  logic                     lane_last_stage;
-  logic                     lane_trivial;
-  logic                     lane_quarter;
-  logic signed [15:0]       twiddle_cos;
-  logic signed [16:0]       twiddle_cos_minus_sin;
-  logic signed [16:0]       twiddle_cos_plus_sin;
+  logic [N_LANES-1:0]       lane_step_valid;
+  logic                     lane_step_second;
+  logic                     lane_step_last_stage;
+  logic [2:0]               lane_step_twiddle;
   logic [N_LANES-1:0][63:0] lane_write_word;
+  logic                     owns_next;
 
   // Only lane 0 runs cross-spectrum operations, the other lanes leave these outputs idle
   /* verilator lint_off UNUSEDSIGNAL */
@@ -121,7 +117,7 @@ module pass_top #(
   cube u_cube (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_owns_cube (pass_owns_cube),
+    .owns_next      (owns_next),
     .int_req        (int_req),
     .int_we         (int_we),
     .int_addr       (int_addr),
@@ -151,16 +147,11 @@ module pass_top #(
     .pass_addr       (pass_addr),
     .pass_wdata      (pass_wdata),
     .cube_rdata      (cube_rdata),
-    .lane_capture_a  (lane_capture_a),
-    .lane_word       (lane_word),
-    .lane_bf_valid   (lane_bf_valid),
-    .lane_second     (lane_second),
-    .lane_last_stage (lane_last_stage),
-    .lane_trivial    (lane_trivial),
-    .lane_quarter    (lane_quarter),
-    .twiddle_cos           (twiddle_cos),
-    .twiddle_cos_minus_sin (twiddle_cos_minus_sin),
-    .twiddle_cos_plus_sin  (twiddle_cos_plus_sin),
+    .lane_word            (lane_word),
+    .lane_step_valid      (lane_step_valid),
+    .lane_step_second     (lane_step_second),
+    .lane_step_last_stage (lane_step_last_stage),
+    .lane_step_twiddle    (lane_step_twiddle),
     .lane_write_word (lane_write_word)
   );
 
@@ -172,19 +163,16 @@ module pass_top #(
 
   // Lanes, only lane 0 takes cross-spectrum operations
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
-    lane u_lane (
+    lane #(
+      .CROSS (l == 0)
+    ) u_lane (
       .clk             (lane_clk),
       .rst_n           (rst_n),
-      .capture_a       (lane_capture_a[l]),
       .word_in         (lane_word[l]),
-      .bf_valid        (lane_bf_valid[l]),
-      .bf_second       (lane_second),
-      .bf_last_stage   (lane_last_stage),
-      .bf_trivial      (lane_trivial),
-      .bf_quarter      (lane_quarter),
-      .twiddle_cos           (twiddle_cos),
-      .twiddle_cos_minus_sin (twiddle_cos_minus_sin),
-      .twiddle_cos_plus_sin  (twiddle_cos_plus_sin),
+      .step_valid      (lane_step_valid[l]),
+      .step_second     (lane_step_second),
+      .step_last_stage (lane_step_last_stage),
+      .step_twiddle    (lane_step_twiddle),
       .mult_free       (lane_mult_free[l]),
       .cross_valid     (lane_op_valid[l]),
       .cross_tag       (lane_op_tag[l]),
@@ -258,6 +246,7 @@ module pass_top #(
     .dwell_done        (dwell_done),
     .pass_start        (pass_start),
     .pass_owns_cube    (pass_owns_cube),
+    .owns_next         (owns_next),
     .pass_end          (pass_end),
     .exponent          (exponent),
     .abandoned_count   (abandoned_count),
