@@ -29,7 +29,6 @@ module cube_port (
   logic        we;
   logic [7:0]  addr;
   logic [63:0] wdata;
-  logic        read_pending;
   logic        pass_owns;
 
   // Keep a local copy of the owner, loaded with the formatter's next value so that it switches with pass_owns_cube
@@ -66,19 +65,11 @@ module cube_port (
     sram_wdata <= wdata;
   end
 
-  // Capture read data the cycle after the macro samples the read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= sram_ren;
-    end
-  end
-
+  // Capture the macro output in every cycle
+  // The macro holds A_DOUT from one read until the next, so the register needs no
+  // enable, which keeps a load mux off the SRAM read path.
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= sram_rdata;
-    end
+    rdata <= sram_rdata;
   end
 
 endmodule
