@@ -203,9 +203,13 @@ module packet_parser (
   end
 
   // payload staging
+  // Decode the word index rather than write at a variable offset. The netlist form of a variable
+  // part-select write is a shift by a negative amount, which Verilator simulates wrongly.
   always_ff @(posedge clk) begin
-    if (pop && word_tag && armed && packet_open) begin
-      cfg_payload[packet_index*16 +: 16] <= word_data;
+    for (int w = 0; w < 12; w++) begin
+      if (pop && word_tag && armed && packet_open && packet_index == 4'(w)) begin
+        cfg_payload[16*w +: 16] <= word_data;
+      end
     end
     if (pop && !word_tag && armed && pulse_open) begin
       smp_i <= word_data[7:0];
