@@ -40,3 +40,58 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Port budgets that the locked limits leave to the implementation
+# Scan pins get 40% of the mode's core period outside the chip
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.963]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.963]
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+
+# The buses keep their operating budgets during scan shift
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 25.0]
+load_ff = 10000
+
+# Static and asynchronous pins driven from the board
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
