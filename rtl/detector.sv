@@ -38,8 +38,11 @@ module detector (
     SCAN_NEXT,
     SCAN_READ,
     SCAN_WAIT,
-    SCAN_ECHO
+    SCAN_ECHO,
+    SCAN_SKIP
   } scan_state_t;
+
+  logic            clear;
 
   // Pass settings
   logic [3:0]      exponent_max;
@@ -48,7 +51,9 @@ module detector (
   logic [3:0]      scale_count;
   logic [31:0]     scale_value;
   logic            scale_sticky;
-  logic [31:0]     threshold_scaled;
+  logic [18:0]     threshold_low;
+  logic            threshold_fits;
+  logic            threshold_carry;
 
   // Amplitude sweep
   logic [7:0]  sweep_gate;
@@ -79,29 +84,86 @@ module detector (
   logic        scan_req;
   logic [15:0] echo_value;
   logic [4:0]  scan_count;
+  logic [4:0]  skip_count;
   logic [16:0] not_sent_next;
   logic        rec_free;
 
+  // Record queue
+  logic        record_push;
+  logic        record_pop;
+  logic [2:0]  record_write;
+  logic [2:0]  record_read;
+  logic [3:0]  record_count;
+  logic        record_echo [8];
+  logic [6:0]  record_gate [8];
+  logic [3:0]  record_bin [8];
+  logic [15:0] record_value [8];
+
   // Magnitude pipeline
-  logic [6:0]       tag_valid;
-  logic [6:0]       tag_echo;
-  logic [6:0]       tag_last;
-  logic [6:0][3:0]  tag_slot;
+  logic [8:0]       tag_valid;
+  logic [8:0]       tag_echo;
+  logic [8:0]       tag_last;
+  logic [8:0][3:0]  tag_slot;
+  logic [3:0][1:0][16:0] magnitude;
   logic [3:0][1:0][16:0] aligned;
   logic [1:0][18:0] sum;
   logic [1:0]       above;
+
+  // Only the carry out of the threshold compare is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][19:0] compare;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [18:0]      pair_max;
+  logic [15:0]      pick;
   logic [18:0]      amp_next;
   logic [15:0]      mask_next;
 
-  // Add |I| and |Q| in one adder, the two negation increments enter as carries
-  function automatic logic [16:0] magnitude_of(input logic [31:0] value);
-    logic [15:0] ones_i;
-    logic [15:0] ones_q;
-    ones_i = value[15:0] ^ {16{value[15]}};
-    ones_q = value[31:16] ^ {16{value[31]}};
-    return 17'(ones_i) + 17'(ones_q) + 17'(value[15]) + 17'(value[31]);
+  // Add two 19-bit values, the upper half selected by the lower carry, with the carry out on top
+  function automatic logic [19:0] add_19(input logic [18:0] x, input logic [18:0] y, input logic carry);
+    logic [10:0] low;
+    logic [9:0]  high_0;
+    logic [9:0]  high_1;
+    low = 11'(x[9:0]) + 11'(y[9:0]) + 11'(carry);
+    high_0 = 10'(x[18:10]) + 10'(y[18:10]);
+    high_1 = 10'(x[18:10]) + 10'(y[18:10]) + 10'd1;
+    return {low[10] ? high_1 : high_0, low[9:0]};
   endfunction
+
+  // Add |I| and |Q| in one adder, the two negation increments enter as a row bit and the carry
+  function automatic logic [16:0] magnitude_of(input logic [31:0] value);
+    logic [16:0] ones_i;
+    logic [16:0] ones_q;
+    logic [16:0] half_sum;
+    logic [16:0] half_carry;
+    ones_i = 17'(value[15:0] ^ {16{value[15]}});
+    ones_q = 17'(value[31:16] ^ {16{value[31]}});
+    half_sum = ones_i ^ ones_q;
+    half_carry = {ones_i[15:0] & ones_q[15:0], value[31]};
+    return 17'(add_19(19'(half_sum), 19'(half_carry), value[15]));
+  endfunction
+
+  // Add four aligned magnitudes through one carry-save level
+  function automatic logic [18:0] sum_of(input logic [16:0] w, input logic [16:0] x, input logic [16:0] y,
+                                         input logic [16:0] z);
+    logic [18:0] s1;
+    logic [18:0] c1;
+    logic [18:0] s2;
+    logic [18:0] c2;
+    s1 = 19'(w) ^ 19'(x) ^ 19'(y);
+    c1 = {(19'(w) & 19'(x)) | (19'(w) & 19'(y)) | (19'(x) & 19'(y))} << 1;
+    s2 = s1 ^ c1 ^ 19'(z);
+    c2 = {(s1 & c1) | (s1 & 19'(z)) | (c1 & 19'(z))} << 1;
+    return 19'(add_19(s2, c2, 1'b0));
+  endfunction
+
+  // Clear the detector a cycle after the pass start, which takes the wide clear off the start decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= start;
+    end
+  end
 
   // Derive the alignment shifts and the threshold on the S scale
   always_comb begin
@@ -120,15 +182,18 @@ module detector (
   end
 
   // Divide the threshold by 2^E one bit a cycle at the pass start, rounding up
+  // Keep the rounding bit apart so that the compare absorbs it as its carry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_load <= 1'b0;
       scale_count <= 4'd0;
       scale_value <= 32'd0;
       scale_sticky <= 1'b0;
-      threshold_scaled <= 32'd0;
+      threshold_low <= 19'd0;
+      threshold_fits <= 1'b0;
+      threshold_carry <= 1'b0;
     end else begin
-      scale_load <= start;
+      scale_load <= clear;
       if (scale_load) begin
         scale_count <= exponent_max;
         scale_value <= threshold;
@@ -138,7 +203,9 @@ module detector (
         scale_value <= scale_value >> 1;
         scale_sticky <= scale_sticky | scale_value[0];
       end
-      threshold_scaled <= scale_value + 32'(scale_sticky);
+      threshold_low <= ~scale_value[18:0];
+      threshold_fits <= (scale_value[31:19] == 13'd0);
+      threshold_carry <= ~scale_sticky;
     end
   end
 
@@ -176,7 +243,7 @@ module detector (
     if (!rst_n) begin
       sweep_gate <= 8'd0;
       sweep_issued <= 8'd0;
-    end else if (start) begin
+    end else if (clear) begin
       sweep_gate <= 8'd0;
       sweep_issued <= 8'd0;
     end else if (sweep_issued == 8'hFF) begin
@@ -192,36 +259,45 @@ module detector (
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[5:0], side_req};
+      tag_valid <= {tag_valid[7:0], side_req};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_echo <= {tag_echo[5:0], scan_req};
-    tag_last <= {tag_last[5:0], sweep_last};
-    tag_slot <= {tag_slot[5:0], scan_req ? scan_slot : {sweep_word, 1'b0}};
+    tag_echo <= {tag_echo[7:0], scan_req};
+    tag_last <= {tag_last[7:0], sweep_last};
+    tag_slot <= {tag_slot[7:0], scan_req ? scan_slot : {sweep_word, 1'b0}};
   end
 
-  // Sum the aligned magnitudes of the four antennas, both slots of a word at once
+  // Take the magnitudes, align them to the largest exponent and sum the four antennas, both slots of a word at once
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     for (genvar e = 0; e < 2; e++) begin : g_slot
       always_ff @(posedge clk) begin
-        aligned[a][e] <= magnitude_of(side_word[a][32 * e +: 32]) >> align[a];
+        magnitude[a][e] <= magnitude_of(side_word[a][32 * e +: 32]);
+        aligned[a][e] <= magnitude[a][e] >> align[a];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      sum[e] <= 19'(aligned[0][e]) + 19'(aligned[1][e]) + 19'(aligned[2][e]) + 19'(aligned[3][e]);
+      sum[e] <= sum_of(aligned[0][e], aligned[1][e], aligned[2][e], aligned[3][e]);
     end
   end
 
-  assign above[0] = (32'(sum[0]) >= threshold_scaled);
-  assign above[1] = (32'(sum[1]) >= threshold_scaled);
-  assign pair_max = (sum[1] > sum[0]) ? sum[1] : sum[0];
+  // Compare with the threshold and pick the larger slot
+  assign compare[0] = add_19(sum[0], threshold_low, threshold_carry);
+  assign compare[1] = add_19(sum[1], threshold_low, threshold_carry);
+
+  always_ff @(posedge clk) begin
+    above[0] <= threshold_fits && compare[0][19];
+    above[1] <= threshold_fits && compare[1][19];
+    pair_max <= (sum[1] > sum[0]) ? sum[1] : sum[0];
+    pick <= tag_slot[7][0] ? sum[1][17:2] : sum[0][17:2];
+  end
+
   assign amp_next = (pair_max > acc_amp) ? pair_max : acc_amp;
-  assign mask_next = acc_mask | (16'(above) << tag_slot[6]);
+  assign mask_next = acc_mask | (16'(above) << tag_slot[8]);
 
   // Accumulate the sweep results of one gate
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,7 +309,7 @@ module detector (
       summary_gate <= 7'd0;
       summary_amp <= 16'd0;
       summary_mask <= 16'd0;
-    end else if (start) begin
+    end else if (clear) begin
       acc_gate <= 7'd0;
       acc_amp <= 19'd0;
       acc_mask <= 16'd0;
@@ -242,8 +318,8 @@ module detector (
       if (scan_state == SCAN_IDLE && summary_valid) begin
         summary_valid <= 1'b0;
       end
-      if (tag_valid[6] && !tag_echo[6]) begin
-        if (tag_last[6]) begin
+      if (tag_valid[8] && !tag_echo[8]) begin
+        if (tag_last[8]) begin
           summary_valid <= 1'b1;
           summary_gate <= acc_gate;
           summary_amp <= amp_next[17:2];
@@ -270,7 +346,7 @@ module detector (
       echoes <= 8'd0;
       not_sent <= 16'd0;
       done <= 1'b0;
-    end else if (start) begin
+    end else if (clear) begin
       scan_state <= SCAN_IDLE;
       echoes <= 8'd0;
       not_sent <= 16'd0;
@@ -301,9 +377,13 @@ module detector (
           end else if (echoes < echo_limit) begin
             scan_state <= SCAN_READ;
           end else begin
-            scan_bins <= 16'd0;
-            not_sent <= not_sent_next[16] ? 16'hFFFF : not_sent_next[15:0];
+            scan_state <= SCAN_SKIP;
           end
+        end
+        SCAN_SKIP: begin
+          scan_bins <= 16'd0;
+          not_sent <= not_sent_next[16] ? 16'hFFFF : not_sent_next[15:0];
+          scan_state <= SCAN_NEXT;
         end
         SCAN_READ: begin
           if (scan_req) begin
@@ -311,17 +391,20 @@ module detector (
           end
         end
         SCAN_WAIT: begin
-          if (tag_valid[6] && tag_echo[6]) begin
-            echo_value <= tag_slot[6][0] ? sum[1][17:2] : sum[0][17:2];
+          if (tag_valid[8] && tag_echo[8]) begin
+            echo_value <= pick;
             scan_state <= SCAN_ECHO;
           end
         end
-        default: begin
+        SCAN_ECHO: begin
           if (rec_free) begin
             scan_bins[scan_bin] <= 1'b0;
             echoes <= echoes + 8'd1;
             scan_state <= SCAN_NEXT;
           end
+        end
+        default: begin
+          scan_state <= SCAN_IDLE;
         end
       endcase
     end
@@ -345,30 +428,51 @@ module detector (
     end
   end
 
-  assign not_sent_next = 17'(not_sent) + 17'(scan_count);
+  // Register the count, the scan bins hold still from the check to the skip
+  always_ff @(posedge clk) begin
+    skip_count <= scan_count;
+  end
 
-  // Hold one record for the formatter so that the scan can move on
-  assign rec_free = !rec_valid || rec_ready;
+  assign not_sent_next = 17'(not_sent) + 17'(skip_count);
+
+  // Queue records for the formatter so that the scan runs ahead of the fits
+  assign record_push = (scan_state == SCAN_GATE || scan_state == SCAN_ECHO) && rec_free;
+  assign record_pop = rec_valid && rec_ready;
+  assign rec_free = (record_count != 4'd8);
+  assign rec_valid = (record_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_valid <= 1'b0;
-    end else if (start) begin
-      rec_valid <= 1'b0;
-    end else if ((scan_state == SCAN_GATE || scan_state == SCAN_ECHO) && rec_free) begin
-      rec_valid <= 1'b1;
-    end else if (rec_ready) begin
-      rec_valid <= 1'b0;
+      record_write <= 3'd0;
+      record_read <= 3'd0;
+      record_count <= 4'd0;
+    end else if (clear) begin
+      record_write <= 3'd0;
+      record_read <= 3'd0;
+      record_count <= 4'd0;
+    end else begin
+      if (record_push) begin
+        record_write <= record_write + 3'd1;
+      end
+      if (record_pop) begin
+        record_read <= record_read + 3'd1;
+      end
+      record_count <= record_count + 4'(record_push) - 4'(record_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((scan_state == SCAN_GATE || scan_state == SCAN_ECHO) && rec_free) begin
-      rec_echo <= (scan_state == SCAN_ECHO);
-      rec_gate <= scan_gate;
-      rec_bin <= scan_bin;
-      rec_value <= (scan_state == SCAN_ECHO) ? echo_value : scan_amp;
+    if (record_push) begin
+      record_echo[record_write] <= (scan_state == SCAN_ECHO);
+      record_gate[record_write] <= scan_gate;
+      record_bin[record_write] <= scan_bin;
+      record_value[record_write] <= (scan_state == SCAN_ECHO) ? echo_value : scan_amp;
     end
   end
+
+  assign rec_echo = record_echo[record_read];
+  assign rec_gate = record_gate[record_read];
+  assign rec_bin = record_bin[record_read];
+  assign rec_value = record_value[record_read];
 
 endmodule

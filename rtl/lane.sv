@@ -14,12 +14,11 @@ module lane #(
 
   output logic               mult_free,
   input  logic               cross_valid,
-  input  logic [2:0]         cross_tag,
-  input  logic [31:0]        cross_u,
-  input  logic [31:0]        cross_v,
+  input  logic [5:0]         cross_tag,
+  input  logic [48:0]        cross_u,
+  input  logic [49:0]        cross_v,
 
-  output logic               cross_res_valid,
-  output logic [2:0]         cross_res_tag,
+  output logic [5:0]         cross_res_tag,
   output logic [32:0]        cross_res_re,
   output logic [32:0]        cross_res_im,
 
@@ -50,40 +49,42 @@ module lane #(
   logic [31:0]        o_a;
   logic [31:0]        o_b;
   logic               o_cross;
-  logic [2:0]         o_tag;
-  logic [31:0]        o_u;
-  logic [31:0]        o_v;
+  logic [5:0]         o_tag;
+  logic [48:0]        o_u;
+  logic [49:0]        o_v;
 
   // Stage 1 values and registers
   logic signed [17:0] a_i;
   logic signed [17:0] a_q;
   logic signed [17:0] b_i;
   logic signed [17:0] b_q;
-  logic signed [17:0] x_a_i;
-  logic signed [17:0] x_a_q;
 
-  // Only the cross-spectrum lane uses the second operand, and the halved differences keep 16 bits
+  // The halved differences keep 16 bits
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [17:0] x_b_i;
-  logic signed [17:0] x_b_q;
   logic signed [17:0] round_i;
   logic signed [17:0] round_q;
   logic signed [17:0] round_neg_i;
+  logic [65:0]        diff_rows;
+  logic [65:0]        diff_last;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0]        diff_sum;
   logic               s1_valid;
   logic               s1_second;
   logic               s1_last_stage;
   logic               s1_trivial;
   logic               s1_cross;
-  logic [2:0]         s1_tag;
+  logic [5:0]         s1_tag;
   logic [31:0]        s1_out_a;
   logic [31:0]        s1_out_b_trivial;
   logic [17:0]        s1_u_sum;
   logic [16:0]        s1_u_i;
   logic [16:0]        s1_u_q;
-  logic [15:0]        mult_c;
-  logic [16:0]        mult_cms;
-  logic [16:0]        mult_cps;
+  logic [26:0]        s1_code_c;
+  logic [26:0]        s1_code_cms;
+  logic [26:0]        s1_code_cps;
+  logic signed [15:0] rom_c;
+  logic signed [16:0] rom_cms;
+  logic signed [16:0] rom_cps;
 
   // Stage 2 registers, products in carry-save form
   logic               s2_valid;
@@ -91,7 +92,7 @@ module lane #(
   logic               s2_last_stage;
   logic               s2_trivial;
   logic               s2_cross;
-  logic [2:0]         s2_tag;
+  logic [5:0]         s2_tag;
   logic [31:0]        s2_out_a;
   logic [31:0]        s2_out_b_trivial;
 
@@ -107,12 +108,19 @@ module lane #(
   logic               s3_second;
   logic               s3_last_stage;
   logic               s3_trivial;
-  logic               s3_cross;
-  logic [2:0]         s3_tag;
+  logic [5:0]         s3_tag;
   logic [31:0]        s3_out_a;
   logic [31:0]        s3_out_b_trivial;
-  logic [65:0]        s3_re;
-  logic [65:0]        s3_im;
+  logic [65:0]        rows_re;
+  logic [65:0]        rows_im;
+  logic [8:0]         low_re;
+  logic [8:0]         low_im;
+  logic [8:0]         s3_low_re;
+  logic [8:0]         s3_low_im;
+  logic [24:0]        s3_sum_re;
+  logic [24:0]        s3_sum_im;
+  logic [24:0]        s3_carry_re;
+  logic [24:0]        s3_carry_im;
   logic [32:0]        fixed_re;
   logic [32:0]        fixed_im;
 
@@ -148,17 +156,44 @@ module lane #(
     return compress(level_2[32:0], level_2[65:33], r4);
   endfunction
 
-  // Multiply u by v, or by -v, in radix-4 Booth rows reduced to sum and carry, modulo 2^33
-  function automatic logic [66:0] product(input logic [17:0] u, input logic [16:0] v, input logic negate);
+  // Add two 18-bit values, the upper half selected by the lower carry
+  function automatic logic [17:0] add_18(input logic [17:0] x, input logic [17:0] y);
+    logic [9:0] low;
+    logic [8:0] high_0;
+    logic [8:0] high_1;
+    low = 10'(x[8:0]) + 10'(y[8:0]);
+    high_0 = x[17:9] + y[17:9];
+    high_1 = x[17:9] + y[17:9] + 9'd1;
+    return {low[9] ? high_1 : high_0, low[8:0]};
+  endfunction
+
+  // Encode v, or -v, in radix-4 Booth digits: nine negate, double and single flags
+  function automatic logic [26:0] booth_code(input logic [16:0] v, input logic negate);
+    logic [8:0] one;
+    logic [8:0] two;
+    logic [8:0] neg;
+    logic       b0;
+    logic       b1;
+    logic       b2;
+    for (int k = 0; k < 9; k++) begin
+      b0 = (k == 0) ? 1'b0 : v[2 * k - 1];
+      b1 = v[2 * k];
+      b2 = (k == 8) ? v[16] : v[2 * k + 1];
+      one[k] = b0 ^ b1;
+      two[k] = (b2 & ~b1 & ~b0) | (~b2 & b1 & b0);
+      neg[k] = negate ? (~b2 & (b1 | b0)) : (b2 & ~(b1 & b0));
+    end
+    return {neg, two, one};
+  endfunction
+
+  // Multiply u by Booth-coded digits, rows reduced to sum and carry modulo 2^33, last negate flag on top
+  function automatic logic [66:0] product(input logic [17:0] u, input logic [26:0] code);
     logic [8:0][32:0] rows;
     logic [32:0]      mult;
     logic [32:0]      partial;
+    logic [8:0]       one;
+    logic [8:0]       two;
     logic [8:0]       neg;
-    logic             b0;
-    logic             b1;
-    logic             b2;
-    logic             one;
-    logic             two;
     logic [65:0]      l1_0;
     logic [65:0]      l1_1;
     logic [65:0]      l1_2;
@@ -167,14 +202,11 @@ module lane #(
     logic [65:0]      l3_0;
     logic [65:0]      l4_0;
     mult = 33'(signed'(u));
+    one = code[8:0];
+    two = code[17:9];
+    neg = code[26:18];
     for (int k = 0; k < 9; k++) begin
-      b0 = (k == 0) ? 1'b0 : v[2 * k - 1];
-      b1 = v[2 * k];
-      b2 = (k == 8) ? v[16] : v[2 * k + 1];
-      one = b0 ^ b1;
-      two = (b2 & ~b1 & ~b0) | (~b2 & b1 & b0);
-      neg[k] = negate ? (~b2 & (b1 | b0)) : (b2 & ~(b1 & b0));
-      partial = ({33{one}} & mult) | ({33{two}} & {mult[31:0], 1'b0});
+      partial = ({33{one[k]}} & mult) | ({33{two[k]}} & {mult[31:0], 1'b0});
       rows[k] = ((partial ^ {33{neg[k]}}) << (2 * k)) | ((k > 0) ? (33'(neg[k - 1]) << (2 * k - 2)) : 33'd0);
     end
 
@@ -225,7 +257,6 @@ module lane #(
     o_second <= second_load;
     o_last_stage <= second_load ? prev_last_stage : word_last_stage;
     o_twiddle <= prev_twiddle;
-    o_tag <= cross_tag;
     o_u <= cross_u;
     o_v <= cross_v;
   end
@@ -234,34 +265,46 @@ module lane #(
     if (!rst_n) begin
       o_valid <= 1'b0;
       o_cross <= 1'b0;
+      o_tag <= 6'd0;
     end else begin
       o_valid <= first_load | second_load;
       o_cross <= CROSS & cross_valid;
+      o_tag <= (CROSS && cross_valid) ? cross_tag : 6'd0;
     end
   end
 
-  // Stage 1: halved sum, trivial rotation and multiplier operands
+  // Stage 1: halved sum, trivial rotation, multiplicands and Booth digits
   assign a_i = 18'(signed'(o_a[15:0]));
   assign a_q = 18'(signed'(o_a[31:16]));
   assign b_i = 18'(signed'(o_b[15:0]));
   assign b_q = 18'(signed'(o_b[31:16]));
-  assign x_a_i = 18'(signed'(o_u[15:0]));
-  assign x_a_q = 18'(signed'(o_u[31:16]));
-  assign x_b_i = 18'(signed'(o_v[15:0]));
-  assign x_b_q = 18'(signed'(o_v[31:16]));
 
   // Twiddle index 4 multiplies by -j, and -floor(x / 2) is floor((1 - x) / 2)
   assign round_i = (a_i - b_i + 18'sd1) >>> 1;
   assign round_q = (a_q - b_q + 18'sd1) >>> 1;
   assign round_neg_i = (b_i - a_i + 18'sd1) >>> 1;
 
+  // Form aI + aQ - bI - bQ in carry-save form first, the two inversion increments enter as row bits
+  assign diff_rows = compress(33'(a_i), 33'(a_q), 33'(~b_i));
+  assign diff_last = compress(diff_rows[32:0], diff_rows[65:33] | 33'd1, 33'(~b_q));
+  assign diff_sum = add_18(18'(diff_last[32:0]), 18'(diff_last[65:33] | 33'd1));
+
+  twiddle_rom u_twiddle (
+    .index         (o_twiddle),
+    .cosine        (rom_c),
+    .cos_minus_sin (rom_cms),
+    .cos_plus_sin  (rom_cps)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_cross <= 1'b0;
+      s1_tag <= 6'd0;
     end else begin
       s1_valid <= o_valid;
       s1_cross <= o_cross;
+      s1_tag <= o_tag;
     end
   end
 
@@ -269,7 +312,6 @@ module lane #(
     s1_second <= o_second;
     s1_last_stage <= o_last_stage;
     s1_trivial <= (o_twiddle[1:0] == 2'b00);
-    s1_tag <= o_tag;
     s1_out_a[15:0] <= 16'((a_i + b_i + 18'sd1) >>> 1);
     s1_out_a[31:16] <= 16'((a_q + b_q + 18'sd1) >>> 1);
     if (o_twiddle[2]) begin
@@ -277,61 +319,32 @@ module lane #(
     end else begin
       s1_out_b_trivial <= {16'(round_q), 16'(round_i)};
     end
-    if (o_cross) begin
-      s1_u_i <= 17'(x_a_i);
-      s1_u_q <= 17'(x_a_q);
-      s1_u_sum <= x_a_i + x_a_q;
+    if (CROSS && o_cross) begin
+      s1_u_i <= 17'(signed'(o_u[15:0]));
+      s1_u_q <= 17'(signed'(o_u[31:16]));
+      s1_u_sum <= 18'(signed'(o_u[48:32]));
     end else begin
       s1_u_i <= 17'(a_i - b_i);
       s1_u_q <= 17'(a_q - b_q);
-      s1_u_sum <= a_i + a_q - b_i - b_q;
+      s1_u_sum <= diff_sum;
     end
   end
 
-  // Only the cross-spectrum lane registers data multipliers, the others look the twiddle up
-  if (CROSS) begin : g_cross
-    logic signed [15:0] rom_c;
-    logic signed [16:0] rom_cms;
-    logic signed [16:0] rom_cps;
-    logic [15:0]        s1_v_c;
-    logic [16:0]        s1_v_cms;
-    logic [16:0]        s1_v_cps;
-
-    twiddle_rom u_twiddle (
-      .index         (o_twiddle),
-      .cosine        (rom_c),
-      .cos_minus_sin (rom_cms),
-      .cos_plus_sin  (rom_cps)
-    );
-
-    always_ff @(posedge clk) begin
-      if (o_cross) begin
-        s1_v_c <= 16'(x_b_i);
-        s1_v_cms <= 17'(x_b_i - x_b_q);
-        s1_v_cps <= 17'(x_b_i + x_b_q);
-      end else begin
-        s1_v_c <= rom_c;
-        s1_v_cms <= rom_cms;
-        s1_v_cps <= rom_cps;
-      end
+  // Clear the digits on idle cycles, which keeps the multiplier rows still
+  always_ff @(posedge clk) begin
+    if (CROSS && o_cross) begin
+      s1_code_c <= booth_code(17'(signed'(o_v[15:0])), 1'b0);
+      s1_code_cms <= booth_code(o_v[32:16], 1'b1);
+      s1_code_cps <= booth_code(o_v[49:33], 1'b1);
+    end else if (o_valid) begin
+      s1_code_c <= booth_code(17'(rom_c), 1'b0);
+      s1_code_cms <= booth_code(rom_cms, 1'b1);
+      s1_code_cps <= booth_code(rom_cps, 1'b1);
+    end else begin
+      s1_code_c <= 27'd0;
+      s1_code_cms <= 27'd0;
+      s1_code_cps <= 27'd0;
     end
-
-    assign mult_c = s1_v_c;
-    assign mult_cms = s1_v_cms;
-    assign mult_cps = s1_v_cps;
-  end else begin : g_plain
-    logic [2:0] s1_twiddle;
-
-    always_ff @(posedge clk) begin
-      s1_twiddle <= o_twiddle;
-    end
-
-    twiddle_rom u_twiddle (
-      .index         (s1_twiddle),
-      .cosine        (mult_c),
-      .cos_minus_sin (mult_cms),
-      .cos_plus_sin  (mult_cps)
-    );
   end
 
   // Stage 2: C (uI + uQ), -uQ (C - S) and -uI (C + S) as partial product sums
@@ -339,9 +352,11 @@ module lane #(
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_cross <= 1'b0;
+      s2_tag <= 6'd0;
     end else begin
       s2_valid <= s1_valid;
       s2_cross <= s1_cross;
+      s2_tag <= s1_tag;
     end
   end
 
@@ -349,12 +364,11 @@ module lane #(
     s2_second <= s1_second;
     s2_last_stage <= s1_last_stage;
     s2_trivial <= s1_trivial;
-    s2_tag <= s1_tag;
     s2_out_a <= s1_out_a;
     s2_out_b_trivial <= s1_out_b_trivial;
-    s2_k1 <= product(s1_u_sum, 17'(signed'(mult_c)), 1'b0);
-    s2_k2 <= product(18'(signed'(s1_u_q)), mult_cms, 1'b1);
-    s2_k3 <= product(18'(signed'(s1_u_i)), mult_cps, 1'b1);
+    s2_k1 <= product(s1_u_sum, s1_code_c);
+    s2_k2 <= product(18'(signed'(s1_u_q)), s1_code_cms);
+    s2_k3 <= product(18'(signed'(s1_u_i)), s1_code_cps);
   end
 
   // Stage 3: k1 - k2 and k1 - k3 with the Booth corrections and the butterfly rounding
@@ -364,35 +378,44 @@ module lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_cross <= 1'b0;
+      s3_tag <= 6'd0;
     end else begin
       s3_valid <= s2_valid;
-      s3_cross <= s2_cross;
+      s3_tag <= s2_tag;
     end
   end
+
+  // Add the lowest eight bits here already, which shortens the final carry chain
+  assign rows_re = sum_rows(s2_k1[32:0], s2_k1[65:33], s2_k2[32:0], s2_k2[65:33], fixed_re);
+  assign rows_im = sum_rows(s2_k1[32:0], s2_k1[65:33], s2_k3[32:0], s2_k3[65:33], fixed_im);
+  assign low_re = 9'(rows_re[7:0]) + 9'(rows_re[40:33]);
+  assign low_im = 9'(rows_im[7:0]) + 9'(rows_im[40:33]);
 
   always_ff @(posedge clk) begin
     s3_second <= s2_second;
     s3_last_stage <= s2_last_stage;
     s3_trivial <= s2_trivial;
-    s3_tag <= s2_tag;
     s3_out_a <= s2_out_a;
     s3_out_b_trivial <= s2_out_b_trivial;
-    s3_re <= sum_rows(s2_k1[32:0], s2_k1[65:33], s2_k2[32:0], s2_k2[65:33], fixed_re);
-    s3_im <= sum_rows(s2_k1[32:0], s2_k1[65:33], s2_k3[32:0], s2_k3[65:33], fixed_im);
+    s3_low_re <= low_re;
+    s3_low_im <= low_im;
+    s3_sum_re <= rows_re[32:8];
+    s3_sum_im <= rows_im[32:8];
+    s3_carry_re <= rows_re[65:41];
+    s3_carry_im <= rows_im[65:41];
   end
 
   // Stage 4: final additions, rounded for the butterfly
-  assign sum_re = s3_re[32:0] + s3_re[65:33];
-  assign sum_im = s3_im[32:0] + s3_im[65:33];
+  assign sum_re = {s3_sum_re + s3_carry_re + 25'(s3_low_re[8]), s3_low_re[7:0]};
+  assign sum_im = {s3_sum_im + s3_carry_im + 25'(s3_low_im[8]), s3_low_im[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
-      cross_res_valid <= 1'b0;
+      cross_res_tag <= 6'd0;
     end else begin
       r_valid <= s3_valid;
-      cross_res_valid <= s3_cross;
+      cross_res_tag <= s3_tag;
     end
   end
 
@@ -401,7 +424,6 @@ module lane #(
     r_last_stage <= s3_last_stage;
     r_out_a <= s3_out_a;
     r_out_b <= s3_trivial ? s3_out_b_trivial : {sum_im[30:15], sum_re[30:15]};
-    cross_res_tag <= s3_tag;
     cross_res_re <= sum_re;
     cross_res_im <= sum_im;
   end

@@ -375,8 +375,11 @@ module pass_sequencer #(
   assign lane_step_twiddle = delay_4.twiddle;
 
   // Side reads return five cycles after the request
+  // Hold the strip of the last side read so that this chain stays apart from the detector's own copy.
   always_ff @(posedge clk) begin
-    side_strip_1 <= side_strip;
+    if (side_req) begin
+      side_strip_1 <= side_strip;
+    end
     side_strip_2 <= side_strip_1;
     side_strip_3 <= side_strip_2;
     for (int a = 0; a < 4; a++) begin

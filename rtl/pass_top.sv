@@ -65,8 +65,7 @@ module pass_top #(
   // Only lane 0 runs cross-spectrum operations, the other lanes leave these outputs idle
   /* verilator lint_off UNUSEDSIGNAL */
   logic [N_LANES-1:0]       lane_mult_free;
-  logic [N_LANES-1:0]       lane_cross_valid;
-  logic [N_LANES-1:0][2:0]  lane_cross_tag;
+  logic [N_LANES-1:0][5:0]  lane_cross_tag;
   logic [N_LANES-1:0][32:0] lane_cross_re;
   logic [N_LANES-1:0][32:0] lane_cross_im;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -94,17 +93,16 @@ module pass_top #(
 
   // Cross-spectrum operations on lane 0
   logic                     cross_op_valid;
-  logic [2:0]               cross_op_tag;
-  logic [31:0]              cross_op_u;
-  logic [31:0]              cross_op_v;
-  logic                     cross_res_valid;
-  logic [2:0]               cross_res_tag;
+  logic [5:0]               cross_op_tag;
+  logic [48:0]              cross_op_u;
+  logic [49:0]              cross_op_v;
+  logic [5:0]               cross_res_tag;
   logic [32:0]              cross_res_re;
   logic [32:0]              cross_res_im;
   logic [N_LANES-1:0]       lane_op_valid;
-  logic [N_LANES-1:0][2:0]  lane_op_tag;
-  logic [N_LANES-1:0][31:0] lane_op_u;
-  logic [N_LANES-1:0][31:0] lane_op_v;
+  logic [N_LANES-1:0][5:0]  lane_op_tag;
+  logic [N_LANES-1:0][48:0] lane_op_u;
+  logic [N_LANES-1:0][49:0] lane_op_v;
 
   // Stop the lane and data channel clocks outside a pass
   clock_gate u_lane_gate (
@@ -157,9 +155,9 @@ module pass_top #(
 
   // Route the cross-spectrum operations to lane 0 and hold the other lanes idle
   assign lane_op_valid = N_LANES'(cross_op_valid);
-  assign lane_op_tag = (3 * N_LANES)'(cross_op_tag);
-  assign lane_op_u = (32 * N_LANES)'(cross_op_u);
-  assign lane_op_v = (32 * N_LANES)'(cross_op_v);
+  assign lane_op_tag = (6 * N_LANES)'(cross_op_tag);
+  assign lane_op_u = (49 * N_LANES)'(cross_op_u);
+  assign lane_op_v = (50 * N_LANES)'(cross_op_v);
 
   // Lanes, only lane 0 takes cross-spectrum operations
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
@@ -178,7 +176,6 @@ module pass_top #(
       .cross_tag       (lane_op_tag[l]),
       .cross_u         (lane_op_u[l]),
       .cross_v         (lane_op_v[l]),
-      .cross_res_valid (lane_cross_valid[l]),
       .cross_res_tag   (lane_cross_tag[l]),
       .cross_res_re    (lane_cross_re[l]),
       .cross_res_im    (lane_cross_im[l]),
@@ -186,7 +183,6 @@ module pass_top #(
     );
   end
 
-  assign cross_res_valid = lane_cross_valid[0];
   assign cross_res_tag = lane_cross_tag[0];
   assign cross_res_re = lane_cross_re[0];
   assign cross_res_im = lane_cross_im[0];
@@ -230,7 +226,6 @@ module pass_top #(
     .op_tag     (cross_op_tag),
     .op_u       (cross_op_u),
     .op_v       (cross_op_v),
-    .res_valid  (cross_res_valid),
     .res_tag    (cross_res_tag),
     .res_re     (cross_res_re),
     .res_im     (cross_res_im),
