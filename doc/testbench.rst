@@ -165,9 +165,17 @@ Runs
        varied code pairs, gate offsets (0, 60 and 1), repeats (3, 1 and 4),
        thresholds and echo limits, idle samples after each pulse of the
        second; a strong echo in the first crosses 2^13 only in the last
-       repeat, and one in the third sits exactly at a threshold above 65,535
+       repeat, and one in the third sits exactly at a threshold above 65,535.
+       Then two dense scenes with an echo in every other gate (6 repeats, 206
+       echoes) and in every gate (gate offset 23, 180 echoes and 121 cells
+       not sent), from directions up to 0.9 off the axis on two arrays whose
+       baselines reach 2.8 wavelengths, the second with a fit matrix whose
+       entries are scaled and offset at random
      - amplitudes, echo list and direction fit on general data, the exponent
-       rule at the last repeat, both words of the threshold
+       rule at the last repeat, both words of the threshold, large Doppler
+       tones through every lane and twiddle of the transform, pairs that the
+       fine fit unwraps by whole turns, a fit matrix other than the array's
+       own
    * - ``io_stop``
      - ``io_clk`` stopped for 3 cycles in a pulse, for 1, 900 and 7 cycles
        during a report of 1,152 words, and for 100 cycles between reports

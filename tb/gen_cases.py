@@ -299,6 +299,9 @@ class Case:
 
 ARRAY = stim.positions_from_wavelengths([(0.5, 0.0), (0.0, 0.5), (0.5, 0.5)])
 WIDE_ARRAY = stim.positions_from_wavelengths([(1.3, 0.2), (-0.4, 1.1), (0.9, -0.8)])
+# baselines of up to 2.8 wavelengths, so that the fine fit unwraps many pairs
+DENSE_ARRAY = stim.positions_from_wavelengths([(1.7, 0.4), (-0.9, 1.5), (0.6, -1.2)])
+SKEW_ARRAY = stim.positions_from_wavelengths([(0.8, -0.3), (1.1, 0.9), (-0.6, 0.7)])
 
 
 def random_direction(rng, limit=0.5):
@@ -316,6 +319,27 @@ def random_scene(rng, count, amplitude=(3.0, 9.0), gates=(0, 127), bins=(0, 15))
         echoes.append(Echo(gate=rng.randint(*gates), bin=rng.uniform(*bins),
                            amplitude=rng.uniform(*amplitude), l=l, m=m, phase=rng.random()))
     return echoes
+
+
+def dense_scene(rng, gates, amplitude, whole):
+    """One echo in each of the gates, from directions up to 0.9 off the axis."""
+    echoes = []
+    for gate in gates:
+        l, m = random_direction(rng, 0.9)
+        bin = float(rng.randrange(16)) if whole else rng.uniform(0, 16)
+        echoes.append(Echo(gate=gate, bin=bin, amplitude=rng.uniform(*amplitude), l=l, m=m,
+                           phase=rng.random()))
+    return echoes
+
+
+def skewed_fit(rng, positions):
+    """The fit matrix of the array with every entry scaled and offset at random."""
+    fit_l, fit_m = stim.fit_matrix(positions)
+    fit_l = [int(g * rng.uniform(0.7, 1.3)) + rng.randrange(-300, 301) for g in fit_l]
+    fit_m = [int(g * rng.uniform(0.7, 1.3)) + rng.randrange(-300, 301) for g in fit_m]
+    if any(not -32768 <= g <= 32767 for g in fit_l + fit_m):
+        raise CaseError("skewed fit matrix does not fit 16 bits")
+    return fit_l, fit_m
 
 
 def reverse16(code):
@@ -344,10 +368,10 @@ for _pair in CODE_PAIRS:
 
 
 def settings_words(gate_offset=0, repeats=1, threshold=0xFFFFFFFF, positions=ARRAY, echo_limit=0,
-                   code_a=stim.GOLAY_A, code_b=stim.GOLAY_B):
+                   code_a=stim.GOLAY_A, code_b=stim.GOLAY_B, fit=None):
     return stim.configuration(code_a=code_a, code_b=code_b, gate_offset=gate_offset,
                               repeats=repeats, threshold=threshold, positions=positions,
-                              echo_limit=echo_limit)
+                              echo_limit=echo_limit, fit=fit)
 
 
 def exact_samples(code, pair, echoes, positions, gate_offset):
@@ -434,6 +458,20 @@ def cell_sums(result):
         for k in range(stim.SLOTS):
             sums[(g, k)] = irx_model.cell_sum([spectra[a][g][k] for a in range(4)], exponents)
     return sums, max(exponents)
+
+
+def unwrapped_pairs(result, positions, fit_l, fit_m):
+    """Number of echo pairs whose phase the fine fit moves by whole turns."""
+    spectra = result["spectra"]
+    count = 0
+    for g, k, _, _, _ in result["echoes"]:
+        cell = [spectra[a][g][k] for a in range(4)]
+        phases = [irx_model.cordic_phase(re, im) for re, im in irx_model.cross_spectra(cell)]
+        l0 = irx_model.apply_fit(fit_l, phases)
+        m0 = irx_model.apply_fit(fit_m, phases)
+        unwrapped = irx_model.unwrap(phases, positions, l0, m0)
+        count += sum(1 for u, p in zip(unwrapped, phases) if u != p)
+    return count
 
 
 def describe(case, what):
@@ -852,6 +890,36 @@ def case_scenes(seed):
         case.require_pass("scene")
         describe(case, "repeats %d, offset %d, threshold %d" % (plan["repeats"], plan["gate_offset"],
                                                               level << top))
+        case.settle()
+
+    # Dense scenes put strong Doppler tones in every gate on every antenna, so that every lane
+    # and twiddle carries large values, and give a few hundred echoes on wrapping baselines.
+    dense = [
+        dict(repeats=6, gate_offset=0, positions=DENSE_ARRAY, fit=None, codes=CODE_PAIRS[0],
+             gates=range(0, 128, 2), amplitude=(21.0, 30.0), whole=True, noise=2.0, rank=200,
+             limit=255),
+        dict(repeats=2, gate_offset=23, positions=SKEW_ARRAY, fit=skewed_fit(rng, SKEW_ARRAY),
+             codes=CODE_PAIRS[2], gates=range(128), amplitude=(10.0, 16.0), whole=False, noise=1.0,
+             rank=300, limit=180),
+    ]
+    for plan in dense:
+        code_a, code_b = plan["codes"]
+        echoes = dense_scene(rng, plan["gates"], plan["amplitude"], plan["whole"])
+        words = stim.dwell(echoes, plan["positions"], plan["gate_offset"], plan["repeats"], code_a,
+                           code_b, plan["noise"], seed=rng.random())
+        base = dict(gate_offset=plan["gate_offset"], repeats=plan["repeats"],
+                    positions=plan["positions"], code_a=code_a, code_b=code_b, fit=plan["fit"])
+        sums, top = cell_sums(preview(settings_words(**base), words))
+        level = sorted(sums.values(), reverse=True)[plan["rank"]]
+        case.send(settings_words(threshold=level << top, echo_limit=plan["limit"], **base))
+        case.send(words)
+        case.require_pass("dense scene")
+        fit = plan["fit"] or stim.fit_matrix(plan["positions"])
+        turns = unwrapped_pairs(case.last_pass(), plan["positions"], *fit)
+        if turns < 10:
+            raise CaseError("scenes: only %d unwrapped pairs in a dense scene" % turns)
+        describe(case, "dense, repeats %d, offset %d, %d unwrapped pairs" % (
+            plan["repeats"], plan["gate_offset"], turns))
         case.settle()
     return case
 
