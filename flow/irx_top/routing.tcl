@@ -1,0 +1,7 @@
+# Global routing resources
+
+# Derate the lower layers more, which keeps the detailed router out of crowded Metal2
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
