@@ -35,7 +35,7 @@ README.
      - medium
      - The direction unit takes echoes from a queue of two, and the
        cross-spectrum step stalls while it is full.
-     - bench run ``gate_full``
+     - bench run ``queue_stall``
    * - R3
      - Slot 1 at 30,000 + j30,000 and slot 9 at -30,000 - j30,000 give
        39,197 + j16,236 after the first stage, and two equal echoes in bins 1
@@ -95,7 +95,7 @@ README.
      - Magnitudes are aligned to the largest exponent before the sum, the
        threshold is on a fixed scale (``S * 2^E >= T``), and the report gives
        every exponent.
-     - bench run ``exponents``; model known-answer test
+     - bench run ``full_scale`` (antenna exponents 3, 2, 1 and 0, the largest that 16 repeats reach); model known-answer test
    * - R10
      - Echoes only in gates 112 to 127 with echo limit 255: the first echo
        can leave only after the transforms of 113 gates, then 1,036 words
@@ -118,7 +118,7 @@ README.
      - medium
      - Pending settings become active only at an accepted dwell start, never
        during a pass.
-     - bench run ``config``
+     - bench run ``config_timing``
    * - R13
      - A sample of -128 against a code chip of -1 sixteen times gives 2,048,
        which does not fit the 12-bit correlator output.

@@ -119,11 +119,11 @@ Doppler pass
 The pass starts when the integrator presents its last cube write of a dwell.
 The sequencer transforms the 128 gates in place, stage by stage. Each lane
 operation reads two words of one antenna's gate, runs two butterflies and
-writes the two words back ten cycles after the read. All lanes work in
+writes the two words back twelve positions after the read. All lanes work in
 lockstep on different antennas, and the order of the operations is fixed so
 that no port sees a read and a write in one cycle and no stage reads a word
 before the previous stage has written it. The transform of all gates takes
-``64 * ceil(512 / (2 * N_LANES)) + 10`` cycles.
+``64 * ceil(512 / (2 * N_LANES)) + 12`` cycles.
 
 The detector trails the transforms. It reads each finished gate on the strips
 that the sequencer leaves free, forms ``S`` for every bin, the gate amplitude
@@ -176,3 +176,98 @@ transformed, and then 1,038 words remain to be sent.
 The detector's second read of each echo and the direction unit's latency come
 on top. The workload run of the testbench measures the whole pass at the pins
 (see the README for the figure and its run).
+
+Floorplan
+---------
+
+The die is square, with the pad ring of the kit's I/O cells around a square
+core. ``flow/irx_top/outline.tcl`` sizes the core from the synthesized
+netlist: the cell area with every flip-flop taken as its scan twin, times 1.08
+for the cells that placement and repair add, plus the sixteen SRAMs
+(1.49 mm2), divided by the 53% utilization target. For the netlist of the
+second placement this gives a core of 2,354 um and, with the pad ring, the
+bond pads, the seal ring offset and a 50 um gap, a die of 3,094 um.
+
+The strips are found by the antenna and strip numbers in their instance
+names and placed in four groups: antenna 0 northwest, 1 northeast, 2
+southwest and 3 southeast. Each group is two back-to-back pairs of strips.
+The strips of a pair face each other with their pin edges (one unrotated,
+one mirrored about the x axis, never turned), so each pair shares one logic
+channel 80 um deep that holds the two strips' ``cube_port`` logic and opens
+toward the centre of the core. The west groups stand 30 um off the core edge
+to leave a corridor for the ``core_clk`` trunk. Each channel is an exclusive
+region. During global placement it carries a 35% partial blockage, and
+afterwards each port's cells are moved into the channel of its strip, so that
+other logic stays out. The logic band between the groups carries the data
+flow from the sample pads in the west to the result pads in the east.
+
+.. list-table:: Pads by edge
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+   * - west
+     - ``io_clk``, ``smp_data[15:0]``, ``smp_tag``
+     - two core pairs, one I/O pair
+   * - east
+     - ``res_data[15:0]``, ``res_valid``, ``res_frame`` (16 mA outputs)
+     - three I/O pairs, one for each six outputs
+   * - south
+     - ``core_clk`` at the southwest end, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - one core pair, one I/O pair
+   * - north
+     - none
+     - four core pairs, two I/O pairs
+
+The east edge, the fullest, holds 24 pads. The outline script widens the die
+when the fullest edge would leave no filler between its pads.
+
+Power grid
+----------
+
+``flow/irx_top/pdn.tcl`` builds the grid. Metal1 rails follow the rows. A
+TopMetal1 and TopMetal2 mesh at a 60 um pitch (4 um and 5 um wide) carries
+the supply over the core from a core ring of 10 um TopMetal1 and TopMetal2
+lines, which is joined to the supply pads. Metal5 straps 2 um wide at a
+12 um pitch cross every strip and reach its Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). The TopMetal2 ring lines, which are wider
+than 5 um, keep 5 um from each other, and the TopMetal2 straps are 5 um
+wide, so that the kit's TM2.bR rule holds. The static drop has not been
+measured yet, and the plan allows at most 2.3% at 135 MHz so that the
+140 MHz revision stays within 2.5%.
+
+Clocks, reset and test
+----------------------
+
+The chip is flat, so its sign-off timing is its flat timing. ``core_clk``
+enters at the southwest corner and ``io_clk`` on the west edge. They are
+asynchronous, and every crossing goes through an ``async_fifo`` with Gray
+pointers and ``sync_cell`` synchronisers, or through a reset synchroniser.
+The constraints bound each crossing by one core period with
+``set_max_delay -ignore_clock_latency`` and remove its hold check.
+
+``rst_n`` asserts asynchronously in both domains and is released through a
+``reset_sync`` in each. In test mode the synchronisers are bypassed, so that
+``rst_n`` drives every reset directly. Clock gates are ``clock_gate``
+wrappers around the kit's ``sg13g2_slgcp_1``, one for each unit that can
+idle, with ``scan_en`` as the test enable.
+
+Every flip-flop is replaced by its scan twin after the floorplan. After
+global placement the flow stitches six chains by location, five on
+``core_clk`` and one on ``io_clk``, from ``scan_in`` to ``scan_out``.
+
+Sizing
+------
+
+The plan estimated 32,000 cells. The first synthesis of the full RTL with
+three lanes gave 88,586 cells with the synthesis buffers, and placement gave
+84,000 to 93,000 standard cells. The lanes (about 6,400 cells each at first
+synthesis), the direction unit (about 8,200) and the cube ports with their
+wide request and read registers are the largest units. Two lanes would come
+nearer the estimate, but the measured pass time at three lanes is already
+close to the limit (see the README), and two lanes add about 2,700 transform
+cycles before the last gates can report. The lane count is therefore three,
+and the planned size is corrected to the measured one. The locked ceiling of
+64,000 cells allows 96,000 synthesized cells before the size check fails.

@@ -13,7 +13,7 @@ IRX_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(IRX_BUILD)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_BUILD) IRX_RTL="$(IRX_RTL)"
 IRX_TCL := $(filter-out %/outline.tcl %/picture.tcl,$(wildcard $(IRX_FLOW_DIR)/*.tcl))
 
-.PHONY: synth outline floorplan place check_placed check_floorplan check_floorplan_bad picture
+.PHONY: synth outline floorplan place place_timing check_placed check_floorplan check_floorplan_bad picture
 
 synth: $(IRX_BUILD)/synth.v
 outline: $(IRX_BUILD)/outline.mk
@@ -71,3 +71,13 @@ picture: $(IRX_BUILD)/placed.png
 $(IRX_BUILD)/placed.png: $(IRX_BUILD)/placed.odb $(IRX_FLOW_DIR)/picture.tcl
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  IRX_PICTURE_ODB=$< IRX_PICTURE_PNG=$@
+
+# Repair setup on the placed design to judge placed timing
+place_timing: $(IRX_BUILD)/placed_timing.odb
+$(IRX_BUILD)/placed_timing.odb: $(IRX_BUILD)/placed.odb $(IRX_FLOW_DIR)/place_timing.tcl
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing \
+	  IRX_PLACED_ODB=$(IRX_BUILD)/placed.odb IRX_REPAIRED_ODB=$@
+	for mode in func shift; do \
+	  $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_timing_$$mode \
+	    IRX_CHECK_ODB=$@ SIGNOFF_MODE=$$mode || exit 1; \
+	done
