@@ -13,7 +13,7 @@ IRX_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(IRX_BUILD)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_BUILD) IRX_RTL="$(IRX_RTL)"
 IRX_TCL := $(filter-out %/outline.tcl %/picture.tcl,$(wildcard $(IRX_FLOW_DIR)/*.tcl))
 
-.PHONY: synth outline floorplan place place_timing check_placed check_floorplan check_floorplan_bad picture
+.PHONY: check_eco_paths check_eco_paths_bad synth outline floorplan place place_timing check_placed check_floorplan check_floorplan_bad picture
 
 synth: $(IRX_BUILD)/synth.v
 outline: $(IRX_BUILD)/outline.mk
@@ -81,3 +81,16 @@ $(IRX_BUILD)/placed_timing.odb: $(IRX_BUILD)/placed.odb $(IRX_FLOW_DIR)/place_ti
 	  $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_timing_$$mode \
 	    IRX_CHECK_ODB=$@ SIGNOFF_MODE=$$mode || exit 1; \
 	done
+
+# Hold the paths that the timing ECO cannot fix to the 140 MHz period, and show the check failing at a period that is too short
+check_eco_paths: $(IRX_BUILD)/placed_timing.odb
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_eco_paths.tcl RUN_LOG_NAME_STEM=check_eco_paths \
+	  IRX_CHECK_ODB=$< SIGNOFF_MODE=func CORE_PERIOD=7.143
+
+check_eco_paths_bad: $(IRX_BUILD)/placed_timing.odb
+	@if $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_eco_paths.tcl RUN_LOG_NAME_STEM=check_eco_paths_bad \
+	  IRX_CHECK_ODB=$< SIGNOFF_MODE=func CORE_PERIOD=5.5; then \
+	  echo "check_eco_paths_bad: the check passed at 5.5 ns"; exit 1; \
+	else \
+	  echo "check_eco_paths_bad: the check failed as it must"; \
+	fi

@@ -3,9 +3,11 @@ First placement of the full RTL
 
 The full RTL (three lanes, sixteen SRAMs, pad ring) was taken through
 synthesis, floorplan, power grid and placement at 7.407 ns to size the die
-and to find the long paths. Two runs were made on the RTL as it stood at
-19:20 and 20:33 (commit ``57df043`` and its successors up to ``c2ef9a1``),
-with identical flow settings.
+and to find the long paths. Four runs were made on the working tree between
+commits ``57df043`` and ``8788fe0``, at 19:20, 20:33, 20:50 and 21:12, while
+the units were being pipelined. The first two are in the table below. The
+third and fourth kept every module in synthesis and reached -3.447 and
+-3.122 ns, the pass sequencer's paths being the worst.
 
 Figures
 -------

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is func mode at slow_1p08V_125C with
+placement wires and ideal clocks. Overflow, DRC and hold repair need a routed
+layout, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+     - Record
+   * - as of 19:20
+     - placement
+     - -7.084
+     - -4,700
+     - -0.716
+     - not routed
+     - not run
+     - 1.19 (synthesis)
+     - placement-trial-1
+   * - as of 20:33
+     - placement
+     - -7.677
+     - -4,432
+     - -0.72
+     - not routed
+     - not run
+     - 1.445
+     - placement-trial-1
+   * - as of 20:50
+     - placement
+     - -3.447
+     - -615
+     - -0.715
+     - not routed
+     - not run
+     - 1.422
+     - placement-trial-1
+   * - as of 21:12
+     - placement
+     - -3.122
+     - -442
+     - -0.715
+     - not routed
+     - not run
+     - 1.404
+     - placement-trial-1
+   * - ``4cff6c1``
+     - placement
+     - -2.655
+     - -294.0
+     - not measured
+     - not routed
+     - not run
+     - 1.471
+     - placement-4cff6c1
+   * - ``4cff6c1``
+     - placement with setup repair
+     - -0.08
+     - -0.08
+     - not measured
+     - not routed
+     - not run
+     - 1.471
+     - placement-4cff6c1
