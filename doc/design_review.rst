@@ -101,8 +101,10 @@ README.
        can leave only after the transforms of 113 gates, then 1,036 words
        drain, about 14,500 cycles at two lanes before overhead.
      - high
-     - The budget is recomputed for this case, and the lane count is at
-       least three (see the plan's pass budget).
+     - The budget is recomputed for this case at every lane count, the
+       transform's overhead is held to 12 cycles, and the lane count is set
+       only where the measured pass keeps a margin (two lanes: 14,651 cycles
+       at 7.143 ns, see the plan's sizing).
      - bench run ``workload``, whose dwells include this case
    * - R11
      - Configuration sent right after reset is discarded while the parser

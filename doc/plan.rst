@@ -155,27 +155,27 @@ transformed, and then 1,038 words remain to be sent.
      - Pass
      - Margin
    * - 2
-     - 8,202
-     - 7,241
+     - 8,204
+     - 7,243
      - 7,266
-     - 14,507
+     - 14,509
      - 9%
    * - 3
-     - 5,514
-     - 4,868
+     - 5,516
+     - 4,870
      - 7,266
-     - 12,134
+     - 12,136
      - 24%
    * - 4
-     - 4,106
-     - 3,625
+     - 4,108
+     - 3,627
      - 7,266
-     - 10,891
+     - 10,893
      - 32%
 
 The detector's second read of each echo and the direction unit's latency come
-on top. The workload run of the testbench measures the whole pass at the pins
-(see the README for the figure and its run).
+on top. The workload run of the testbench measures the whole pass at the pins.
+The measured figures for each lane count are in the sizing section below.
 
 Floorplan
 ---------
@@ -261,13 +261,43 @@ global placement the flow stitches six chains by location, five on
 Sizing
 ------
 
-The plan estimated 32,000 cells. The first synthesis of the full RTL with
-three lanes gave 88,586 cells with the synthesis buffers, and placement gave
-84,000 to 93,000 standard cells. The lanes (about 6,400 cells each at first
-synthesis), the direction unit (about 8,200) and the cube ports with their
-wide request and read registers are the largest units. Two lanes would come
-nearer the estimate, but the measured pass time at three lanes is already
-close to the limit (see the README), and two lanes add about 2,700 transform
-cycles before the last gates can report. The lane count is therefore three,
-and the planned size is corrected to the measured one. The locked ceiling of
-64,000 cells allows 96,000 synthesized cells before the size check fails.
+The plan estimated 32,000 cells, and the lane count ``N_LANES`` (2 to 4) is
+the one parameter that moves the size much. It is set to the count that comes
+nearest the estimate while the pass stays within its budget. The counts below
+come from one Yosys synthesis of ``irx_core`` (generic script, typical
+library) and from the bench's workload run at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_LANES``
+     - Cells of ``irx_core``
+     - Pass at 7.407 ns
+     - Pass at 7.143 ns
+     - Margin at 7.143 ns
+   * - 2
+     - 46,130
+     - 14,392
+     - 14,651
+     - 8.4%
+   * - 3
+     - 52,270
+     - 12,023
+     - 12,278
+     - 23.3%
+   * - 4
+     - 56,043
+     - 10,808
+     - 11,067
+     - 30.8%
+
+Two lanes come nearest the estimate and keep the pass within its budget, so
+``N_LANES`` is 2. Every lane count is still far above 32,000 cells: the
+direction unit (about 8,200 cells), the lanes (about 6,000 each), the
+detector's record queue and the wide request and read registers of the
+sixteen cube ports are each larger than the plan allowed. The flow's own
+synthesis, which keeps every module and maps for area, gives more cells than
+the generic script (the run records give both). The planned size is therefore
+corrected to the measured one, and the design is neither padded nor cut. The
+locked ceiling of 64,000 cells allows 96,000 synthesized cells before the size
+check fails.

@@ -76,7 +76,7 @@ $(IRX_BUILD)/placed.png: $(IRX_BUILD)/placed.odb $(IRX_FLOW_DIR)/picture.tcl
 place_timing: $(IRX_BUILD)/placed_timing.odb
 $(IRX_BUILD)/placed_timing.odb: $(IRX_BUILD)/placed.odb $(IRX_FLOW_DIR)/place_timing.tcl
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing \
-	  IRX_PLACED_ODB=$(IRX_BUILD)/placed.odb IRX_REPAIRED_ODB=$@
+	  IRX_PLACED_ODB=$(IRX_BUILD)/placed.odb IRX_REPAIRED_ODB=$@ SIGNOFF_MODE=func
 	for mode in func shift; do \
 	  $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_timing_$$mode \
 	    IRX_CHECK_ODB=$@ SIGNOFF_MODE=$$mode || exit 1; \

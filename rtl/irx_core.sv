@@ -1,7 +1,7 @@
 // Receiver core logic
 
 module irx_core #(
-  parameter int N_LANES = 3
+  parameter int N_LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        io_clk,

@@ -71,3 +71,21 @@ layout, which no run has reached yet.
      - not run
      - 1.471
      - placement-4cff6c1
+   * - ``N_LANES`` = 2
+     - placement
+     - -2.94
+     - -207.3
+     - -0.712
+     - not routed
+     - not run
+     - 1.319
+     - placement-two-lanes
+   * - ``N_LANES`` = 2
+     - placement with setup repair
+     - -0.07
+     - -0.17
+     - -0.712
+     - not routed
+     - not run
+     - 1.319
+     - placement-two-lanes

@@ -13,29 +13,29 @@ sends a report with the amplitude of every range gate and the echo list on a
 
 ## Targets and results
 
-The figures come from commit `4cff6c1` (the RTL has not changed since), in
-the runs named in the last column. The design is **not signed off**: the
-layout stops at placement, and no whole `signoff` run has been made.
+The figures come from the commit that records the two-lane run
+(`runs/placement-two-lanes.rst`), whose RTL is unchanged since, in the runs
+named in the last column. The design is **not signed off**: the layout stops
+at placement, and no whole `signoff` run has been made.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Doppler pass | at most 16,000 `core_clk` cycles | 12,023 at 7.407 ns, 12,278 at 7.143 ns | bench run `workload` (the second figure by hand with `+period_ns=7.143`) |
+| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns, 14,651 at 7.143 ns | bench run `workload` (the second figure by hand with `+period_ns=7.143`) |
 | testbench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants` in CI |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | same |
-| `core_clk` setup at 135 MHz, slow corner, OCV 5%, 200 ps | WNS >= 0 at sign-off | -0.08 ns placed, after setup repair, ideal clocks | `runs/placement-4cff6c1.rst` |
-| paths the ECO can't fix, at 7.143 ns | slack >= 0 | SRAM read +0.745 ns, clock-gate enables +1.938 ns, ports +5.705 ns | `check_eco_paths`, same run |
-| `io_clk` 20 MHz, result bus 25 ns into 10 pF | slack >= 0 | +12.1 ns at `res_data[14]`, placed | same |
+| `core_clk` setup at 135 MHz, slow corner, OCV 5%, 200 ps | WNS >= 0 at sign-off | -0.07 ns placed, after setup repair, ideal clocks | `runs/placement-two-lanes.rst` |
+| paths the ECO can't fix, at 7.143 ns | slack >= 0 | SRAM read +0.620 ns, clock-gate enables +2.036 ns, input ports +5.724 ns | `check_eco_paths`, same run |
+| `io_clk` 20 MHz, result bus 25 ns into 10 pF | slack >= 0 | +14.454 ns at `res_data[12]`, placed | same |
 | sample bus 2 / 20 ns, modes func and shift | constraints as specified | early sign-off sdc, constrained and exceptions pass in both modes | CI, `signoff --early` |
-| hold, 50 ps, slow and fast corners | slack >= 0 | not measured (no hold repair yet) | none |
+| hold, 50 ps, slow and fast corners | slack >= 0 | -0.712 ns before hold repair (none yet) | same |
 | `core_clk` insertion and skew | at most 3.5 ns and 0.6 ns | no clock tree yet | none |
-| square core at 53% utilization | 53% | 51.9%, core 2,388.96 um square, die 3,176 um | `check_floorplan` in CI |
-| full scan | every flip-flop, 5 + 1 chains | 13,188 scan flip-flops in 6 chains | same |
-| pads by edge | sample west, result east, reset and test south | as specified, 24 pads on the fullest edge of 31 places | same |
+| square core at 53% utilization | 53% | 51.8%, core 2,328.48 um square, die 3,115 um | `check_floorplan`, same run |
+| full scan | every flip-flop, 5 + 1 chains | 12,153 scan flip-flops in 6 chains | same |
+| pads by edge | sample west, result east, reset and test south | as specified, 24 pads on the fullest edge of 30 places | same |
 | signal layers Metal1 to Metal5, grid up to TopMetal2 | as specified | set in the flow, not routed yet | none |
 | static IR drop | at most 2.5% per rail (2.3% planned) | not measured | none |
 | 140 MHz revision by ECO | every target at 7.143 ns | not started | none |
-| size | planned 32,000 cells | 80,482 synthesized, 84,246 placed (ceiling 96,000 synthesized) | `runs/placement-4cff6c1.rst` |
-
+| size | planned 32,000 cells | 70,738 synthesized, 74,095 placed (ceiling 96,000 synthesized) | same |
 
 ## What is closed and what is open
 
@@ -43,12 +43,12 @@ Closed:
 
 * the interface specification, the plan, the design review table (R1 to R13)
   and the reference model with its known-answer tests;
-* the full RTL at three lanes, the self-checking testbench (eleven runs, all
+* the full RTL at two lanes (the lane count set by the sizing rule), the self-checking testbench (eleven runs, all
   passing) and the mutation check, which CI runs;
 * constraints for func and shift, and the flow through synthesis, floorplan,
   pad ring, power grid, scan stitching and placement, held by CI to its
   constraints and floorplan targets;
-* placed timing at 7.407 ns within the 5% bar after setup repair (-0.08 ns).
+* placed timing at 7.407 ns within the 5% bar after setup repair (-0.07 ns).
 
 Open, with each sign-off miss listed in `signoff/pending`:
 
@@ -62,7 +62,7 @@ Open, with each sign-off miss listed in `signoff/pending`:
   `check_floorplan`, and not yet on a routed layout;
 * the 140 MHz revision and its ECO rounds.
 
-Known weaknesses: the size is about 2.6 times the planned 32,000 cells (the
+Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons); the direction unit scales small
 cross-spectra down but never up, so their phases are coarse (see the interface
 specification, section Direction); some drawn mutants change no output (the
