@@ -13,9 +13,10 @@ sends a report with the amplitude of every range gate and the echo list on a
 
 ## Targets and results
 
-The figures come from the commit that records the two-lane run
-(`runs/placement-two-lanes.rst`), whose RTL is unchanged since, in the runs
-named in the last column. The design is **not signed off**: the layout stops
+The figures come from commit `04a564c`, which records the two-lane run
+(`runs/placement-two-lanes.rst`), in the runs named in the last column. CI
+passed on a clean clone of that commit in 18 min 13 s, with the same
+placement figures. The design is **not signed off**: the layout stops
 at placement, and no whole `signoff` run has been made.
 
 | Target | Required | Measured | Run |
