@@ -74,10 +74,11 @@ set_output_delay {*}$core_outside -min 0.0 $core_chain_outs
 set_output_delay {*}$io_outside -max [expr {0.4 * $io_period}] $io_chain_out
 set_output_delay {*}$io_outside -min 0.0 $io_chain_out
 
-# Budget the scan enable in the flow, where it stays free so that shift paths get hold repair
+# Leave the scan enable free in the flow, so that the shift paths get hold repair
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$core_outside 0.0 [get_ports scan_en]
+  # scan_en is held by case analysis in both sign-off modes, so its own paths are never timed there.
+  set_false_path -from [get_ports scan_en]
 }
 
 # Leave the scan outputs to shift mode

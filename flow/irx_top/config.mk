@@ -74,3 +74,31 @@ export ENABLE_DPO = 0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock trees
+# The trees are built by hand in PRE_CTS_TCL (see clock_tree.tcl). The tree
+# builder is then pointed at the first core_clk trunk net, which has a single
+# sink, so it adds nothing. Its other flags keep the kit's fanout limit of 8
+# in case it is ever pointed at a real net.
+export CTS_ARGS = -clk_nets clktree_core_trunk_0 -sink_clustering_enable \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200
+export PRE_CTS_TCL = $(IRX_FLOW)/pre_cts.tcl
+# Setup and hold are repaired after the trees, with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IRX_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Global routing: the layer adjustments are set here, where the placer no
+# longer reads them. Repair after global routing is left to the timing ECO
+# on the routed database.
+export PRE_GLOBAL_ROUTE_TCL = $(IRX_FLOW)/routing.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells without decap cells, which break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Reports: the project's checks and sign-off measure the final layout
+export SKIP_REPORT_METRICS = 1

@@ -28,9 +28,10 @@ foreach inst [$block getInsts] {
     }
   }
   for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    # Name the net apart from the cell, since both share one namespace in a netlist
     set name [$inst getName]_$first
     set copy [odb::dbInst_create $block $master $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_tie]
     [$copy findITerm [dict get $tie_cells [$master getName]]] connect $copy_net
     foreach load [lrange $loads $first [expr {$first + 7}]] {
       $load disconnect

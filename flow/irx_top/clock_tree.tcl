@@ -1,0 +1,155 @@
+# Clock trees by hand
+
+set ::clock_block [ord::get_db_block]
+set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set ::clock_fanout 8
+set ::clock_count 0
+set ::clock_buffers {}
+
+# Find the sink pins of a net, with their centres
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks [list $x $y $iterm]
+  }
+  return $sinks
+}
+
+proc clock_centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  set count [llength $sinks]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Split sinks into parts of near-equal size by cuts across the longer side
+proc clock_split {sinks parts} {
+  if {$parts == 1} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set axis 0
+  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+    set axis 1
+  }
+  set sorted [lsort -integer -index $axis $sinks]
+  set low_parts [expr {$parts / 2}]
+  set low_count [expr {int(round(double([llength $sinks]) * $low_parts / $parts))}]
+  return [concat \
+    [clock_split [lrange $sorted 0 [expr {$low_count - 1}]] $low_parts] \
+    [clock_split [lrange $sorted $low_count end] [expr {$parts - $low_parts}]]]
+}
+
+# Place a clock buffer and give it a fresh output net
+proc clock_add_buffer {name x y} {
+  set inst [odb::dbInst_create $::clock_block $::clock_buffer $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::clock_block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  incr ::clock_count
+  return $inst
+}
+
+proc clock_move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Build a tree over the sinks and return its top buffer. Every sink sees
+# the same number of buffers, and no buffer drives more than the fanout
+# limit. A wide region is halved while the depth allows it, so that no net
+# carries long branches to many loads; below that each level splits its
+# sinks evenly.
+proc clock_build {sinks name {depth 0}} {
+  set count [llength $sinks]
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {$depth == 0} {
+    set depth [clock_depth $count]
+    if {$span > $::clock_span} {
+      incr depth $::clock_wide_levels
+    }
+  }
+  if {$depth == 1} {
+    lassign [clock_centre $sinks] x y
+    set inst [clock_add_buffer $name $x $y]
+    foreach sink $sinks {
+      clock_move [lindex $sink 2] [[$inst findITerm X] getNet]
+    }
+    lappend ::clock_buffers $inst
+    return $inst
+  }
+  set least [expr {int(ceil(double($count) / pow($::clock_fanout, $depth - 1) - 1e-9))}]
+  if {$span > $::clock_span} {
+    set parts [expr {max(2, $least)}]
+  } else {
+    set parts [expr {max($least, int(ceil(pow($count, 1.0 / $depth) - 1e-9)))}]
+  }
+  set parts [expr {max(1, min($::clock_fanout, $parts, $count))}]
+  set children {}
+  set index 0
+  foreach group [clock_split $sinks $parts] {
+    set child [clock_build $group ${name}_$index [expr {$depth - 1}]]
+    set box [$child getBBox]
+    lappend children [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$child findITerm A]]
+    incr index
+  }
+  lassign [clock_centre $children] x y
+  set inst [clock_add_buffer $name $x $y]
+  foreach child $children {
+    clock_move [lindex $child 2] [[$inst findITerm X] getNet]
+  }
+  lappend ::clock_buffers $inst
+  return $inst
+}
+
+proc clock_depth {count} {
+  set depth 1
+  while {pow($::clock_fanout, $depth) < $count} {
+    incr depth
+  }
+  return $depth
+}
+
+# Join a net to a buffer input by repeaters along a path of corners
+proc clock_trunk {net corners spacing name} {
+  set index 0
+  set previous [lindex $corners 0]
+  set travelled 0
+  set repeaters {}
+  foreach corner [lrange $corners 1 end] {
+    lassign $previous x0 y0
+    lassign $corner x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$travelled + $spacing <= $length} {
+      set travelled [expr {$travelled + $spacing}]
+      set fraction [expr {double($travelled) / $length}]
+      lappend repeaters [list [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set travelled [expr {$travelled - $length}]
+    set previous $corner
+  }
+  foreach point $repeaters {
+    set inst [clock_add_buffer ${name}_$index {*}$point]
+    [$inst findITerm A] connect $net
+    set net [[$inst findITerm X] getNet]
+    incr index
+  }
+  return $net
+}
