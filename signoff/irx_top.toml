@@ -1,5 +1,5 @@
 # Bubaque-IRX chip sign-off
-include = ["signoff/irx_top.limits.toml", "signoff/irx_top.$rev.toml"]
+include = ["signoff/irx_top.limits.toml", "signoff/irx_top.$rev.toml", "signoff/irx_top.power.toml"]
 name = "irx_top-$rev"
 design = "design.json"
 patience = 4
@@ -95,3 +95,27 @@ driver = "sg13g2_buf_4"
 name = "scan_en"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
+
+# Clock-domain crossings, as the plan's section on clocks and reset describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.wr_gray", "u_core.u_ingress_fifo.wr_bin[3]",
+        "u_core.u_output_fifo.rd_gray", "u_core.u_output_fifo.wr_gray", "u_core.u_output_fifo.wr_bin[3]"]
+reason = "Gray pointers of the two asynchronous FIFOs; synthesis merges the top bit of each binary write count with the Gray one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ingress_fifo.mem", "u_core.u_output_fifo.mem"]
+reason = "FIFO words, read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_core_reset.u_sync.q", "u_core.u_io_reset.u_sync.q"]
+modes = ["func"]
+reason = "each domain's reset reaches the other domain's side of a FIFO only through that side's synchroniser"
