@@ -95,7 +95,7 @@ README.
      - Magnitudes are aligned to the largest exponent before the sum, the
        threshold is on a fixed scale (``S * 2^E >= T``), and the report gives
        every exponent.
-     - bench run ``full_scale`` (antenna exponents 3, 2, 1 and 0, the largest that 16 repeats reach); model known-answer test
+     - bench run ``full_scale`` (antenna exponents 0, 3, 1 and 2, the largest that 16 repeats reach, with the largest on antenna 1); model known-answer test
    * - R10
      - Echoes only in gates 112 to 127 with echo limit 255: the first echo
        can leave only after the transforms of 113 gates, then 1,036 words

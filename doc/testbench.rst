@@ -132,11 +132,13 @@ Runs
      - stalls at the direction unit's queue, with no echo lost or reordered
    * - ``full_scale``
      - one dwell of 16 repeats with -128 samples; interference sets the block
-       exponents to 3, 2, 1 and 0, an echo of accumulated size 6,400 on every
-       antenna sits exactly at the threshold and a slightly weaker one below
-       it; two equal echoes at bins 1 and 3 near full scale on antenna 0
+       exponents of antennas 0 to 3 to 0, 3, 1 and 2, an echo of accumulated
+       size 6,400 on every antenna sits exactly at the threshold and a
+       slightly weaker one below it; two equal echoes at bins 1 and 3 near
+       full scale on antenna 1
      - the exponent rule at the largest integration count, detection on the
-       fixed scale with unequal exponents, and the transform near full scale
+       fixed scale with unequal exponents whose largest is not on antenna 0,
+       and the transform near full scale
    * - ``dwell_sync``
      - a reset released at pair 4 of a dwell, a dwell start and a B pulse
        during the next pass, a dwell with the A header of pair 6 missing, a

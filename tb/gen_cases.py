@@ -698,21 +698,23 @@ def case_full_scale(seed):
     case = Case("full_scale", seed)
     case.wait_release()
 
-    # interference at gate 100 sets the exponents to 3, 2, 1 and 0
+    # interference at gate 100 sets the exponents to 0, 3, 1 and 2
+    # The largest exponent is kept off antenna 0 and the second largest after it, so that E is
+    # wrong if the maximum is taken over fewer antennas or against e_0 alone.
     interference = (Echo(gate=100, bin=0, amplitude=127 * math.sqrt(2.0), phase=0.125),
-                    (1.0, 50 / 127.0, 27 / 127.0, 10 / 127.0))
+                    (10 / 127.0, 1.0, 27 / 127.0, 50 / 127.0))
     # the same echo on every antenna, exactly at the threshold, and one just below it
     target = Echo(gate=20, bin=5, amplitude=12.5, phase=0.125)
     weaker = Echo(gate=40, bin=5, amplitude=11.5, phase=0.125)
-    # two equal echoes at bins 1 and 3 on antenna 0 near full scale
-    pair_one = (Echo(gate=60, bin=1, amplitude=63.0, phase=0.125), (1, 0, 0, 0))
-    pair_three = (Echo(gate=60, bin=3, amplitude=63.0, phase=0.125), (1, 0, 0, 0))
+    # two equal echoes at bins 1 and 3 on antenna 1 near full scale
+    pair_one = (Echo(gate=60, bin=1, amplitude=63.0, phase=0.125), (0, 1, 0, 0))
+    pair_three = (Echo(gate=60, bin=3, amplitude=63.0, phase=0.125), (0, 1, 0, 0))
     scene = [interference, target, weaker, pair_one, pair_three]
     words = negative_full_scale(exact_dwell(lambda p: scene, ARRAY, repeats=16))
 
     settings = settings_words(repeats=16, echo_limit=255)
     result = preview(settings, words)
-    if result["exponents"] != [3, 2, 1, 0]:
+    if result["exponents"] != [0, 3, 1, 2]:
         raise CaseError("full_scale: exponents %s" % result["exponents"])
     sums, top = cell_sums(result)
     threshold = sums[(20, 5)] << top
