@@ -4,15 +4,15 @@ module irx_top (
   input  logic        io_clk,
   input  logic [15:0] smp_data,
   input  logic        smp_tag,
-  output logic [15:0] res_data,
-  output logic        res_valid,
-  output logic        res_frame,
+  output wire  [15:0] res_data,
+  output wire         res_valid,
+  output wire         res_frame,
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [5:0]  scan_in,
-  output logic [5:0]  scan_out
+  output wire  [5:0]  scan_out
 );
 
   logic        io_clk_core;
