@@ -256,7 +256,40 @@ idle, with ``scan_en`` as the test enable.
 
 Every flip-flop is replaced by its scan twin after the floorplan. After
 global placement the flow stitches six chains by location, five on
-``core_clk`` and one on ``io_clk``, from ``scan_in`` to ``scan_out``.
+``core_clk`` and one on ``io_clk``, from ``scan_in`` to ``scan_out``. No chain
+ends on a synchroniser's first stage.
+
+Clock trees
+-----------
+
+The trees are built by ``flow/irx_top/clock_tree.tcl`` before the flow's own
+tree builder, which is then left nothing to do. Every tree uses
+``sg13g2_buf_16`` and no buffer drives more than eight loads, the kit's
+fanout limit. Each buffer is put on a free row site as soon as it is placed,
+so that the next level is measured from real positions and legalization
+moves it little.
+
+``core_clk`` runs from its pad at the southwest corner up the west corridor
+and across to the root in the centre of the logic band, with a repeater every
+500 um. From the root an even tree splits the sinks in halves across the
+longer side of their region, level by level, down to leaf clusters of at most
+eight sinks. Its sinks are the ungated registers and the sixteen SRAM clock
+pins. Each clock gate gets a tree of its own over its registers and sits
+beside that tree's top buffer. Its clock comes from the buffer of the main
+tree whose arrival lines its latest register up with the latest ungated one.
+``io_clk`` gets the same kind of tree from its west pad over the capture and
+result registers.
+
+The stock tree builder hung the clock gates on its macro tree and grew each
+gated net a second tree from wherever the gate sat, which gave 4.76 ns of
+insertion and 2.2 ns of skew at placement. The limits are 3.5 ns of insertion
+from the pad and 0.6 ns of skew over every sink, at every corner and in both
+modes. ``flow/check_clocks.tcl`` measures both on the final layout, without
+the constraints' derates.
+
+After the trees the constraints are read again with the built trees, and
+setup and hold are repaired at the slow and the fast corner with a hold margin
+of 0.05 ns, the SRAM inputs included.
 
 Sizing
 ------

@@ -51,14 +51,120 @@ proc clock_split {sinks parts} {
     [clock_split [lrange $sorted $low_count end] [expr {$parts - $low_parts}]]]
 }
 
+# Collect the row segments by height. The rows are already cut around the
+# macros and their halos, so a site in a row is a legal place for a buffer.
+proc clock_rows {} {
+  set ::clock_row_segments [dict create]
+  foreach row [$::clock_block getRows] {
+    set box [$row getBBox]
+    dict lappend ::clock_row_segments [$box yMin] [list [$box xMin] [$box xMax] \
+      [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set ::clock_row_heights [lsort -integer [dict keys $::clock_row_segments]]
+}
+
+# Move an instance to the row site nearest the given lower-left corner.
+# Buffers left on a macro or in its halo were pushed up to 140 um away by
+# the legalizer, so every tree cell goes to a row site from the start.
+proc clock_snap {inst x y} {
+  if {![info exists ::clock_row_heights]} {
+    clock_rows
+  }
+  set width [[$inst getMaster] getWidth]
+  set heights $::clock_row_heights
+  set count [llength $heights]
+  set low 0
+  set high $count
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex $heights $middle] < $y} {
+      set low [expr {$middle + 1}]
+    } else {
+      set high $middle
+    }
+  }
+  set best ""
+  set below [expr {$low - 1}]
+  set above $low
+  while {$below >= 0 || $above < $count} {
+    set candidates {}
+    if {$below >= 0} {
+      lappend candidates [lindex $heights $below]
+    }
+    if {$above < $count} {
+      lappend candidates [lindex $heights $above]
+    }
+    set nearest [expr {min(abs([lindex $candidates 0] - $y), abs([lindex $candidates end] - $y))}]
+    if {$best ne "" && $nearest >= $best} {
+      break
+    }
+    foreach row_y $candidates {
+      set dy [expr {abs($row_y - $y)}]
+      foreach segment [dict get $::clock_row_segments $row_y] {
+        lassign $segment x_min x_max site orient
+        set last [expr {$x_min + (($x_max - $x_min - $width) / $site) * $site}]
+        if {$last < $x_min} {
+          continue
+        }
+        set site_x [expr {$x_min + int(round(double($x - $x_min) / $site)) * $site}]
+        set site_x [expr {max($x_min, min($last, $site_x))}]
+        set distance [expr {abs($site_x - $x) + $dy}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set best_place [list $site_x $row_y $orient]
+        }
+      }
+    }
+    incr below -1
+    incr above
+  }
+  lassign $best_place site_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+}
+
+# Regroup the sinks around the group centres, nearest pairs first, with at
+# most limit sinks a group. The cuts alone can leave a group in two clumps
+# far apart, whose branches then set the latest arrival.
+proc clock_refine {groups limit} {
+  set limit [expr {int($limit)}]
+  set sinks [concat {*}$groups]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set centres [lmap group $groups {clock_centre $group}]
+    set pairs {}
+    set index 0
+    foreach sink $sinks {
+      set part 0
+      foreach centre $centres {
+        lappend pairs [list [expr {abs([lindex $sink 0] - [lindex $centre 0]) + abs([lindex $sink 1] - [lindex $centre 1])}] $index $part]
+        incr part
+      }
+      incr index
+    }
+    set taken [lrepeat [llength $sinks] 0]
+    set regrouped [lrepeat [llength $groups] {}]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance index part
+      if {[lindex $taken $index] || [llength [lindex $regrouped $part]] >= $limit} {
+        continue
+      }
+      lset taken $index 1
+      lset regrouped $part end+1 [lindex $sinks $index]
+    }
+    set groups [lsearch -all -inline -not -exact $regrouped {}]
+  }
+  return $groups
+}
+
 # Place a clock buffer and give it a fresh output net
 proc clock_add_buffer {name x y} {
   set inst [odb::dbInst_create $::clock_block $::clock_buffer $name]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  clock_snap $inst [expr {$x - $width / 2}] [expr {$y - $height / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::clock_block $name]
+  # Name the net apart from the buffer, since both share one namespace in a netlist
+  set net [odb::dbNet_create $::clock_block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   incr ::clock_count
@@ -104,7 +210,11 @@ proc clock_build {sinks name {depth 0}} {
   set parts [expr {max(1, min($::clock_fanout, $parts, $count))}]
   set children {}
   set index 0
-  foreach group [clock_split $sinks $parts] {
+  set groups [clock_split $sinks $parts]
+  if {$depth == 2} {
+    set groups [clock_refine $groups $::clock_fanout]
+  }
+  foreach group $groups {
     set child [clock_build $group ${name}_$index [expr {$depth - 1}]]
     set box [$child getBBox]
     lappend children [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$child findITerm A]]

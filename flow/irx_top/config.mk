@@ -37,6 +37,9 @@ export SYNTH_HDL_FRONTEND = slang
 # registers that flat synthesis would merge into one flop for the whole die
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Map register arrays to flip-flops right after reading, so that each word
+# keeps its RTL name for the comparison with the RTL
+export SYNTH_CANONICALIZE_TCL = $(IRX_FLOW)/synth_names.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7407
 export REMOVE_ABC_BUFFERS = 1
@@ -48,7 +51,9 @@ export IRX_UTILIZATION = 53
 export IRX_PLACE_GROWTH = 1.08
 export IRX_RING_GAP = 50
 export IRX_MOST_PADS = 24
-export IRX_CHANNEL_DEPTH = 80
+export IRX_CHANNEL_DEPTH = 120
+# Global routing tile: 15 Metal2 tracks of 0.48 um
+export IRX_ROUTING_TILE = 7.2
 export IRX_CHANNEL_DENSITY = 35
 export IRX_WEST_CORRIDOR = 30
 export MAKE_TRACKS = $(IRX_FLOW)/tracks.tcl
@@ -80,7 +85,7 @@ export MAX_ROUTING_LAYER = Metal5
 # builder is then pointed at the first core_clk trunk net, which has a single
 # sink, so it adds nothing. Its other flags keep the kit's fanout limit of 8
 # in case it is ever pointed at a real net.
-export CTS_ARGS = -clk_nets clktree_core_trunk_0 -sink_clustering_enable \
+export CTS_ARGS = -clk_nets clktree_core_trunk_0_net -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200
 export PRE_CTS_TCL = $(IRX_FLOW)/pre_cts.tcl
 # Setup and hold are repaired after the trees, with the constraints read again

@@ -42,26 +42,63 @@ proc snap_up {value origin step} {
   return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
+# Move a strip by whole rows, away from the strip placed before it, until each
+# of its pin edges lies in a global routing tile that the strips cover by at
+# most the given share. A tile mostly covered by a strip has no room left to
+# reach the pins in it, and the trial layout overflowed there. Each check is
+# an offset of the pin edge from y, the side of the edge that the strip lies
+# on, and the largest share.
+set tile $::env(IRX_ROUTING_TILE)
+proc align_pins {y step checks tile} {
+  for {set move 0} {$move < 60} {incr move} {
+    set fits 1
+    foreach check $checks {
+      lassign $check offset side largest
+      set edge [expr {$y + $offset}]
+      set into [expr {$edge - $tile * floor($edge / $tile + 1e-9)}]
+      set share [expr {$side eq "above" ? ($tile - $into) / $tile : $into / $tile}]
+      # A top edge right on a tile line puts the pins in the tile below it
+      if {$side eq "below" && $into < 0.5} {
+        set share 1.0
+      }
+      if {$share > $largest} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      return $y
+    }
+    set y [expr {$y + $step}]
+  }
+  error "no row puts the pin edges of a strip at y [format %.2f $y] clear of the routing tiles"
+}
+
 # Stack each group as two back-to-back pairs whose pin edges face a shared channel.
 # R0 has the pins on the bottom edge and MX on the top edge. North groups start
 # at the top edge of the core, south groups at the bottom edge. The strips of a
 # pair abut, and each pair snaps away from the previous one so that no channel
-# is shallower than asked.
+# is shallower than asked. The two pin edges of an abutting pair can't both
+# clear their tiles, so each keeps to half a tile.
 set y [snap_down [expr {$core_top - $height}] $core_bottom $row_height]
+set y [align_pins $y -$row_height [list {0 above 0.2}] $tile]
 dict set slots north 0 [list $y R0]
 set y [snap_down [expr {$y - $channel - $height}] $core_bottom $row_height]
+set y [align_pins $y -$row_height [list [list $height below 0.55] [list -$height above 0.55]] $tile]
 dict set slots north 1 [list $y MX]
 set y [expr {$y - $height}]
 dict set slots north 2 [list $y R0]
 set y [snap_down [expr {$y - $channel - $height}] $core_bottom $row_height]
+set y [align_pins $y -$row_height [list [list $height below 0.2]] $tile]
 dict set slots north 3 [list $y MX]
-set y $core_bottom
+set y [align_pins $core_bottom $row_height [list [list $height below 0.2]] $tile]
 dict set slots south 0 [list $y MX]
 set y [snap_up [expr {$y + $height + $channel}] $core_bottom $row_height]
+set y [align_pins $y $row_height [list {0 above 0.55} [list [expr {2 * $height}] below 0.55]] $tile]
 dict set slots south 1 [list $y R0]
 set y [expr {$y + $height}]
 dict set slots south 2 [list $y MX]
 set y [snap_up [expr {$y + $height + $channel}] $core_bottom $row_height]
+set y [align_pins $y $row_height [list {0 above 0.2}] $tile]
 dict set slots south 3 [list $y R0]
 
 # Antenna 0 northwest, 1 northeast, 2 southwest, 3 southeast

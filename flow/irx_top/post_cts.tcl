@@ -16,6 +16,12 @@ report_tns
 # the SRAM inputs included, then legalize what was added
 repair_timing_helper
 detailed_placement
+
+# Repair hold once more, because the legalizer's moves take back part of
+# the margin, then legalize the new buffers
+estimate_parasitics -placement
+repair_timing_helper -hold
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

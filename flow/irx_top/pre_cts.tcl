@@ -57,7 +57,7 @@ foreach irx_gate $irx_gates {
   set irx_top [clock_build $irx_group clktree_gate${irx_index}]
   [$irx_top findITerm A] connect $irx_gated_net
   set irx_box [$irx_top getBBox]
-  $irx_gate setLocation [expr {[$irx_box xMin] - [[$irx_gate getMaster] getWidth]}] [$irx_box yMin]
+  clock_snap $irx_gate [expr {[$irx_box xMin] - [[$irx_gate getMaster] getWidth]}] [$irx_box yMin]
   incr irx_index
 }
 

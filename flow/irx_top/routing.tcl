@@ -1,7 +1,10 @@
 # Global routing resources
 
-# Derate the lower layers more, which keeps the detailed router out of crowded Metal2
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Derate the lower layers more, which keeps the detailed router out of crowded
+# Metal2. Every strip blocks Metal2 to Metal4, so the channels between facing
+# strips reach the logic band only sideways: 0.65 on Metal2 and 0.5 on Metal3
+# overflowed at the channel mouths in the trial layout.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
