@@ -11,7 +11,9 @@ IRX_RESULTS := $(IRX_BUILD)/orfs/results/ihp-sg13g2/irx_top/base
 IRX_LOGS := $(IRX_BUILD)/orfs/logs/ihp-sg13g2/irx_top/base
 IRX_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
   WORK_HOME=$(IRX_BUILD)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_BUILD) IRX_RTL="$(IRX_RTL)"
-IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl macros.tcl pdn.tcl scan.tcl tracks.tcl routing.tcl)
+# routing.tcl is read at the floorplan too (FASTROUTE_TCL), but it only sets
+# global routing resources, which placement does not use here
+IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl macros.tcl pdn.tcl scan.tcl tracks.tcl)
 IRX_PLACE_TCL := $(addprefix $(IRX_FLOW_DIR)/,channel_density.tcl global_place.tcl stitch.tcl channels.tcl)
 IRX_KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_BUILD)/klayout_home klayout -n sg13g2 -zz
@@ -19,7 +21,7 @@ IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KL
 # Settings of each stage, rewritten only when their content changes, so that an
 # edit of one stage's settings redoes no earlier stage
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
-IRX_SETTINGS_floorplan := ^export (IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
+IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
 IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
 IRX_SETTINGS_cts := ^export (CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
 IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTENNAS|FILL_CELLS|MIN_ROUTING|MAX_ROUTING|DETAILED_ROUTE|SKIP_REPORT)
@@ -39,7 +41,7 @@ floorplan: $(IRX_BUILD)/floorplan.odb
 place: $(IRX_BUILD)/placed.odb
 
 # Synthesize
-$(IRX_BUILD)/synth.v: $(IRX_RTL) $(IRX_BUILD)/settings/synth.mk
+$(IRX_BUILD)/synth.v: $(IRX_RTL) $(IRX_FLOW_DIR)/synth_names.tcl $(IRX_BUILD)/settings/synth.mk
 	mkdir -p $(IRX_BUILD)
 	$(IRX_ORFS) clean_synth
 	$(IRX_ORFS) synth
@@ -70,13 +72,30 @@ check_floorplan: $(IRX_BUILD)/placed.odb
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  IRX_CHECK_ODB=$(IRX_BUILD)/placed.odb
 
-# Show the check failing on a spoilt floorplan
-check_floorplan_bad: $(IRX_BUILD)/placed.odb
-	@if $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	  IRX_CHECK_ODB=$(IRX_BUILD)/placed.odb IRX_CHECK_CASE=$(IRX_ROOT)/tests/cases/floorplan_turned_strip.tcl; then \
-	  echo "check_floorplan_bad: the check passed a turned strip"; exit 1; \
+# Show the check failing on a spoilt floorplan with the message that the case
+# must raise: CASE names a script in tests/cases, EXPECT another message.
+# check_floorplan_bads runs every case.
+IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved tm2_close_lines
+IRX_EXPECT_floorplan_turned_strip := is turned (R90)
+IRX_EXPECT_floorplan_not_square := is not square
+IRX_EXPECT_floorplan_low_utilization := FAIL utilization
+IRX_EXPECT_floorplan_pad_moved := port res_valid has its pad u_pad_res_valid on the north edge, expected east
+IRX_EXPECT_tm2_close_lines := TopMetal2 lines wider than 5 um run side by side closer than 5 um
+CASE ?= floorplan_turned_strip
+IRX_FLOORPLAN_ODB := $(or $(IRX_CHECK_ODB),$(IRX_BUILD)/placed.odb)
+
+.PHONY: check_floorplan_bads
+check_floorplan_bad: check_floorplan_bad_$(CASE)
+check_floorplan_bads: $(addprefix check_floorplan_bad_,$(IRX_FLOORPLAN_CASES))
+check_floorplan_bad_%: $(IRX_FLOORPLAN_ODB)
+	@if $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad_$* \
+	  IRX_CHECK_ODB=$< IRX_CHECK_STAGE=$(IRX_CHECK_STAGE) IRX_CHECK_CASE=$(IRX_ROOT)/tests/cases/$*.tcl; then \
+	  echo "check_floorplan_bad: the check passed $*"; exit 1; \
+	fi
+	@if grep '^FAIL' $(IRX_LOGS)/check_floorplan_bad_$*.log | grep -qF -- '$(or $(EXPECT),$(IRX_EXPECT_$*))'; then \
+	  echo "check_floorplan_bad: the check failed on $* with '$(or $(EXPECT),$(IRX_EXPECT_$*))' as it must"; \
 	else \
-	  echo "check_floorplan_bad: the check failed as it must"; \
+	  echo "check_floorplan_bad: the check failed on $* but not with '$(or $(EXPECT),$(IRX_EXPECT_$*))'"; exit 1; \
 	fi
 
 # Check the placed design for open constraints, illegal macros and open supplies in every mode
@@ -167,3 +186,41 @@ $(IRX_BUILD)/final.gds: $(IRX_BUILD)/final.odb
 	$(IRX_KLAYOUT) -r $(IRX_KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
 	  -rd output_file=$(IRX_BUILD)/filled.gds $(IRX_BUILD)/sealed.gds
 	mv $(IRX_BUILD)/filled.gds $@
+
+# Checks of the final layout, or of IRX_CHECK_ODB
+IRX_FINAL_ODB := $(or $(IRX_CHECK_ODB),$(IRX_BUILD)/final.odb)
+.PHONY: check_final_floorplan check_tm2_bad check_clocks check_clocks_bad
+
+# Hold the final layout to the floorplan, its TopMetal2 spacing included
+check_final_floorplan: $(IRX_FINAL_ODB)
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_floorplan \
+	  IRX_CHECK_ODB=$< IRX_CHECK_STAGE=final
+
+# Show the TopMetal2 spacing check failing on the final layout
+check_tm2_bad: $(IRX_FINAL_ODB)
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile check_floorplan_bad CASE=tm2_close_lines \
+	  IRX_CHECK_ODB=$< IRX_CHECK_STAGE=final
+
+# Measure the clock trees in both modes at every corner. IRX_MAX_INSERTION and
+# IRX_MAX_SKEW (ns) replace the limits.
+check_clocks: $(IRX_FINAL_ODB)
+	@status=0; \
+	for mode in func shift; do \
+	  $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$mode \
+	    IRX_CHECK_ODB=$< SIGNOFF_MODE=$$mode || status=1; \
+	done; \
+	exit $$status
+
+# Show the clock check failing on a leaf slowed by a chain of delay cells, with
+# the slow register as the latest sink
+IRX_EXPECT_clock_slow_leaf := latest u_core/u_core_reset/u_sync/q
+check_clocks_bad: $(IRX_FINAL_ODB)
+	@if $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_bad \
+	  IRX_CHECK_ODB=$< SIGNOFF_MODE=func IRX_CHECK_CASE=$(IRX_ROOT)/tests/cases/clock_slow_leaf.tcl; then \
+	  echo "check_clocks_bad: the check passed a slow clock leaf"; exit 1; \
+	fi
+	@if grep '^FAIL core_clk skew' $(IRX_LOGS)/check_clocks_bad.log | grep -qF -- '$(IRX_EXPECT_clock_slow_leaf)'; then \
+	  echo "check_clocks_bad: the check failed on the slow leaf as it must"; \
+	else \
+	  echo "check_clocks_bad: the check failed but not on the skew to the slow leaf"; exit 1; \
+	fi

@@ -20,10 +20,10 @@ proc microns {value} {
   return [expr {$value / $dbu}]
 }
 
-# Apply a test case that spoils the design or the settings
+# Apply a test case that spoils the design or the settings, in a scope of its own
 if {[info exists ::env(IRX_CHECK_CASE)] && $::env(IRX_CHECK_CASE) ne ""} {
   puts "case $::env(IRX_CHECK_CASE)"
-  source $::env(IRX_CHECK_CASE)
+  apply {{} {source $::env(IRX_CHECK_CASE)}}
 }
 
 set core [$block getCoreArea]
@@ -113,6 +113,13 @@ foreach blockage [$block getBlockages] {
 }
 set min_channel 60.0
 
+# The flow removes the channel regions before the clock trees, so a final
+# layout is not held to them
+set channel_regions [expr {![info exists ::env(IRX_CHECK_STAGE)] || $::env(IRX_CHECK_STAGE) ne "final"}]
+if {!$channel_regions} {
+  puts "     channel regions are left out on a final layout"
+}
+
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -178,6 +185,9 @@ foreach entry $boxes {
     pass [format "%s antenna %d strip %d %s faces a clear channel of %.0f um that opens toward the centre" $name $antenna $strip $orientation $min_channel]
   } else {
     fail [format "%s antenna %d strip %d %s has no clear channel of %.0f um on its pin edge, open toward the centre" $name $antenna $strip $orientation $min_channel]
+  }
+  if {!$channel_regions} {
+    continue
   }
   set keepout [covering $channel $keepouts]
   if {$keepout eq ""} {
@@ -324,45 +334,104 @@ if {$abutting == 0} {
   fail "$abutting pairs of pads abut with no filler between them"
 }
 
-# Measure the TopMetal2 spacing of the grid: lines wider than 5 um keep 5 um
-# from their neighbours where they run side by side for more than 50 um
+# Collect the TopMetal2 shapes of the top block: the special wires of every
+# net (rings, straps and pad connections), signal wires, pins and fill. Vias
+# are left out, because their TopMetal2 lies inside the lines they join.
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
 set shapes {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
+set kinds {}
+
+proc add_shape {kind x0 y0 x1 y1} {
+  global shapes kinds
+  if {![dict exists $shapes [list $x0 $y0 $x1 $y1]]} {
+    dict set shapes [list $x0 $y0 $x1 $y1] $kind
+    dict incr kinds $kind
   }
+}
+
+foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
-        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+        add_shape [string tolower [$box getWireShapeType]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {![$shape isVia] && [$piece cget -layer] eq $top_metal} {
+          add_shape wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
       }
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $top_metal} {
+        add_shape pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+foreach fill [$block getFills] {
+  if {[$fill getTechLayer] eq $top_metal} {
+    set box [$fill getRect]
+    add_shape fill [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Measure the TopMetal2 spacing: lines wider than 5 um keep 5 um from their
+# neighbours where they run side by side for more than 50 um
 set wide [expr {5.0 * $dbu}]
 set run [expr {50.0 * $dbu}]
-set close_pairs 0
-set count [llength $shapes]
+set boxes [dict keys $shapes]
+set count [llength $boxes]
+set close_pairs {}
 for {set first 0} {$first < $count} {incr first} {
-  lassign [lindex $shapes $first] ax0 ay0 ax1 ay1
-  set first_width [expr {min($ax1 - $ax0, $ay1 - $ay0)}]
-  for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
-    lassign [lindex $shapes $second] bx0 by0 bx1 by1
-    if {max($first_width, min($bx1 - $bx0, $by1 - $by0)) <= $wide} {
+  lassign [lindex $boxes $first] ax0 ay0 ax1 ay1
+  if {min($ax1 - $ax0, $ay1 - $ay0) <= $wide} {
+    continue
+  }
+  for {set second 0} {$second < $count} {incr second} {
+    lassign [lindex $boxes $second] bx0 by0 bx1 by1
+    if {$second == $first || ($second < $first && min($bx1 - $bx0, $by1 - $by0) > $wide)} {
       continue
     }
     set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
     set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
     if {($gap_x > 0 && $gap_x < $wide && -$gap_y > $run) || ($gap_y > 0 && $gap_y < $wide && -$gap_x > $run)} {
-      incr close_pairs
+      lappend close_pairs [list $first $second]
     }
   }
 }
-if {$close_pairs == 0} {
-  pass "TopMetal2 grid lines wider than 5 um keep 5 um apart ($count shapes)"
+set found {}
+dict for {kind number} $kinds {
+  lappend found "$number $kind"
+}
+puts "     TopMetal2 shapes: [join $found {, }]"
+foreach pair [lrange $close_pairs 0 9] {
+  set places {}
+  foreach index $pair {
+    set box [lindex $boxes $index]
+    lappend places [format "%s (%.2f %.2f %.2f %.2f)" [dict get $shapes $box] {*}[lmap value $box {microns $value}]]
+  }
+  puts "     [join $places { and }]"
+}
+if {$count == 0} {
+  fail "no TopMetal2 shape in the top block"
+} elseif {[llength $close_pairs] == 0} {
+  pass "TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side ($count shapes)"
 } else {
-  fail "$close_pairs pairs of TopMetal2 grid lines wider than 5 um run side by side closer than 5 um"
+  set pairs [llength $close_pairs]
+  fail "TopMetal2 lines wider than 5 um run side by side closer than 5 um, [expr {$pairs == 1 ? "one pair" : "$pairs pairs"}]"
 }
 
 # Check the scan flip-flops and, once stitched, the chains
@@ -423,7 +492,7 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  while {[set op [$decoder next]] != "END_DECODE"} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [lindex $allowed end]} {
       incr wired_above
