@@ -42,17 +42,18 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Port budgets that the locked limits leave to the implementation
-# Scan pins get 40% of the mode's core period outside the chip
+# scan_in changes from 4 ns to 60% of the mode's core period after the clock
+# edge at the pins; scan_out gets 40% of it outside the chip
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 2.963]
+input_ns = [4.0, 4.444]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [4.0, 30.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -95,6 +96,12 @@ driver = "sg13g2_buf_4"
 name = "scan_en"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
+
+# The board's 10 pF on each output pad lies above the pads' Liberty limit of
+# 2.1 pF, but inside their delay tables (up to 15 pF at the slow corner)
+[[timing.macro_pin]]
+name = ["u_pad_res_*/pad", "u_pad_scan_out_*/pad"]
+reason = "the specification's board load of 10 pF on every output"
 
 # Clock-domain crossings, as the plan's section on clocks and reset describes them
 [[crossing]]

@@ -57,26 +57,27 @@ set result_bus [get_ports {res_data[*] res_valid res_frame}]
 set_output_delay -clock io_clk -max 25.0 $result_bus
 set_output_delay -clock io_clk -min 0.0 $result_bus
 
-# Budget the scan pins against the mean arrival of their chain's clock
-source /opt/signoff/sdc.tcl
+# Budget the scan pins against their chain's clock at its pin, as the buses.
+# The tester changes scan_in from 4 ns to 60% of the period after the clock
+# edge at the pins. The 4 ns exceed the clock tree's insertion (at most
+# 3.5 ns), so the scan inputs need no hold buffers.
+set scan_hold 4.0
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set io_chain [get_ports {scan_in[5]}]
-set core_outside [at_mean_arrival core_clk]
-set io_outside [at_mean_arrival io_clk]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_chains
-set_input_delay {*}$core_outside -min 0.0 $core_chains
-set_input_delay {*}$io_outside -max [expr {0.4 * $io_period}] $io_chain
-set_input_delay {*}$io_outside -min 0.0 $io_chain
+set_input_delay -clock core_clk -max [expr {0.6 * $core_period}] $core_chains
+set_input_delay -clock core_clk -min $scan_hold $core_chains
+set_input_delay -clock io_clk -max [expr {0.6 * $io_period}] $io_chain
+set_input_delay -clock io_clk -min $scan_hold $io_chain
 set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set io_chain_out [get_ports {scan_out[5]}]
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_chain_outs
-set_output_delay {*}$core_outside -min 0.0 $core_chain_outs
-set_output_delay {*}$io_outside -max [expr {0.4 * $io_period}] $io_chain_out
-set_output_delay {*}$io_outside -min 0.0 $io_chain_out
+set_output_delay -clock core_clk -max [expr {0.4 * $core_period}] $core_chain_outs
+set_output_delay -clock core_clk -min 0.0 $core_chain_outs
+set_output_delay -clock io_clk -max [expr {0.4 * $io_period}] $io_chain_out
+set_output_delay -clock io_clk -min 0.0 $io_chain_out
 
 # Leave the scan enable free in the flow, so that the shift paths get hold repair
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside 0.0 [get_ports scan_en]
+  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
   # scan_en is held by case analysis in both sign-off modes, so its own paths are never timed there.
   set_false_path -from [get_ports scan_en]
 }
