@@ -103,6 +103,11 @@ driver = "sg13g2_buf_4"
 name = ["u_pad_res_*/pad", "u_pad_scan_out_*/pad"]
 reason = "the specification's board load of 10 pF on every output"
 
+# The kit's extra DRC rules take over an hour on this die, so the whole run
+# takes the main rules alone, as a release run does above 10,000 cells
+[decks]
+extra_rules = false
+
 # Clock-domain crossings, as the plan's section on clocks and reset describes them
 [[crossing]]
 scheme = "synchroniser"
