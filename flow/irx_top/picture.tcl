@@ -14,6 +14,9 @@ proc save_picture {} {
   gui::set_display_controls "Nets/Ground" visible true
   if {[info exists ::env(IRX_PICTURE_CLOCKS)]} {
     gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/Metal2" visible false
+    gui::set_display_controls "Layers/Metal3" visible false
   }
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

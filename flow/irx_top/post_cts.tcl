@@ -1,7 +1,6 @@
 # After the clock trees
 
-# Time the built trees: the port budgets follow the mean clock arrival, so
-# the constraints are read again with the trees in place.
+# Time the built trees
 set ::clock_tree_built 1
 read_sdc $::env(IRX_SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Own sign-off checks
+#
+# Runs each of the project's own checks of the final layout and netlist, and
+# the run that shows each one failing on a bad input. A check that fails is
+# open when signoff/pending holds a row irx_own:NAME for it, else it
+# fails the run, as the sign-off command treats its own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+checks=(
+  "xcheck:make --no-print-directory xcheck"
+  "xcheck_bad:make --no-print-directory xcheck_bad"
+  "scan_shift:make --no-print-directory scan_shift"
+  "scan_shift_bad:make --no-print-directory scan_shift_bad"
+  "clocks:make --no-print-directory -f flow/Makefile check_clocks"
+  "clocks_bad:make --no-print-directory -f flow/Makefile check_clocks_bad"
+  "floorplan:make --no-print-directory -f flow/Makefile check_final_floorplan"
+  "floorplan_bad:make --no-print-directory -f flow/Makefile check_floorplan_bads"
+  "tm2_bad:make --no-print-directory -f flow/Makefile check_tm2_bad"
+)
+
+# Run every check, then sum up
+mkdir -p build/own
+failed=0
+summary=()
+for entry in "${checks[@]}"; do
+  name=${entry%%:*}
+  command=${entry#*:}
+  log=build/own/$name.log
+  echo "own: $name ($command)"
+  if bash -c "$command" >"$log" 2>&1; then
+    summary+=("PASS  $name")
+  elif reason=$(grep -E "^irx_own:$name[[:space:]]" signoff/pending); then
+    summary+=("OPEN  $name  (${reason#irx_own:$name})")
+  else
+    summary+=("FAIL  $name  (see $log)")
+    failed=1
+  fi
+done
+printf '%s\n' "${summary[@]}" | tee build/own/summary.txt
+if [ "$failed" -ne 0 ]; then
+  echo "own checks: FAIL"
+  exit 1
+fi
+echo "own checks: PASS or OPEN"
