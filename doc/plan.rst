@@ -182,11 +182,26 @@ Floorplan
 
 The die is square, with the pad ring of the kit's I/O cells around a square
 core. ``flow/irx_top/outline.tcl`` sizes the core from the synthesized
-netlist: the cell area with every flip-flop taken as its scan twin, times 1.08
-for the cells that placement and repair add, plus the sixteen SRAMs
-(1.49 mm2), divided by the 53% utilization target. For the netlist of the
-second placement this gives a core of 2,354 um and, with the pad ring, the
-bond pads, the seal ring offset and a 50 um gap, a die of 3,094 um.
+netlist: the cell area with every flip-flop taken as its scan twin, times a
+growth factor for the cells that placement, the clock trees and repair add,
+plus the sixteen SRAMs (1.49 mm2), divided by the 53% utilization target.
+The side and the core's corner are multiples of 30.24 um, so that rows
+(3.78 um) and sites (0.48 um) both fit it exactly. Around the core lie a gap
+of at least 50 um, the pad ring (180 um), the bond pads (70 um) and the seal
+ring offset (70 um), 393.12 um on each side.
+
+The frozen netlist has 1.069 mm2 of cells without the synthesis buffers, or
+1.247 mm2 with every flip-flop as its scan twin. With the growth factor of
+1.08 taken from the placement trials, this gave the core of the first routed
+layout, 2,328.48 um (die 3,115 um). That layout ended with 1.496 mm2 of
+cells, a growth of 1.20, because the clock trees (2,660 buffers of
+``sg13g2_buf_16``), hold repair (2,713 delay cells) and antenna diodes came
+on top, and its utilization is 55.1%. For 53% with this growth the core
+needs (1.496 + 1.491) mm2 / 0.53 = 5.64 mm2, a side of 2,374 um, which
+rounds up to 2,388.96 um (79 steps of 30.24 um). The die is then
+2,388.96 + 2 x 393.12 = 3,175.2 um, rounded up to 3,176 um, with 31 pad
+places on each edge, and the utilization 52.3%. The closure layouts take
+this outline by setting the growth factor of the outline script to 1.20.
 
 The strips are found by the antenna and strip numbers in their instance
 names and placed in four groups: antenna 0 northwest, 1 northeast, 2
@@ -290,6 +305,24 @@ the constraints' derates.
 After the trees the constraints are read again with the built trees, and
 setup and hold are repaired at the slow and the fast corner with a hold margin
 of 0.05 ns, the SRAM inputs included.
+
+Routing and layout finish
+-------------------------
+
+Signals route on Metal2 to Metal5 (Metal1 inside the cells), and the grid
+uses Metal1, Metal5 over the strips, TopMetal1 and TopMetal2. Global routing
+derates Metal2 by 0.45, Metal3 by 0.25 and the upper layers by 0.15. Every
+strip blocks Metal2 to Metal4, so the channels between facing strips reach
+the logic band only sideways, and the channels are 120 um deep or more. Each
+strip is moved by whole rows until its pin edge lies in a global routing tile
+(7.2 um) that the strip covers by at most a fifth, or by half for the two
+strips of an abutting pair, because a tile that a strip nearly fills has no
+room left to reach the pins in it. Detailed routing starts only once global
+routing ends with no overflow. Antennas are repaired after detailed routing,
+and the rows are then filled with ``sg13g2_fill_*`` cells (no decap cells,
+which break Metal1 spacing). The GDS gets the kit's seal ring and its metal
+fill from Metal1 to TopMetal2 in the top cell. The kit's Activ and poly fill
+is left out, since on a die of this size it does not end in reasonable time.
 
 Sizing
 ------
