@@ -78,8 +78,9 @@ set_output_delay -clock io_clk -min 0.0 $io_chain_out
 # Leave the scan enable free in the flow, so that the shift paths get hold repair
 if {$mode eq "flow"} {
   set_input_delay -clock core_clk 0.0 [get_ports scan_en]
-  # scan_en is held by case analysis in both sign-off modes, so its own paths are never timed there.
-  set_false_path -from [get_ports scan_en]
+  # scan_en is held by case analysis in both sign-off modes, so in the flow it
+  # only has to reach every scan enable within two periods.
+  set_max_delay [expr {2 * $core_period}] -from [get_ports scan_en]
 }
 
 # Leave the scan outputs to shift mode
