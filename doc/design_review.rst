@@ -63,13 +63,16 @@ README.
      - SRAM clocks stay balanced with the tree, ``A_BM`` is tied high, and
        hold is repaired with delay cells in the channels.
      - hold at the slow and fast corners in the sign-off timing of the first
-       routed layout (not run yet)
+       routed layout: the SRAM inputs still miss by up to 0.202 ns at the
+       slow corner (open)
    * - R6
      - A grid at 2.45% drop at 135 MHz reads about 2.54% at 140 MHz, and the
        ECO may not change the grid.
      - medium
      - The grid is built for at most 2.3% per rail at 135 MHz.
-     - the ir check of both revisions (not run yet)
+     - the ir check: 0.64% on VDD and 0.57% on VSS at 135 MHz on the first
+       routed layout, fed from the supply pads; the 140 MHz revision is not
+       run yet
    * - R7
      - The unit estimates add to 32,000 cells with no room for clock and
        scan-enable buffers and SRAM hold cells, and the sizing rule then

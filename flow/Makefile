@@ -33,7 +33,7 @@ $(IRX_BUILD)/settings/%.mk: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings of stage $* changed"; fi
 
 .PHONY: check_eco_paths check_eco_paths_bad synth outline floorplan place place_timing check_placed check_floorplan check_floorplan_bad picture \
-  cts grt route final gds final_picture
+  cts grt route final gds final_picture power_sources
 
 synth: $(IRX_BUILD)/synth.v
 outline: $(IRX_BUILD)/outline.mk
@@ -224,3 +224,8 @@ check_clocks_bad: $(IRX_FINAL_ODB)
 	else \
 	  echo "check_clocks_bad: the check failed but not on the skew to the slow leaf"; exit 1; \
 	fi
+
+# Write the supply feed points at the core supply pads for the sign-off configuration
+power_sources: $(IRX_BUILD)/floorplan.odb
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  IRX_CHECK_ODB=$< IRX_POWER_TOML=$(IRX_ROOT)/signoff/irx_top.power.toml

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is func mode at slow_1p08V_125C with
-placement wires and ideal clocks. Overflow, DRC and hold repair need a routed
-layout, which no run has reached yet.
+Each row is one run of the flow. Slack is func mode at slow_1p08V_125C, with
+placement wires and ideal clocks up to placement, and from the whole sign-off
+run on the extracted layout for the routed row. The routed row's hold is the
+worst over the corners.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,12 @@ layout, which no run has reached yet.
      - not run
      - 1.319
      - placement-two-lanes
+   * - ``2200306`` (flow ``3026a93``)
+     - routed to GDS, whole sign-off
+     - -3.210
+     - -340.6
+     - -0.233
+     - 0
+     - main rules: M2.b, NW.b1, fill density
+     - 1.496
+     - first-routed-rev135

@@ -9,34 +9,37 @@ transform in place, detects echoes, measures their arrival direction and
 sends a report with the amplitude of every range gate and the echo list on a
 16-bit result bus. The chip is one flat level, `irx_top`, with its pad ring.
 
-![Placed irx_top](runs/irx_top_placed.png)
+![Routed irx_top](runs/irx_top_routed.png)
 
 ## Targets and results
 
-The figures come from commit `04a564c`, which records the two-lane run
-(`runs/placement-two-lanes.rst`), in the runs named in the last column. CI
-passed on a clean clone of that commit in 18 min 13 s, with the same
-placement figures. The design is **not signed off**: the layout stops
-at placement, and no whole `signoff` run has been made.
+The layout figures come from the first routed layout of the 135 MHz revision
+(`runs/first-routed-rev135.rst`): the flow of commit `3026a93` on the RTL of
+commit `2200306`, signed off with the configuration of commit `be42928`.
+The design is **not signed off**: the whole sign-off run ends SIGNOFF OPEN,
+with every miss in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns, 14,651 at 7.143 ns | bench run `workload` (the second figure by hand with `+period_ns=7.143`) |
-| testbench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants` in CI |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | same |
-| `core_clk` setup at 135 MHz, slow corner, OCV 5%, 200 ps | WNS >= 0 at sign-off | -0.07 ns placed, after setup repair, ideal clocks | `runs/placement-two-lanes.rst` |
-| paths the ECO can't fix, at 7.143 ns | slack >= 0 | SRAM read +0.620 ns, clock-gate enables +2.036 ns, input ports +5.724 ns | `check_eco_paths`, same run |
-| `io_clk` 20 MHz, result bus 25 ns into 10 pF | slack >= 0 | +14.454 ns at `res_data[12]`, placed | same |
-| sample bus 2 / 20 ns, modes func and shift | constraints as specified | early sign-off sdc, constrained and exceptions pass in both modes | CI, `signoff --early` |
-| hold, 50 ps, slow and fast corners | slack >= 0 | -0.712 ns before hold repair (none yet) | same |
-| `core_clk` insertion and skew | at most 3.5 ns and 0.6 ns | no clock tree yet | none |
-| square core at 53% utilization | 53% | 51.8%, core 2,328.48 um square, die 3,115 um | `check_floorplan`, same run |
-| full scan | every flip-flop, 5 + 1 chains | 12,153 scan flip-flops in 6 chains | same |
-| pads by edge | sample west, result east, reset and test south | as specified, 24 pads on the fullest edge of 30 places | same |
-| signal layers Metal1 to Metal5, grid up to TopMetal2 | as specified | set in the flow, not routed yet | none |
-| static IR drop | at most 2.5% per rail (2.3% planned) | not measured | none |
+| testbench, gate level | every run passes on RTL, synthesized and final netlist | 11 of 11 on each, four starts on the netlists | sign-off bench and gatesim |
+| coverage | 90% of lines and branches | 99.7% and 98.6% | sign-off coverage, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants, in CI |
+| `core_clk` setup at 135 MHz, slow corner, OCV 5%, 200 ps | WNS >= 0 | -3.210 ns, 558 endpoints | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | -0.233 ns at fast (283 endpoints), -0.202 ns at slow on SRAM `A_DIN` | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.280 ns and 0.829 ns at slow | `check_clocks` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 2,789 pins over slew, 1,079 over capacitance at slow | sign-off electrical |
+| global and detailed routing | no overflow, no violation | no overflow, 0 router violations, 0 antenna violations | flow logs |
+| signal layers Metal1 to Metal5 | as specified | core signals on Metal2 to Metal5; the 52 port pins lie on the TopMetal2 bond pads | sign-off routing |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um runs | met, rings and straps included | `check_final_floorplan` |
+| DRC | no marker | Metal2 and N-well spacing where paired strips abut, fill density | sign-off drc (main rules) |
+| LVS | clean | clean | sign-off lvs |
+| static IR drop, from the supply pads | at most 2.5% per rail (2.3% planned) | 0.64% on VDD, 0.57% on VSS | sign-off ir |
+| square core at 53% utilization | 53% +/- 3 | 55.1%, core 2,328.48 um square, die 3,115 um | `check_final_floorplan` |
+| full scan | every flip-flop, 5 + 1 chains | 12,153 scan flip-flops, six chains shift | `make scan_shift` |
+| no unknown control output after reset | four-state simulation | none | `make xcheck` |
 | 140 MHz revision by ECO | every target at 7.143 ns | not started | none |
-| size | planned 32,000 cells | 70,738 synthesized, 74,095 placed (ceiling 96,000 synthesized) | same |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 70,073 synthesized, 81,340 placed and routed | sign-off size, layout |
 
 ## What is closed and what is open
 
@@ -44,32 +47,39 @@ Closed:
 
 * the interface specification, the plan, the design review table (R1 to R13)
   and the reference model with its known-answer tests;
-* the full RTL at two lanes (the lane count set by the sizing rule), the self-checking testbench (eleven runs, all
-  passing) and the mutation check, which CI runs;
-* constraints for func and shift, and the flow through synthesis, floorplan,
-  pad ring, power grid, scan stitching and placement, held by CI to its
-  constraints and floorplan targets;
-* placed timing at 7.407 ns within the 5% bar after setup repair (-0.07 ns).
+* the RTL, frozen at commit `2200306`: from here on it changes only with a
+  reason from a report, a review or a failing test, named in the commit;
+* the self-checking testbench, coverage and the mutation check, which CI runs;
+* the flow to GDS: scan, hand-built clock trees, setup and hold repair at two
+  corners, routing with no overflow and no violation, antenna repair, fill,
+  seal ring and metal fill;
+* a whole sign-off run in both modes at every corner, and the project's own
+  checks in `make signoff`, each seen failing on a bad input.
 
-Open, with each sign-off miss listed in `signoff/pending`:
+Open, each listed in `signoff/pending`:
 
-* clock trees, hold repair, routing, fill, seal ring and GDS, and therefore
-  every check that needs the routed layout (timing at sign-off, power, IR
-  drop, DRC, LVS, equivalence, gate-level simulation and crossings);
-* coverage, which joins CI at RTL freeze;
-* the project's own scripts for the scan shift simulation, the four-state
-  Icarus run and the clock insertion and skew measurement are not written
-  yet. The TopMetal2 spacing rule is measured on the placed grid by
-  `check_floorplan`, and not yet on a routed layout;
+* setup (-3.2 ns), hold (-0.23 ns), recovery (-0.35 ns) and slew on the long
+  nets between the ports and the band, which no repair after the clock trees
+  or after global routing has buffered yet;
+* `core_clk` skew of 0.829 ns against 0.6 ns on the extracted layout;
+* DRC: paired strips must not abut, and fill density needs the Activ and poly
+  fill that the kit's script does not finish on this die;
+* the port pins on the TopMetal2 bond pads, which the routing check counts
+  as signals above Metal5;
+* the rtl check, which does not pair registers that synthesis merged (no
+  functional difference was found);
+* utilization of 55.1%: the plan derives the outline of 3,176 um that the
+  frozen netlist needs for 53%;
 * the 140 MHz revision and its ECO rounds.
 
-Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
+Known weaknesses: the size is about 2.5 times the planned 32,000 cells (the
 plan's sizing section gives the reasons); the direction unit scales small
 cross-spectra down but never up, so their phases are coarse (see the interface
-specification, section Direction); some drawn mutants change no output (the
-ingress FIFO's full flag, a count bit above 8,191), so no test can catch
-them, and the draw over all modules sits exactly at its bar.
-
+specification, section Direction); four drawn mutants survive (a synchroniser
+stage without reset, the ingress FIFO's full compare, a formatter guard and a
+phase_fit constant), so the draw over all modules sits exactly at its bar;
+the kit's extra DRC rules and its stricter antenna deck have not been run to
+the end on this layout.
 
 ## Documents
 
@@ -93,12 +103,16 @@ committed.
 | --- | --- |
 | `python3 -m unittest model/test_model.py` | known-answer tests of the reference model |
 | `python3 tb/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
-| `signoff run signoff/irx_top.toml --only lock,design,bench` | the testbench on the RTL, as CI runs it |
+| `make bench` | the testbench on the RTL, as CI runs it |
 | `make -f flow/Makefile place` | synthesis, floorplan, power grid and placement into `build/irx_top/` |
-| `make -f flow/Makefile check_placed check_floorplan` | the project's own checks of the placed design |
-| `make -f flow/Makefile place_timing check_eco_paths` | setup repair on the placed design, and the 140 MHz check of the paths that the ECO can't fix |
-| `.ci/run` | the CI test: `signoff run signoff/irx_top.toml --only lock,design,bench,mutants`, the flow through placement, early sign-off and the floorplan checks |
+| `make -f flow/Makefile gds` | the rest of the flow: clock trees, routing, fill, GDS with seal ring and metal fill |
+| `make signoff` | builds everything to GDS, runs `signoff run signoff/irx_top.toml` whole and then `tests/own_checks.sh` |
+| `make xcheck`, `make scan_shift` | the four-state run of the RTL and the scan shift simulation of `build/irx_top/final.v` |
+| `make -f flow/Makefile check_clocks check_final_floorplan` | clock insertion and skew, and the floorplan and TopMetal2 checks of the final layout |
+| `make -f flow/Makefile power_sources` | rewrites `signoff/irx_top.power.toml`, the supply feed points beside the core supply pads, from the floorplan |
+| `.ci/run` | the CI test: sign-off lock, design, bench, coverage and mutants, the flow through placement, the placed-design checks, early sign-off, the floorplan checks and their bad cases, the four-state check and the scan shift simulation of the placed netlist |
 
 The test command is `.ci/run`. It installs what it uses and needs no home
-folder. `make` at the top level runs the same steps by name (`make bench`,
-`make place`, `make checks`).
+folder. The own checks that fail are open only where `signoff/pending` has an
+`irx_own:` row for them; the sign-off command alone decides what is signed
+off.
