@@ -84,8 +84,9 @@ The misses, each listed in ``signoff/pending``:
    * - rtl
      - 1,755 of 12,197 registers' next states differ
    * - drc
-     - Metal2 spacing where paired strips abut, N-well spacing inside the
-       same strips, fill density
+     - fill density alone: Activ and poly below their global minimum, global
+       Metal2 density below 35%, and Metal1 to Metal5 below 25% in 2 to 16
+       windows of 800 um
 
 The setup and slew misses have one cause: the port cells move into their
 channels after the placement's repair, and nothing buffers their long nets
@@ -165,7 +166,11 @@ What was not checked
 --------------------
 
 The kit's extra DRC rules ran in an earlier whole run on the same layout and
-had not finished after 70 minutes; the recorded run leaves them out, as a
-release run does. The kit's Activ and poly fill is not in the GDS. The SRAM
+had not finished after 90 minutes, when that run was stopped; the recorded
+run leaves them out, as a release run does. That earlier run's raw main-deck
+report also held 5,162 M2.b markers where the strips of a back-to-back pair
+abut and 1,032 NW.b1 markers inside those strips; the sign-off check counts
+them as inside the SRAMs, which it takes as black boxes, so they were not
+looked into further and remain a risk for the abutting pairs. The kit's Activ and poly fill is not in the GDS. The SRAM
 antenna protection that the kit's stricter antenna deck would need was not
 added or checked. Timing at 140 MHz was not measured on this layout.

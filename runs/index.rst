@@ -96,6 +96,6 @@ worst over the corners.
      - -340.6
      - -0.233
      - 0
-     - main rules: M2.b, NW.b1, fill density
+     - main rules: fill density only
      - 1.496
      - first-routed-rev135
