@@ -20,7 +20,7 @@ Flow
      - Result
    * - synthesis
      - 1 min
-     - 70,073 cells, 12,153 flip-flops
+     - 70,045 cells, 12,153 flip-flops
    * - floorplan, placement, setup repair
      - 8 min
      - func WNS -0.125 ns at slow_1p08V_125C, ideal clocks
@@ -64,7 +64,9 @@ overflow with them.
 Sign-off
 --------
 
-The run ends SIGNOFF OPEN figures in ``runs/signoff.csv``. Every check ran.
+The run took 57 minutes with eight cores and ended SIGNOFF OPEN: 24 checks
+passed, and its figures are in ``runs/signoff.csv`` (power 80.6 mW on the
+workload) and its status lines in ``runs/first-routed-rev135-signoff.txt``.
 The misses, each listed in ``signoff/pending``:
 
 .. list-table::

@@ -16,8 +16,8 @@ sends a report with the amplitude of every range gate and the echo list on a
 The layout figures come from the first routed layout of the 135 MHz revision
 (`runs/first-routed-rev135.rst`): the flow of commit `3026a93` on the RTL of
 commit `2200306`, signed off with the configuration of commit `be42928`.
-The design is **not signed off**: the whole sign-off run ends SIGNOFF OPEN,
-with every miss in `signoff/pending`.
+The design is **not signed off**: the whole sign-off run ends SIGNOFF OPEN
+(24 checks pass), with every miss in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
@@ -39,7 +39,8 @@ with every miss in `signoff/pending`.
 | full scan | every flip-flop, 5 + 1 chains | 12,153 scan flip-flops, six chains shift | `make scan_shift` |
 | no unknown control output after reset | four-state simulation | none | `make xcheck` |
 | 140 MHz revision by ECO | every target at 7.143 ns | not started | none |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 70,073 synthesized, 81,340 placed and routed | sign-off size, layout |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 70,045 synthesized, 81,340 placed and routed | sign-off size, layout |
+| power | reported | 80.6 mW on the workload at 135 MHz | sign-off power |
 
 ## What is closed and what is open
 
