@@ -63,3 +63,9 @@ driver = "sg13g2_buf_4"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 16000
+
+# Outline at RTL freeze: square core at 53% utilization of cells and macros,
+# core 2,388.96 um, die 3,176 um square with pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 10086976
