@@ -19,10 +19,10 @@ module async_fifo #(
   localparam int ADDR = $clog2(DEPTH);
 
   logic [WIDTH-1:0] mem [DEPTH];
-  logic [ADDR:0]    wr_bin;
+  logic [ADDR-1:0]  wr_bin;
   logic [ADDR:0]    wr_bin_next;
   logic [ADDR:0]    wr_gray;
-  logic [ADDR:0]    rd_bin;
+  logic [ADDR-1:0]  rd_bin;
   logic [ADDR:0]    rd_bin_next;
   logic [ADDR:0]    rd_gray;
   logic [ADDR:0]    rd_gray_at_wr;
@@ -54,11 +54,14 @@ module async_fifo #(
   assign full = wr_gray == {~rd_gray_at_wr[ADDR:ADDR-1], rd_gray_at_wr[ADDR-2:0]};
   assign wr_ready = rd_alive & ~full;
   assign push = wr_valid & wr_ready;
-  assign wr_bin_next = wr_bin + 1'b1;
+
+  // count in binary below the wrap bit
+  // The top bit of a Gray count equals that of the binary count, so only wr_gray holds it.
+  assign wr_bin_next = {wr_gray[ADDR], wr_bin} + 1'b1;
 
   always_ff @(posedge wr_clk) begin
     if (push) begin
-      mem[wr_bin[ADDR-1:0]] <= wr_data;
+      mem[wr_bin] <= wr_data;
     end
   end
 
@@ -67,7 +70,7 @@ module async_fifo #(
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (push) begin
-      wr_bin  <= wr_bin_next;
+      wr_bin  <= wr_bin_next[ADDR-1:0];
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
@@ -76,15 +79,15 @@ module async_fifo #(
   assign empty = rd_gray == wr_gray_at_rd;
   assign rd_valid = wr_alive & ~empty;
   assign pop = rd_valid & rd_ready;
-  assign rd_bin_next = rd_bin + 1'b1;
-  assign rd_data = mem[rd_bin[ADDR-1:0]];
+  assign rd_bin_next = {rd_gray[ADDR], rd_bin} + 1'b1;
+  assign rd_data = mem[rd_bin];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (pop) begin
-      rd_bin  <= rd_bin_next;
+      rd_bin  <= rd_bin_next[ADDR-1:0];
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end

@@ -29,7 +29,7 @@ module cross_spectra (
   logic [4:0]       half;
   logic [3:0][31:0] spectrum;
   logic [3:0][16:0] plus;
-  logic [3:0][16:0] minus;
+  logic [3:0][16:1] minus;
   logic [3:0]       u_hot;
   logic [3:0]       v_hot;
   logic [2:0]       issued_next;
@@ -52,6 +52,8 @@ module cross_spectra (
   end
 
   for (genvar a = 0; a < 4; a++) begin : g_antenna
+    logic [16:0] difference;
+
     always_ff @(posedge clk) begin
       if (load[4]) begin
         spectrum[a] <= half[4] ? side_word[a][63:32] : side_word[a][31:0];
@@ -59,10 +61,13 @@ module cross_spectra (
     end
 
     // Form I + Q and I - Q a cycle later for the three-multiply product
+    // The sum and the difference share their lowest bit, so only plus keeps it.
+    assign difference = 17'(signed'(spectrum[a][15:0])) - 17'(signed'(spectrum[a][31:16]));
+
     always_ff @(posedge clk) begin
       if (load[5]) begin
         plus[a] <= 17'(signed'(spectrum[a][15:0])) + 17'(signed'(spectrum[a][31:16]));
-        minus[a] <= 17'(signed'(spectrum[a][15:0])) - 17'(signed'(spectrum[a][31:16]));
+        minus[a] <= 16'(difference >> 1);
       end
     end
   end
@@ -100,7 +105,7 @@ module cross_spectra (
     op_v = '0;
     for (int a = 0; a < 4; a++) begin
       op_u = op_u | ({49{u_hot[a]}} & {plus[a], spectrum[a]});
-      op_v = op_v | ({50{v_hot[a]}} & {plus[a], minus[a], 16'(spectrum[a])});
+      op_v = op_v | ({50{v_hot[a]}} & {plus[a], minus[a], plus[a][0], 16'(spectrum[a])});
     end
   end
 

@@ -141,11 +141,8 @@ module integrator (
       live_rescale    <= 1'b0;
       live_repeat_end <= 1'b0;
       live_final      <= 1'b0;
-      load_active     <= 1'b0;
       abandoned       <= 8'd0;
     end else begin
-      load_active <= start_accept;
-
       if (abandon) begin
         state <= IDLE;
         live  <= 1'b0;
@@ -245,6 +242,9 @@ module integrator (
   logic signed [15:0] old_q;
   logic [16:0]        addend_a_i;
   logic [16:0]        addend_a_q;
+  logic signed [11:0] addend_z_i;
+  logic signed [11:0] addend_z_q;
+  logic               addend_rescale;
   logic [16:0]        addend_b_i;
   logic [16:0]        addend_b_q;
   logic [15:0]        new_i;
@@ -301,6 +301,9 @@ module integrator (
       end
     end
   end
+
+  // load the pending settings with the exponent clear
+  assign load_active = start_q;
 
   always_ff @(posedge clk) begin
     y_gate         <= y_gate_next;
@@ -430,9 +433,14 @@ module integrator (
       addend_a_i <= {old_i, 1'b0};
       addend_a_q <= {old_q, 1'b0};
     end
-    addend_b_i <= {16'(z_i[shared_antenna]), rescale[shared_antenna]};
-    addend_b_q <= {16'(z_q[shared_antenna]), rescale[shared_antenna]};
+    addend_z_i     <= z_i[shared_antenna];
+    addend_z_q     <= z_q[shared_antenna];
+    addend_rescale <= rescale[shared_antenna];
   end
+
+  // extend the signs after the registers, which would otherwise hold copies of them
+  assign addend_b_i = {16'(addend_z_i), addend_rescale};
+  assign addend_b_q = {16'(addend_z_q), addend_rescale};
 
   // add and write back
   assign new_i = 16'((addend_a_i + addend_b_i) >> 1);

@@ -36,7 +36,6 @@ module lane #(
   logic [2:0]         prev_twiddle;
   logic [63:0]        word_a;
   logic [31:0]        pend_a;
-  logic [31:0]        pend_b;
   logic               first_load;
   logic               second_load;
   logic               prev_trivial;
@@ -249,11 +248,11 @@ module lane #(
   assign mult_free = ~(first_load | second_load) | prev_trivial;
 
   // Register the butterfly operands, the pending pair feeds the second butterfly
+  // The upper half of word_a already holds the second butterfly's b operand, so it has no register of its own.
   always_ff @(posedge clk) begin
     pend_a <= word_last_stage ? word_in[31:0] : word_a[63:32];
-    pend_b <= word_in[63:32];
     o_a <= second_load ? pend_a : word_a[31:0];
-    o_b <= second_load ? pend_b : (word_last_stage ? word_a[63:32] : word_in[31:0]);
+    o_b <= (second_load || word_last_stage) ? word_a[63:32] : word_in[31:0];
     o_second <= second_load;
     o_last_stage <= second_load ? prev_last_stage : word_last_stage;
     o_twiddle <= prev_twiddle;

@@ -104,7 +104,6 @@ module packet_parser (
       antenna        <= 2'd0;
       cfg_valid      <= 1'b0;
       hdr_valid      <= 1'b0;
-      hdr_code_b     <= 1'b0;
       hdr_start      <= 1'b0;
       hdr_pair       <= 8'd0;
       pulse_short    <= 1'b0;
@@ -142,7 +141,6 @@ module packet_parser (
         case (word_type)
           4'd1: begin
             hdr_valid    <= 1'b1;
-            hdr_code_b   <= word_data[11];
             hdr_start    <= word_data[10];
             hdr_pair     <= word_data[7:0];
             pulse_open   <= 1'b1;
@@ -218,6 +216,7 @@ module packet_parser (
   end
 
   assign cfg_type = packet_type;
+  assign hdr_code_b = pulse_code_b;
   assign hdr_tag = pulse_tag;
 
   // sticky packet error

@@ -19,29 +19,27 @@ module phase_fit (
   logic [15:0] phase [12];
 
   // schedule, decoded one cycle ahead
-  logic [5:0]  coarse_gl_d;
-  logic [5:0]  coarse_gm_d;
-  logic [5:0]  coarse_pos_d;
-  logic [5:0]  coarse_phase_d;
+  // Frame 22 starts no step.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] frame_hot_d;
+  logic [23:0] frame_hot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  pair_window_d;
+  logic [7:0]  pair_window;
+  logic        coarse_phase_four_d;
+  logic        coarse_phase_four;
   logic        coarse_l0_d;
   logic        coarse_m0_d;
   logic        coarse_init_d;
   logic        coarse_round_d;
-  logic [4:0]  coarse_store_d;
-  logic [5:0]  pair_d [3];
-  logic [5:0]  fine_gl_d;
-  logic [5:0]  fine_gm_d;
-  logic        fine_init_l_d;
-  logic        fine_init_m_d;
-  logic [1:0]  fine_store_d;
-  logic [5:0]  coarse_gl;
-  logic [5:0]  coarse_gm;
-  logic [5:0]  coarse_pos;
-  logic [5:0]  coarse_phase;
   logic        coarse_l0;
   logic        coarse_m0;
   logic        coarse_init;
   logic        coarse_round;
+  logic [5:0]  coarse_gl;
+  logic [5:0]  coarse_gm;
+  logic [5:0]  coarse_pos;
+  logic [5:0]  coarse_phase;
   logic [4:0]  coarse_store;
   logic [5:0]  pair [3];
   logic [5:0]  fine_gl;
@@ -149,76 +147,64 @@ module phase_fit (
   // 23 to 4, its m products in 5 to 10 and the positions in 14 to 19. In the
   // second frame its turns are summed in 3 to 16 and the fine products
   // issued in 5 to 16, l is stored in 14 and m in 20.
+  // Each set of frames has one flop. Steps that fall in the same frames
+  // share it, since synthesis would merge their flops anyway.
   always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      coarse_gl_d[k] = is_frame(frame_next, 23 + k, 1);
-      coarse_gm_d[k] = is_frame(frame_next, 5 + k, 1);
-      coarse_pos_d[k] = is_frame(frame_next, 14 + k, 1);
-      fine_gl_d[k] = is_frame(frame_next, 5 + k, 1);
-      fine_gm_d[k] = is_frame(frame_next, 11 + k, 1);
-      for (int j = 0; j < 3; j++) begin
-        pair_d[j][k] = is_frame(frame_next, 3 + k + j, 1) | is_frame(frame_next, 9 + k + j, 1);
-      end
+    for (int f = 0; f < 24; f++) begin
+      frame_hot_d[f] = is_frame(frame_next, f, 1);
     end
-    for (int k = 0; k < 4; k++) begin
-      coarse_phase_d[k] = is_frame(frame_next, 5 + k, 1);
+    for (int w = 0; w < 8; w++) begin
+      pair_window_d[w] = is_frame(frame_next, 3 + w, 1) | is_frame(frame_next, 9 + w, 1);
     end
-    coarse_phase_d[4] = is_frame(frame_next, 23, 5) | is_frame(frame_next, 9, 1);
-    coarse_phase_d[5] = is_frame(frame_next, 4, 1) | is_frame(frame_next, 10, 1);
+    coarse_phase_four_d = is_frame(frame_next, 23, 5) | is_frame(frame_next, 9, 1);
     coarse_l0_d = is_frame(frame_next, 14, 1) | is_frame(frame_next, 16, 1) | is_frame(frame_next, 18, 1);
     coarse_m0_d = is_frame(frame_next, 15, 1) | is_frame(frame_next, 17, 1) | is_frame(frame_next, 19, 1);
     coarse_round_d = is_frame(frame_next, 1, 1) | is_frame(frame_next, 7, 1);
     coarse_init_d = coarse_round_d | is_frame(frame_next, 16, 1) | is_frame(frame_next, 18, 1)
                   | is_frame(frame_next, 20, 1);
-    coarse_store_d[0] = is_frame(frame_next, 8, 1);
-    coarse_store_d[1] = is_frame(frame_next, 14, 1);
-    coarse_store_d[2] = is_frame(frame_next, 19, 1);
-    coarse_store_d[3] = is_frame(frame_next, 21, 1);
-    coarse_store_d[4] = is_frame(frame_next, 23, 1);
-    fine_init_l_d = is_frame(frame_next, 7, 1);
-    fine_init_m_d = is_frame(frame_next, 13, 1);
-    fine_store_d[0] = is_frame(frame_next, 14, 1);
-    fine_store_d[1] = is_frame(frame_next, 20, 1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coarse_gl <= '0;
-      coarse_gm <= '0;
-      coarse_pos <= '0;
-      coarse_phase <= '0;
+      frame_hot <= '0;
+      pair_window <= '0;
+      coarse_phase_four <= 1'b0;
       coarse_l0 <= 1'b0;
       coarse_m0 <= 1'b0;
       coarse_init <= 1'b0;
       coarse_round <= 1'b0;
-      coarse_store <= '0;
-      for (int j = 0; j < 3; j++) begin
-        pair[j] <= '0;
-      end
-      fine_gl <= '0;
-      fine_gm <= '0;
-      fine_init_l <= 1'b0;
-      fine_init_m <= 1'b0;
-      fine_store <= '0;
     end else begin
-      coarse_gl <= coarse_gl_d;
-      coarse_gm <= coarse_gm_d;
-      coarse_pos <= coarse_pos_d;
-      coarse_phase <= coarse_phase_d;
+      frame_hot <= frame_hot_d;
+      pair_window <= pair_window_d;
+      coarse_phase_four <= coarse_phase_four_d;
       coarse_l0 <= coarse_l0_d;
       coarse_m0 <= coarse_m0_d;
       coarse_init <= coarse_init_d;
       coarse_round <= coarse_round_d;
-      coarse_store <= coarse_store_d;
-      for (int j = 0; j < 3; j++) begin
-        pair[j] <= pair_d[j];
-      end
-      fine_gl <= fine_gl_d;
-      fine_gm <= fine_gm_d;
-      fine_init_l <= fine_init_l_d;
-      fine_init_m <= fine_init_m_d;
-      fine_store <= fine_store_d;
     end
+  end
+
+  // name the steps
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      coarse_gl[k] = frame_hot[(23 + k) % 24];
+      coarse_gm[k] = frame_hot[5 + k];
+      coarse_pos[k] = frame_hot[14 + k];
+      fine_gl[k] = frame_hot[5 + k];
+      fine_gm[k] = frame_hot[11 + k];
+      for (int j = 0; j < 3; j++) begin
+        pair[j][k] = pair_window[k + j];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      coarse_phase[k] = frame_hot[5 + k];
+    end
+    coarse_phase[4] = coarse_phase_four;
+    coarse_phase[5] = pair_window[1];
+    coarse_store = {frame_hot[23], frame_hot[21], frame_hot[19], frame_hot[14], frame_hot[8]};
+    fine_init_l = frame_hot[7];
+    fine_init_m = frame_hot[13];
+    fine_store = {frame_hot[20], frame_hot[14]};
   end
 
   // shift in the phases as the ring gives them

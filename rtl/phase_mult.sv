@@ -13,6 +13,11 @@ module phase_mult #(
 
   localparam int ROWS = (B_WIDTH + 1) / 2;
 
+  // Rows end in their sign from this bit on. With three sign bits or more the
+  // two top bits of the sum are always equal, and only the lower one is kept.
+  localparam int SIGN_FROM = A_WIDTH + 2 * ROWS - 1;
+  localparam bit SUM_TOP_COPY = WIDTH - SIGN_FROM >= 3;
+
   logic [A_WIDTH-1:0] a_q;
   logic [B_WIDTH-1:0] b_q;
   logic [2*ROWS:0]    digits;
@@ -23,7 +28,10 @@ module phase_mult #(
   logic [WIDTH-1:0]   second_carry [2];
   logic [WIDTH-1:0]   third_sum;
   logic [WIDTH-1:0]   third_carry;
+  // A sum that keeps one sign bit leaves the top one unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0]   last_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WIDTH-1:0]   last_carry;
 
   function automatic logic [WIDTH-1:0] parity(
@@ -90,8 +98,21 @@ module phase_mult #(
 
   // leave the final add to the consumer
   always_ff @(posedge clk) begin
-    sum <= last_sum;
     carry <= last_carry;
+  end
+
+  if (SUM_TOP_COPY) begin : g_sum_copy
+    logic [WIDTH-2:0] sum_low;
+
+    always_ff @(posedge clk) begin
+      sum_low <= last_sum[WIDTH-2:0];
+    end
+
+    assign sum = {sum_low[WIDTH-2], sum_low};
+  end else begin : g_sum
+    always_ff @(posedge clk) begin
+      sum <= last_sum;
+    end
   end
 
 endmodule

@@ -21,9 +21,8 @@ module phase_unit (
   logic         capture_clk;
   logic [197:0] held_re;
   logic [197:0] held_im;
+  logic [7:0]   step;
   logic [5:0]   fill_step;
-  logic         filling;
-  logic [5:0]   check_step;
   logic [5:0]   place_step;
   logic         placing;
   logic [32:0]  pair_re;
@@ -74,7 +73,12 @@ module phase_unit (
 
   // Normalise the held echo into the queue, one pair a cycle over three
   // stages. The last stage selects its pair from the held echo again, so
-  // the echo is held until that stage is done.
+  // the echo is held until that stage is done. One token walks through
+  // step, which gives the pair of the first stage in bits 5:0 and that of
+  // the last stage in bits 7:2.
+  assign fill_step = step[5:0];
+  assign place_step = step[7:2];
+
   always_comb begin
     pair_re = '0;
     pair_im = '0;
@@ -98,15 +102,12 @@ module phase_unit (
     .y       (norm_y)
   );
 
-  assign filling = |fill_step;
   assign placing = |place_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-      fill_step <= '0;
-      check_step <= '0;
-      place_step <= '0;
+      step <= '0;
       queued <= 1'b0;
     end else begin
       if (capture) begin
@@ -114,13 +115,11 @@ module phase_unit (
       end else if (place_step[5]) begin
         held <= 1'b0;
       end
-      if (!filling && check_step == 6'd0 && !placing && held && !queued) begin
-        fill_step <= 6'd1;
+      if (step == 8'd0 && held && !queued) begin
+        step <= 8'd1;
       end else begin
-        fill_step <= {fill_step[4:0], 1'b0};
+        step <= {step[6:0], 1'b0};
       end
-      check_step <= fill_step;
-      place_step <= check_step;
       if (place_step[5]) begin
         queued <= 1'b1;
       end else if (frame_end) begin

@@ -111,9 +111,9 @@ extra_rules = false
 # Clock-domain crossings, as the plan's section on clocks and reset describes them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.wr_gray", "u_core.u_ingress_fifo.wr_bin[3]",
-        "u_core.u_output_fifo.rd_gray", "u_core.u_output_fifo.wr_gray", "u_core.u_output_fifo.wr_bin[3]"]
-reason = "Gray pointers of the two asynchronous FIFOs; synthesis merges the top bit of each binary write count with the Gray one"
+from = ["u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.wr_gray",
+        "u_core.u_output_fifo.rd_gray", "u_core.u_output_fifo.wr_gray"]
+reason = "Gray pointers of the two asynchronous FIFOs"
 
 [[crossing]]
 scheme = "qualified"
