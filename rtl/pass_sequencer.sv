@@ -37,15 +37,11 @@ module pass_sequencer #(
   localparam int WRITE_DELAY = 12;
   localparam int LAST_COUNT = POSITIONS + WRITE_DELAY - 1;
 
-  // With full batches every lane of an active step is valid, and one flag serves them all
-  localparam bit FULL_BATCHES = ITEMS % BATCH_ITEMS == 0;
-  localparam int LANE_FLAGS = FULL_BATCHES ? 1 : N_LANES;
-
-  // Steps hold the batch's first item, and the antennas' gates and flags are formed from it after
-  // the register. Registered per antenna, they would repeat each other for two lanes.
   typedef struct packed {
-    logic               active;
-    logic [9:0]         item0;
+    logic [3:0]         valid;
+    logic [3:0][6:0]    gate;
+    logic [N_LANES-1:0] lane_valid;
+    logic [1:0]         first;
     logic [1:0]         strip;
     logic               half;
     logic               second;
@@ -54,12 +50,7 @@ module pass_sequencer #(
   } step_t;
 
   typedef struct packed {
-    logic [3:0]         valid;
-    logic [3:0][6:0]    gate;
-  } requests_t;
-
-  typedef struct packed {
-    logic [LANE_FLAGS-1:0] lane_valid;
+    logic [N_LANES-1:0] lane_valid;
     logic [1:0]         first;
     logic [1:0]         strip;
     logic               second;
@@ -75,9 +66,11 @@ module pass_sequencer #(
   logic        read_run;
   logic [5:0]  read_low;
   logic [9:0]  read_base;
+  logic [9:0]  read_base_half;
   logic        write_run;
   logic [5:0]  write_low;
   logic [9:0]  write_base;
+  logic [9:0]  write_base_half;
   step_t       read_next;
   step_t       write_next;
   logic [7:0]  done_gates;
@@ -89,8 +82,6 @@ module pass_sequencer #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Request sets for the coming cycle
-  requests_t        read_requests;
-  requests_t        write_requests;
   logic [3:0]       read_valid;
   logic [3:0]       write_valid;
   logic [3:0][6:0]  read_gate;
@@ -113,12 +104,12 @@ module pass_sequencer #(
   /* verilator lint_off UNUSEDSIGNAL */
   lane_step_t  delay_4;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  channel_first;
-  logic [1:0]  channel_strip;
+  logic [N_LANES-1:0][1:0] channel_antenna;
+  logic [N_LANES-1:0][1:0] channel_strip;
   logic [1:0]  side_strip_1;
   logic [1:0]  side_strip_2;
   logic [1:0]  side_strip_3;
-  logic [1:0]  side_select;
+  logic [3:0][1:0] side_select;
 
   // Decode one schedule position from its place in the batch and the batch's first item, which covers the half
   /* verilator lint_off UNUSEDSIGNAL */
@@ -127,14 +118,30 @@ module pass_sequencer #(
     logic [1:0] stage;
     logic [1:0] op;
     logic       second;
+    logic [9:0] item;
+    logic [1:0] lane;
+    logic [N_LANES-1:0] lane_valid;
+    logic [3:0]         valid;
+    logic [3:0][6:0]    gate;
     stage = position[5:4];
     op = position[2:1];
     second = position[0];
     step = '0;
-    step.active = active;
-    step.item0 = item0;
+    step.first = item0[1:0];
     step.second = second;
     step.last_stage = (stage == 2'd3);
+    for (int l = 0; l < N_LANES; l++) begin
+      lane_valid[l] = active && ((item0 + 10'(l)) < 10'(ITEMS));
+    end
+    for (int a = 0; a < 4; a++) begin
+      lane = 2'(a) - item0[1:0];
+      item = item0 + 10'(lane);
+      valid[a] = active && (32'(lane) < N_LANES) && (item < 10'(ITEMS));
+      gate[a] = item[8:2];
+    end
+    step.lane_valid = lane_valid;
+    step.valid = valid;
+    step.gate = gate;
 
     // Order the operations of each stage so that writes, twelve positions behind, never meet a read
     case (stage)
@@ -162,29 +169,6 @@ module pass_sequencer #(
     return step;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  // Find the item, and so the gate, that each antenna's lane takes in a step
-  function automatic requests_t antenna_requests(input logic active, input logic [9:0] item0);
-    requests_t  requests;
-    logic [9:0] item;
-    logic [1:0] lane;
-    for (int a = 0; a < 4; a++) begin
-      lane = 2'(a) - item0[1:0];
-      item = item0 + 10'(lane);
-      requests.valid[a] = active && (32'(lane) < N_LANES) && (item < 10'(ITEMS));
-      requests.gate[a] = item[8:2];
-    end
-    return requests;
-  endfunction
-
-  // Flag the lanes that hold an item in a step
-  function automatic logic [LANE_FLAGS-1:0] lane_flags(input logic active, input logic [9:0] item0);
-    logic [LANE_FLAGS-1:0] flags;
-    for (int l = 0; l < LANE_FLAGS; l++) begin
-      flags[l] = active && ((item0 + 10'(l)) < 10'(ITEMS));
-    end
-    return flags;
-  endfunction
 
   // Count schedule positions, writes trail reads by a fixed delay
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,32 +205,37 @@ module pass_sequencer #(
     if (!rst_n) begin
       read_low <= '0;
       read_base <= '0;
+      read_base_half <= '0;
       write_low <= '0;
       write_base <= '0;
+      write_base_half <= '0;
     end else if (start) begin
       read_low <= '0;
       read_base <= '0;
+      read_base_half <= 10'(N_LANES);
       write_low <= '0;
       write_base <= '0;
+      write_base_half <= 10'(N_LANES);
     end else begin
       if (read_run) begin
         read_low <= read_low + 6'd1;
         if (read_low == 6'd63) begin
           read_base <= read_base + 10'(BATCH_ITEMS);
+          read_base_half <= read_base_half + 10'(BATCH_ITEMS);
         end
       end
       if (write_run) begin
         write_low <= write_low + 6'd1;
         if (write_low == 6'd63) begin
           write_base <= write_base + 10'(BATCH_ITEMS);
+          write_base_half <= write_base_half + 10'(BATCH_ITEMS);
         end
       end
     end
   end
 
-  // The second half of a batch starts N_LANES items on
-  assign read_next = decode(read_low, read_low[3] ? read_base + 10'(N_LANES) : read_base, read_run);
-  assign write_next = decode(write_low, write_low[3] ? write_base + 10'(N_LANES) : write_base, write_run);
+  assign read_next = decode(read_low, read_low[3] ? read_base_half : read_base, read_run);
+  assign write_next = decode(write_low, write_low[3] ? write_base_half : write_base, write_run);
 
   // Report gates whose last write has been presented, the batch under way is not yet complete
   always_comb begin
@@ -281,12 +270,10 @@ module pass_sequencer #(
   end
 
   // Unpack the step fields that are indexed by antenna
-  assign read_requests = antenna_requests(read_step.active, read_step.item0);
-  assign write_requests = antenna_requests(write_step.active, write_step.item0);
-  assign read_valid = read_requests.valid;
-  assign write_valid = write_requests.valid;
-  assign read_gate = read_requests.gate;
-  assign write_gate = write_requests.gate;
+  assign read_valid = read_step.valid;
+  assign write_valid = write_step.valid;
+  assign read_gate = read_step.gate;
+  assign write_gate = write_step.gate;
 
   // Build the sixteen request sets of the next cycle
   always_comb begin
@@ -313,7 +300,7 @@ module pass_sequencer #(
     for (int a = 0; a < 4; a++) begin
       wdata_next[a] = lane_write_word[0];
       for (int l = 1; l < N_LANES; l++) begin
-        if (2'(2'(a) - write_step.item0[1:0]) == 2'(l)) begin
+        if (2'(2'(a) - write_step.first) == 2'(l)) begin
           wdata_next[a] = lane_write_word[l];
         end
       end
@@ -346,8 +333,8 @@ module pass_sequencer #(
   end
 
   // Delay the read step to the read data
-  assign lane_step.lane_valid = lane_flags(read_step.active, read_step.item0);
-  assign lane_step.first = read_step.item0[1:0];
+  assign lane_step.lane_valid = read_step.lane_valid;
+  assign lane_step.first = read_step.first;
   assign lane_step.strip = read_step.strip;
   assign lane_step.second = read_step.second;
   assign lane_step.last_stage = read_step.last_stage;
@@ -367,20 +354,22 @@ module pass_sequencer #(
     end
   end
 
-  // Keep the read data select, each lane adds its own antenna offset
+  // Keep one copy of the read data select per lane
   always_ff @(posedge clk) begin
-    channel_first <= delay_3.first;
-    channel_strip <= delay_3.strip;
+    for (int l = 0; l < N_LANES; l++) begin
+      channel_antenna[l] <= delay_3.first + 2'(l);
+      channel_strip[l] <= delay_3.strip;
+    end
   end
 
   // Register each lane's word straight from the port read registers
   always_ff @(posedge data_clk) begin
     for (int l = 0; l < N_LANES; l++) begin
-      lane_word[l] <= cube_rdata[{2'(channel_first + 2'(l)), channel_strip}];
+      lane_word[l] <= cube_rdata[{channel_antenna[l], channel_strip[l]}];
     end
   end
 
-  assign lane_step_valid = FULL_BATCHES ? {N_LANES{delay_4.lane_valid[0]}} : N_LANES'(delay_4.lane_valid);
+  assign lane_step_valid = delay_4.lane_valid;
   assign lane_step_second = delay_4.second;
   assign lane_step_last_stage = delay_4.last_stage;
   assign lane_step_twiddle = delay_4.twiddle;
@@ -393,12 +382,14 @@ module pass_sequencer #(
     end
     side_strip_2 <= side_strip_1;
     side_strip_3 <= side_strip_2;
-    side_select <= side_strip_3;
+    for (int a = 0; a < 4; a++) begin
+      side_select[a] <= side_strip_3;
+    end
   end
 
   always_ff @(posedge data_clk) begin
     for (int a = 0; a < 4; a++) begin
-      side_word[a] <= cube_rdata[4 * a + 32'(side_select)];
+      side_word[a] <= cube_rdata[4 * a + 32'(side_select[a])];
     end
   end
 
