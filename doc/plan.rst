@@ -367,3 +367,149 @@ the generic script (the run records give both). The planned size is therefore
 corrected to the measured one, and the design is neither padded nor cut. The
 locked ceiling of 64,000 cells allows 96,000 synthesized cells before the size
 check fails.
+
+Where the synthesized size comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generic script of the table above reads the RTL of ``irx_core`` flat with
+``read_slang``, runs ``synth``, maps flip-flops and logic on the typical
+library with ``dfflibmap`` and ``abc``, and counts with ``stat``. It gives
+46,130 cells for two lanes, the sixteen SRAMs included, with no buffers and
+no tie cells. The flow's synthesis differs from it in the steps below. Each
+row gives the cells that the step adds, buffers and tie cells aside, and the
+cell area without synthesis buffers at the slow corner.
+
+.. list-table:: Two lanes, from the generic script to the flow
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Cell area (mm2)
+   * - generic script
+     - 46,114 and 16 SRAMs
+     - 0.944
+   * - the flow's ABC mapping (area script with a 7.407 ns target on the
+       slow library)
+     - +10,305
+     - +0.027
+   * - the flow's other steps (register arrays mapped early, adder mapping,
+       excluded cells)
+     - +798
+     - +0.007
+   * - each cube port keeps its own registers
+     - +3,134
+     - +0.057
+   * - every module kept (hierarchical synthesis)
+     - +3,607
+     - +0.033
+   * - hierarchical flow, as in the first routed layout
+     - 63,958
+     - 1.069
+
+Most of the difference is ABC's mapping for speed, which uses many small
+cells. It adds 22% to the count but only 3% to the area, so you should size
+the die from the area and not from the count. The per-port registers are
+the largest real addition: a flat synthesis merges the write data registers
+of the four strips of an antenna (768 flip-flops) and the sixteen copies of
+``pass_owns``, which the floorplan needs in each strip's channel. The count
+in the sign-off's size check (63,877 for the hierarchical flow) leaves out
+buffers and tie cells. Its ``synth_cells`` figure (70,045) includes the
+6,035 synthesis buffers, which the floorplan removes, and the 80 pads.
+
+.. list-table:: Cells without buffers (cell area in um2) by unit
+   :header-rows: 1
+
+   * - Unit
+     - Generic script
+     - Flat flow
+     - Hierarchical flow
+   * - correlators (4)
+     - 6,505 (125,694)
+     - 8,126 (126,819)
+     - 7,533 (125,149)
+   * - lanes (2)
+     - 11,924 (205,513)
+     - 14,503 (216,980)
+     - 15,818 (235,231)
+   * - pass sequencer
+     - 2,849 (82,043)
+     - 5,545 (88,215)
+     - 5,225 (85,013)
+   * - detector
+     - 5,226 (92,000)
+     - 5,837 (91,305)
+     - 6,095 (93,328)
+   * - cube ports (16)
+     - 2,165 (81,133)
+     - 4,774 (130,122)
+     - 5,968 (136,675)
+   * - cross-spectra
+     - 2,321 (51,350)
+     - 2,472 (52,622)
+     - 2,874 (55,167)
+   * - direction unit
+     - 8,159 (153,389)
+     - 10,042 (164,240)
+     - 10,941 (169,720)
+   * - integrator
+     - 3,202 (56,590)
+     - 3,927 (60,719)
+     - 4,146 (61,672)
+   * - configuration
+     - 1,309 (43,350)
+     - 2,263 (51,021)
+     - 2,310 (52,008)
+   * - parser, FIFOs, capture, result, formatter, resets and glue
+     - 2,454 (53,397)
+     - 2,862 (53,888)
+     - 3,048 (54,647)
+   * - total
+     - 46,114 (944,456)
+     - 60,351 (1,035,930)
+     - 63,958 (1,068,609)
+
+In a flat netlist most cells carry no hierarchical name, so the flat columns
+give each such cell to the unit of the nearest named register that it feeds.
+Their totals are exact, but a few hundred cells can move between units.
+``flow/synth_cells.py`` makes these tables from any of the netlists.
+
+The 2,125 tie cells of the first routed layout do not come from
+hierarchy. The floorplan gives each tie cell at most eight pins (four on an
+SRAM), and the loads are the reset pins of the 10,183 flip-flops without a
+reset (the kit has no flip-flop without one) and 3,296 tied SRAM inputs. A
+flat synthesis leaves 2,100.
+
+A flat synthesis with the per-port registers kept was placed beside the
+hierarchical one on the same floorplan (one placement each, ideal clocks):
+
+.. list-table:: Flat and hierarchical synthesis at placement
+   :header-rows: 1
+
+   * - Figure
+     - Hierarchical
+     - Flat
+   * - cells in the size check (ceiling 96,000)
+     - 63,877
+     - 60,340
+   * - placed standard cells
+     - 73,751 (1.318 mm2)
+     - 70,364 (1.290 mm2)
+   * - die with a growth factor of 1.20
+     - 3,176 um
+     - 3,145 um
+   * - worst setup slack after placement's repair
+     - -0.19 ns
+     - -0.06 ns
+   * - port register inputs driven from inside their channel
+     - 1,200 of 1,200
+     - 1,080 of 1,200
+
+Flat synthesis removes 3% of the cell area. It also strips the names of the
+cube ports' multiplexers, so the floorplan can move only the port registers
+into their channels, and the placed channel of one northwest pair had its
+cells bunched at both ends. The register and cell names would change from
+``u_core/u_pass/...`` to ``u_core.u_pass...`` in the flow's scripts and test
+cases, and the synthesized count would include some 63,000 buffers. The
+flow therefore stays hierarchical, and its die of 3,176 um meets the outline
+goal of 10,086,976 um2 exactly. These comparisons were run on the RTL of the
+first routed layout, before its duplicate registers were removed.

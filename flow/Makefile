@@ -13,7 +13,7 @@ IRX_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(IRX_BUILD)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_BUILD) IRX_RTL="$(IRX_RTL)"
 # routing.tcl is read at the floorplan too (FASTROUTE_TCL), but it only sets
 # global routing resources, which placement does not use here
-IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl macros.tcl pdn.tcl scan.tcl tracks.tcl)
+IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl port_pins.tcl macros.tcl pdn.tcl scan.tcl tracks.tcl)
 IRX_PLACE_TCL := $(addprefix $(IRX_FLOW_DIR)/,channel_density.tcl global_place.tcl stitch.tcl channels.tcl)
 IRX_KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_BUILD)/klayout_home klayout -n sg13g2 -zz
@@ -21,8 +21,8 @@ IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KL
 # Settings of each stage, rewritten only when their content changes, so that an
 # edit of one stage's settings redoes no earlier stage
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
-IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
-IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
+IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
+IRX_SETTINGS_place := ^export (SLEW_MARGIN|CAP_MARGIN|SETUP_SLACK_MARGIN|PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
 IRX_SETTINGS_cts := ^export (CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
 IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTENNAS|FILL_CELLS|MIN_ROUTING|MAX_ROUTING|DETAILED_ROUTE|SKIP_REPORT)
 
@@ -75,11 +75,12 @@ check_floorplan: $(IRX_BUILD)/placed.odb
 # Show the check failing on a spoilt floorplan with the message that the case
 # must raise: CASE names a script in tests/cases, EXPECT another message.
 # check_floorplan_bads runs every case.
-IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved tm2_close_lines
+IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved floorplan_strips_abut tm2_close_lines
 IRX_EXPECT_floorplan_turned_strip := is turned (R90)
 IRX_EXPECT_floorplan_not_square := is not square
 IRX_EXPECT_floorplan_low_utilization := FAIL utilization
 IRX_EXPECT_floorplan_pad_moved := port res_valid has its pad u_pad_res_valid on the north edge, expected east
+IRX_EXPECT_floorplan_strips_abut := pairs of strips stand closer than 1.8 um
 IRX_EXPECT_tm2_close_lines := TopMetal2 lines wider than 5 um run side by side closer than 5 um
 CASE ?= floorplan_turned_strip
 IRX_FLOORPLAN_ODB := $(or $(IRX_CHECK_ODB),$(IRX_BUILD)/placed.odb)
@@ -152,7 +153,7 @@ $(IRX_BUILD)/cts.odb: $(IRX_BUILD)/placed_timing.odb $(IRX_SDC) $(wildcard $(IRX
 
 # Route globally; detailed routing starts only with no overflow
 grt: $(IRX_BUILD)/grt.odb
-$(IRX_BUILD)/grt.odb: $(IRX_BUILD)/cts.odb $(IRX_FLOW_DIR)/routing.tcl $(IRX_BUILD)/settings/route.mk
+$(IRX_BUILD)/grt.odb: $(IRX_BUILD)/cts.odb $(IRX_FLOW_DIR)/routing.tcl $(IRX_FLOW_DIR)/pre_grt.tcl $(IRX_BUILD)/settings/route.mk
 	rm -f $(IRX_RESULTS)/5_*
 	$(IRX_ORFS) do-5_1_grt
 	cp $(IRX_RESULTS)/5_1_grt.odb $@
@@ -229,3 +230,163 @@ check_clocks_bad: $(IRX_FINAL_ODB)
 power_sources: $(IRX_BUILD)/floorplan.odb
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
 	  IRX_CHECK_ODB=$< IRX_POWER_TOML=$(IRX_ROOT)/signoff/irx_top.power.toml
+
+# Hand-off views of one revision, built into build/handoff/REV from its
+# database and GDS. HANDOFF_SPEF names the sign-off run's parasitics folder.
+# Set it empty to extract the layout here instead.
+REV ?= rev135
+IRX_REV_PERIOD_rev135 := 7.407
+IRX_REV_PERIOD_rev140 := 7.143
+IRX_REV_BUILD_rev135 := $(IRX_ROOT)/build/irx_top
+IRX_REV_BUILD_rev140 := $(IRX_ROOT)/build/irx_top_rev140
+HANDOFF_ODB ?= $(IRX_REV_BUILD_$(REV))/final.odb
+HANDOFF_GDS ?= $(basename $(HANDOFF_ODB)).gds
+HANDOFF_SPEF ?= $(IRX_ROOT)/build/signoff/irx_top-$(REV)/parasitics
+CORE_PERIOD ?= $(IRX_REV_PERIOD_$(REV))
+ifneq ($(filter handoff pad_list handoff_spef_bad% handoff_compare,$(MAKECMDGOALS)),)
+ifeq ($(IRX_REV_PERIOD_$(REV)),)
+$(error handoff: REV must be rev135 or rev140, not '$(REV)')
+endif
+endif
+IRX_HANDOFF := $(IRX_ROOT)/build/handoff/$(REV)
+IRX_HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+IRX_HANDOFF_VIEWS := irx_top.odb irx_top.gds irx_top.lef irx_top.v irx_top_func.sdc irx_top_shift.sdc pads.rst \
+  $(foreach corner,$(IRX_HANDOFF_CORNERS),spef/irx_top_$(corner).spef lib/irx_top_$(corner).lib)
+IRX_OPENROAD = openroad -no_splash -no_init -threads $(or $(NUM_CORES),1) -exit
+IRX_STA = sta -no_splash -no_init -threads $(or $(NUM_CORES),1) -exit
+
+# Kit libraries of each corner
+IRX_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IRX_SRAM_LIB := $(IRX_KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
+IRX_LIBS_slow_1p08V_125C := $(IRX_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(IRX_KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(IRX_SRAM_LIB)_slow_1p08V_125C.lib
+IRX_LIBS_typ_1p20V_25C := $(IRX_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(IRX_KIT_LIB)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IRX_SRAM_LIB)_typ_1p20V_25C.lib
+IRX_LIBS_fast_1p32V_m40C := $(IRX_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(IRX_KIT_LIB)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(IRX_SRAM_LIB)_fast_1p32V_m55C.lib
+
+# Run one hand-off step into its log and time it
+define irx_handoff_step
+	@mkdir -p $(@D) $(IRX_HANDOFF)/logs
+	@echo "handoff: $(REV) $(notdir $@)"
+	@start=$$(date +%s); \
+	$(1) > $(IRX_HANDOFF)/logs/$(notdir $@).log 2>&1 || { tail -20 $(IRX_HANDOFF)/logs/$(notdir $@).log; echo "handoff: FAIL $(notdir $@)"; exit 1; }; \
+	grep -E '^(handoff|pad_list):' $(IRX_HANDOFF)/logs/$(notdir $@).log || true; \
+	echo "handoff: $(REV) $(notdir $@) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: handoff pad_list handoff_spef_bad
+handoff: $(addprefix $(IRX_HANDOFF)/,$(IRX_HANDOFF_VIEWS))
+	@echo "handoff: $(REV) views in $(IRX_HANDOFF), core_clk period $(CORE_PERIOD) ns, from $(HANDOFF_ODB)"
+
+# Copy the database and the GDS only when they changed, so that the views
+# are written again only for a new layout
+$(IRX_HANDOFF)/irx_top.odb: FORCE
+	@test -f $(HANDOFF_ODB) || { echo "handoff: FAIL no database $(HANDOFF_ODB)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_ODB) $@ || { cp $(HANDOFF_ODB) $@; echo "handoff: $(REV) database copied from $(HANDOFF_ODB)"; }
+
+$(IRX_HANDOFF)/irx_top.gds: FORCE
+	@test -f $(HANDOFF_GDS) || { echo "handoff: FAIL no GDS $(HANDOFF_GDS)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_GDS) $@ || { cp $(HANDOFF_GDS) $@; echo "handoff: $(REV) GDS copied from $(HANDOFF_GDS)"; }
+
+# Write the abstract and the netlist
+$(IRX_HANDOFF)/irx_top.lef: $(IRX_HANDOFF)/irx_top.odb $(IRX_ROOT)/flow/handoff/abstract.tcl
+	$(call irx_handoff_step,IRX_HANDOFF_ODB=$< IRX_HANDOFF_VIEW=lef IRX_HANDOFF_OUT=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/abstract.tcl)
+
+$(IRX_HANDOFF)/irx_top.v: $(IRX_HANDOFF)/irx_top.odb $(IRX_ROOT)/flow/handoff/abstract.tcl
+	$(call irx_handoff_step,IRX_HANDOFF_ODB=$< IRX_HANDOFF_VIEW=verilog IRX_HANDOFF_OUT=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/abstract.tcl)
+
+# Write the constraints of each mode at the revision's period
+$(IRX_HANDOFF)/irx_top_%.sdc: $(IRX_HANDOFF)/irx_top.odb $(IRX_SDC) $(IRX_ROOT)/flow/handoff/sdc.tcl
+	$(call irx_handoff_step,SIGNOFF_MODE=$* CORE_PERIOD=$(CORE_PERIOD) IRX_SDC=$(IRX_SDC) IRX_HANDOFF_LIBS="$(IRX_LIBS_typ_1p20V_25C)" \
+	  IRX_HANDOFF_ODB=$< IRX_HANDOFF_OUT=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/sdc.tcl)
+
+# Drop the board's driving cell from the operating constraints for the timing
+# views, since write_timing_model would add its delay into every arc
+$(IRX_HANDOFF)/model/irx_top_func_model.sdc: $(IRX_HANDOFF)/irx_top_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -q set_driving_cell $@; then echo "handoff: FAIL a driving cell is left in $@"; exit 1; fi
+
+# Take each corner's parasitics from sign-off, or from one extraction here
+ifneq ($(strip $(HANDOFF_SPEF)),)
+$(IRX_HANDOFF)/spef/irx_top_%.spef: FORCE
+	@test -f $(HANDOFF_SPEF)/$*.spef || { echo "handoff: FAIL no SPEF $(HANDOFF_SPEF)/$*.spef"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_SPEF)/$*.spef $@ || { cp $(HANDOFF_SPEF)/$*.spef $@; echo "handoff: $(REV) $* parasitics copied from $(HANDOFF_SPEF)"; }
+else
+$(IRX_HANDOFF)/spef/irx_top_%.spef: $(IRX_HANDOFF)/model/extracted.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(IRX_HANDOFF)/model/extracted.spef: $(IRX_HANDOFF)/irx_top.odb $(IRX_ROOT)/flow/handoff/extract.tcl
+	$(call irx_handoff_step,IRX_HANDOFF_ODB=$< IRX_HANDOFF_SPEF=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/extract.tcl)
+endif
+
+# Write each corner's timing view in a session of its own
+$(IRX_HANDOFF)/lib/irx_top_%.lib: $(IRX_HANDOFF)/irx_top.odb $(IRX_HANDOFF)/spef/irx_top_%.spef \
+  $(IRX_HANDOFF)/model/irx_top_func_model.sdc $(IRX_ROOT)/flow/handoff/model.tcl
+	$(call irx_handoff_step,IRX_HANDOFF_CORNER=$* IRX_HANDOFF_LIBS="$(IRX_LIBS_$*)" IRX_HANDOFF_ODB=$< \
+	  IRX_HANDOFF_SDC=$(IRX_HANDOFF)/model/irx_top_func_model.sdc IRX_HANDOFF_SPEF=$(IRX_HANDOFF)/spef/irx_top_$*.spef \
+	  IRX_HANDOFF_OUT=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/model.tcl)
+
+# List the pads of the revision, and regenerate the table in doc/pads.rst
+$(IRX_HANDOFF)/pads.rst: $(IRX_HANDOFF)/irx_top.odb $(IRX_ROOT)/flow/handoff/pad_list.tcl
+	$(call irx_handoff_step,IRX_HANDOFF_ODB=$< IRX_HANDOFF_OUT=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/pad_list.tcl)
+
+pad_list: $(IRX_HANDOFF)/pads.rst
+	cp $< $(IRX_ROOT)/doc/pads.rst
+
+# Show the parasitics check failing on a SPEF without every hundredth net and
+# on one that names a net the layout lacks. The bad SPEFs are made from the
+# typical corner's SPEF, since a copy of it would not fit in the repository.
+IRX_SPEF_BAD_thinned := awk '/^\*D_NET/ {count++; skip = (count % 100 == 0)} !skip'
+IRX_SPEF_BAD_renamed := sed -e 's/^\*2 core_clk_core$$/*2 irx_no_such_net/'
+IRX_EXPECT_thinned := handoff: FAIL the SPEF does not fit the database
+IRX_EXPECT_renamed := handoff: FAIL the SPEF names
+handoff_spef_bad: $(addprefix handoff_spef_bad_,thinned renamed)
+handoff_spef_bad_%: $(IRX_HANDOFF)/irx_top.odb $(IRX_HANDOFF)/spef/irx_top_typ_1p20V_25C.spef $(IRX_HANDOFF)/model/irx_top_func_model.sdc
+	@mkdir -p $(IRX_HANDOFF)/bad
+	$(IRX_SPEF_BAD_$*) $(IRX_HANDOFF)/spef/irx_top_typ_1p20V_25C.spef > $(IRX_HANDOFF)/bad/$*.spef
+	@if IRX_HANDOFF_CORNER=typ_1p20V_25C IRX_HANDOFF_LIBS="$(IRX_LIBS_typ_1p20V_25C)" IRX_HANDOFF_ODB=$(IRX_HANDOFF)/irx_top.odb \
+	  IRX_HANDOFF_SDC=$(IRX_HANDOFF)/model/irx_top_func_model.sdc IRX_HANDOFF_SPEF=$(IRX_HANDOFF)/bad/$*.spef \
+	  IRX_HANDOFF_OUT=$(IRX_HANDOFF)/bad/$*.lib $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/model.tcl > $(IRX_HANDOFF)/bad/$*.log 2>&1; then \
+	  echo "handoff_spef_bad: the check passed the $* SPEF"; exit 1; \
+	fi
+	@if grep -qF -- '$(IRX_EXPECT_$*)' $(IRX_HANDOFF)/bad/$*.log; then \
+	  echo "handoff_spef_bad: the check failed on the $* SPEF as it must: $$(grep -F -- '$(IRX_EXPECT_$*)' $(IRX_HANDOFF)/bad/$*.log)"; \
+	else \
+	  echo "handoff_spef_bad: the view failed on the $* SPEF, but not with '$(IRX_EXPECT_$*)'"; tail -5 $(IRX_HANDOFF)/bad/$*.log; exit 1; \
+	fi
+
+# Compare each timing view with flat timing of the layout at the ports, in
+# func mode with the chip's derates, and list the slacks in compare.txt
+define irx_handoff_compare
+	@echo "handoff_compare: $(REV) $(1)"
+	@IRX_HANDOFF_CORNER=$(1) IRX_HANDOFF_SIDE=flat IRX_HANDOFF_LIBS="$(IRX_LIBS_$(1))" IRX_HANDOFF_ODB=$(IRX_HANDOFF)/irx_top.odb \
+	  IRX_HANDOFF_SPEF=$(IRX_HANDOFF)/spef/irx_top_$(1).spef IRX_HANDOFF_SDC=$(IRX_HANDOFF)/model/irx_top_func_model.sdc \
+	  $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/compare.tcl > $(IRX_HANDOFF)/logs/compare_$(1)_flat.log 2>&1 \
+	  || { tail -20 $(IRX_HANDOFF)/logs/compare_$(1)_flat.log; exit 1; }
+	@IRX_HANDOFF_CORNER=$(1) IRX_HANDOFF_SIDE=view IRX_HANDOFF_VIEW=$(IRX_HANDOFF)/lib/irx_top_$(1).lib \
+	  IRX_HANDOFF_VERILOG=$(IRX_HANDOFF)/irx_top.v IRX_HANDOFF_OUT=$(IRX_HANDOFF)/model/irx_top_view.v \
+	  IRX_HANDOFF_SDC=$(IRX_HANDOFF)/model/irx_top_func_model.sdc \
+	  $(IRX_STA) $(IRX_ROOT)/flow/handoff/compare.tcl > $(IRX_HANDOFF)/logs/compare_$(1)_view.log 2>&1 \
+	  || { tail -20 $(IRX_HANDOFF)/logs/compare_$(1)_view.log; exit 1; }
+	@grep '^compare:' $(IRX_HANDOFF)/logs/compare_$(1)_flat.log > $(IRX_HANDOFF)/model/compare_flat.txt
+	@grep '^compare:' $(IRX_HANDOFF)/logs/compare_$(1)_view.log > $(IRX_HANDOFF)/model/compare_view.txt
+	@test $$(wc -l < $(IRX_HANDOFF)/model/compare_flat.txt) -eq 10 && test $$(wc -l < $(IRX_HANDOFF)/model/compare_view.txt) -eq 10 \
+	  || { echo "handoff_compare: FAIL $(1) did not report every group of ports"; exit 1; }
+	@paste -d ' ' $(IRX_HANDOFF)/model/compare_flat.txt $(IRX_HANDOFF)/model/compare_view.txt | awk '{ \
+	  difference = ($$7 == "none" || $$14 == "none") ? "-" : sprintf("%+.3f", $$14 - $$7); \
+	  printf "%-16s %-5s %-12s %-6s flat %8s view %8s view-flat %s\n", $$2, $$4, $$5, $$6, $$7, $$14, difference }' \
+	  | tee -a $(IRX_HANDOFF)/compare.txt
+
+endef
+
+.PHONY: handoff_compare
+handoff_compare: $(addprefix $(IRX_HANDOFF)/,irx_top.odb irx_top.v model/irx_top_func_model.sdc \
+  $(foreach corner,$(IRX_HANDOFF_CORNERS),spef/irx_top_$(corner).spef lib/irx_top_$(corner).lib))
+	@rm -f $(IRX_HANDOFF)/compare.txt
+	$(foreach corner,$(IRX_HANDOFF_CORNERS),$(call irx_handoff_compare,$(corner)))

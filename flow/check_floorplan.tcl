@@ -74,6 +74,16 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 puts [format "     %d standard cells of %.0f um2, %d macros of %.0f um2, core %.0f um2" $cells $cell_area [llength $macros] $macro_area [expr {$core_width * $core_height}]]
 set target $::env(IRX_UTILIZATION)
 set tolerance 3.0
+
+# Before the trees and repairs the cells have grown by less than the outline
+# allows for, so a placed layout is held to the share that they will grow from
+if {![info exists ::env(IRX_CHECK_STAGE)] || $::env(IRX_CHECK_STAGE) ne "final"} {
+  set core_area [expr {$core_width * $core_height}]
+  set final_cells [expr {$target / 100.0 * $core_area - $macro_area}]
+  set placed_cells [expr {$final_cells / $::env(IRX_PLACE_GROWTH) * $::env(IRX_PLACED_GROWTH)}]
+  set target [format %.1f [expr {100.0 * ($placed_cells + $macro_area) / $core_area}]]
+  puts "     placed cells are held to $target% of the core, before the trees and repairs"
+}
 if {abs($utilization - $target) <= $tolerance} {
   pass [format "utilization %.1f%% of cells and macros, target %s%% within %.1f points" $utilization $target $tolerance]
 } else {
@@ -135,6 +145,31 @@ proc covering {area boxes} {
     }
   }
   return ""
+}
+
+# Keep strips apart by the N-well spacing to another net, since the SRAM's
+# N-well and Metal2 reach its top edge
+set strip_gap 1.8
+set close 0
+foreach entry $boxes {
+  foreach other $boxes {
+    if {[lindex $entry 0] eq [lindex $other 0] || [[lindex $entry 0] getName] > [[lindex $other 0] getName]} {
+      continue
+    }
+    lassign [lrange $entry 1 4] ax0 ay0 ax1 ay1
+    lassign [lrange $other 1 4] bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {max($dx, $dy) < $strip_gap - 1e-3} {
+      incr close
+      puts [format "     %s and %s stand %.3f um apart" [[lindex $entry 0] getName] [[lindex $other 0] getName] [expr {max($dx, $dy)}]]
+    }
+  }
+}
+if {$close == 0} {
+  pass [format "every two strips stand at least %.1f um apart" $strip_gap]
+} else {
+  fail [format "%d pairs of strips stand closer than %.1f um" $close $strip_gap]
 }
 
 foreach entry $boxes {

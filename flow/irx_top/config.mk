@@ -48,10 +48,15 @@ export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
 # Floorplan
 -include $(IRX_BUILD)/outline.mk
 export IRX_UTILIZATION = 53
-export IRX_PLACE_GROWTH = 1.08
+export IRX_PLACE_GROWTH = 1.20
+# Growth by placement's own repair, before the trees
+export IRX_PLACED_GROWTH = 1.08
 export IRX_RING_GAP = 50
 export IRX_MOST_PADS = 24
 export IRX_CHANNEL_DEPTH = 120
+# Gap between the strips of a back-to-back pair: the kit's N-well spacing
+# to another net (NW.b1, 1.8 um) rounded up to half a row
+export IRX_STRIP_GAP = 1.89
 # Global routing tile: 15 Metal2 tracks of 0.48 um
 export IRX_ROUTING_TILE = 7.2
 export IRX_CHANNEL_DENSITY = 35
@@ -66,6 +71,10 @@ export MACRO_PLACEMENT_TCL = $(IRX_FLOW)/macros.tcl
 export PDN_TCL = $(IRX_FLOW)/pdn.tcl
 
 # Placement
+# Slew and capacitance are repaired with a margin for the extracted wires,
+# which came out longer than the estimates on the first layout
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -92,13 +101,13 @@ export PRE_CTS_TCL = $(IRX_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IRX_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Setup keeps the plan's 0.3 ns for the 140 MHz timing ECO
+export SETUP_SLACK_MARGIN = 0.3
 
 # Global routing: the layer adjustments are set here, where the placer no
-# longer reads them. Repair after global routing is left to the timing ECO
-# on the routed database.
-export PRE_GLOBAL_ROUTE_TCL = $(IRX_FLOW)/routing.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# longer reads them. Setup and hold are repaired again on the global routes.
+export PRE_GLOBAL_ROUTE_TCL = $(IRX_FLOW)/pre_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

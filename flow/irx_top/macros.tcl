@@ -75,17 +75,20 @@ proc align_pins {y step checks tile} {
 
 # Stack each group as two back-to-back pairs whose pin edges face a shared channel.
 # R0 has the pins on the bottom edge and MX on the top edge. North groups start
-# at the top edge of the core, south groups at the bottom edge. The strips of a
-# pair abut, and each pair snaps away from the previous one so that no channel
-# is shallower than asked. The two pin edges of an abutting pair can't both
-# clear their tiles, so each keeps to half a tile.
+# at the top edge of the core, south groups at the bottom edge. Each pair snaps
+# away from the previous one so that no channel is shallower than asked. The
+# two pin edges of a back-to-back pair move together and can't both clear
+# their tiles, so each keeps to half a tile.
+# The strips of a pair meet at their top edges, where the N-well and Metal2 of
+# the SRAM reach the cell edge, so they stand a gap apart that no row fits in.
+set gap $::env(IRX_STRIP_GAP)
 set y [snap_down [expr {$core_top - $height}] $core_bottom $row_height]
 set y [align_pins $y -$row_height [list {0 above 0.2}] $tile]
 dict set slots north 0 [list $y R0]
 set y [snap_down [expr {$y - $channel - $height}] $core_bottom $row_height]
-set y [align_pins $y -$row_height [list [list $height below 0.55] [list -$height above 0.55]] $tile]
+set y [align_pins $y -$row_height [list [list $height below 0.55] [list [expr {-$height - $gap}] above 0.55]] $tile]
 dict set slots north 1 [list $y MX]
-set y [expr {$y - $height}]
+set y [expr {$y - $height - $gap}]
 dict set slots north 2 [list $y R0]
 set y [snap_down [expr {$y - $channel - $height}] $core_bottom $row_height]
 set y [align_pins $y -$row_height [list [list $height below 0.2]] $tile]
@@ -93,9 +96,9 @@ dict set slots north 3 [list $y MX]
 set y [align_pins $core_bottom $row_height [list [list $height below 0.2]] $tile]
 dict set slots south 0 [list $y MX]
 set y [snap_up [expr {$y + $height + $channel}] $core_bottom $row_height]
-set y [align_pins $y $row_height [list {0 above 0.55} [list [expr {2 * $height}] below 0.55]] $tile]
+set y [align_pins $y $row_height [list {0 above 0.55} [list [expr {2 * $height + $gap}] below 0.55]] $tile]
 dict set slots south 1 [list $y R0]
-set y [expr {$y + $height}]
+set y [expr {$y + $height + $gap}]
 dict set slots south 2 [list $y MX]
 set y [snap_up [expr {$y + $height + $channel}] $core_bottom $row_height]
 set y [align_pins $y $row_height [list {0 above 0.2}] $tile]

@@ -76,3 +76,6 @@ connect_by_abutment
 # Put a bond pad on every pad
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
+
+# Put the signal ports on the pads' Metal5
+source $::env(IRX_FLOW)/port_pins.tcl

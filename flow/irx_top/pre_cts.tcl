@@ -25,6 +25,9 @@ puts "pre_cts: $irx_regions channel regions removed"
 # its clock is taken from the buffer whose arrival lines its registers up with
 # the rest.
 source $::env(IRX_FLOW)/clock_tree.tcl
+
+# Estimate clock wires as Metal4, where global routing puts them
+set_wire_rc -clock -layer Metal4
 set irx_micron [$irx_block getDbUnitsPerMicron]
 # Halve regions wider than 800 um over two extra levels. One or three
 # extra levels gave more skew.
@@ -33,6 +36,56 @@ set ::clock_wide_levels 2
 set irx_trunk_spacing [expr {500 * $irx_micron}]
 set irx_core [$irx_block getCoreArea]
 set irx_corridor_x [expr {[$irx_core xMin] + 8 * $irx_micron}]
+
+# Rebuild the core reset's fan-out as an even tree. The repair's fanout
+# buffers left one long chain to the far registers, which failed recovery.
+# The tree's nets are marked as reset nets and carry no clock.
+set irx_reset_net [$irx_block findNet u_core/core_rst_n]
+if {$irx_reset_net eq "NULL"} {
+  set irx_reset_net [$irx_block findNet u_core.core_rst_n]
+}
+if {$irx_reset_net eq "NULL"} {
+  error "pre_cts: no core reset net u_core/core_rst_n"
+}
+set irx_reset_sinks {}
+set irx_reset_buffers {}
+set irx_reset_nets [list $irx_reset_net]
+while {[llength $irx_reset_nets] > 0} {
+  set irx_net [lindex $irx_reset_nets 0]
+  set irx_reset_nets [lrange $irx_reset_nets 1 end]
+  foreach irx_iterm [$irx_net getITerms] {
+    if {[$irx_iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set irx_inst [$irx_iterm getInst]
+    if {[string match sg13g2_buf_* [[$irx_inst getMaster] getName]]} {
+      lappend irx_reset_buffers $irx_inst
+      lappend irx_reset_nets [[$irx_inst findITerm X] getNet]
+    } else {
+      set irx_box [$irx_inst getBBox]
+      lappend irx_reset_sinks [list [expr {([$irx_box xMin] + [$irx_box xMax]) / 2}] \
+        [expr {([$irx_box yMin] + [$irx_box yMax]) / 2}] $irx_iterm]
+    }
+  }
+}
+foreach irx_inst $irx_reset_buffers {
+  set irx_net [[$irx_inst findITerm X] getNet]
+  foreach irx_iterm [$irx_inst getITerms] {
+    $irx_iterm disconnect
+  }
+  odb::dbInst_destroy $irx_inst
+  odb::dbNet_destroy $irx_net
+}
+set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set ::clock_buffers {}
+set irx_reset_root [clock_build $irx_reset_sinks resettree_core]
+[$irx_reset_root findITerm A] connect $irx_reset_net
+foreach irx_inst $::clock_buffers {
+  [[$irx_inst findITerm X] getNet] setSigType RESET
+}
+set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set ::clock_count 0
+puts "pre_cts: core reset tree of [llength $::clock_buffers] buffers to [llength $irx_reset_sinks] pins, [llength $irx_reset_buffers] repair buffers removed"
 
 # Collect the core_clk sinks and split off the clock gates
 set irx_pad_net [[[$irx_block findInst u_pad_core_clk] findITerm p2c] getNet]
@@ -95,7 +148,8 @@ foreach irx_sink $irx_sinks {
 
 # Take each gate's clock from the buffer that brings its latest register
 # nearest the latest ungated one. The gate's own delay is taken at 0.37 ns,
-# its delay with one buffer to drive, and the branch to it as an RC line.
+# its delay with one buffer to drive, and the branch to it as an RC line on
+# Metal4 (0.05 ns per mm squared).
 set irx_slack_fanout [dict create]
 foreach irx_buffer $irx_main_buffers {
   set irx_net [[$irx_buffer findITerm X] getNet]
@@ -117,7 +171,7 @@ foreach irx_gate $irx_gates irx_group $irx_gated_sinks {
     }
     set irx_buffer_box [$irx_buffer getBBox]
     set irx_length [expr {double(abs([$irx_buffer_box xMin] - [$irx_box xMin]) + abs([$irx_buffer_box yMin] - [$irx_box yMin])) / $irx_micron / 1000.0}]
-    set irx_branch [expr {0.18 * $irx_length * $irx_length + 0.05 * $irx_length}]
+    set irx_branch [expr {0.05 * $irx_length * $irx_length + 0.05 * $irx_length}]
     set irx_error [expr {abs($irx_buffer_arrival([$irx_buffer getName]) + $irx_branch + $irx_below - $irx_latest)}]
     if {$irx_best eq "" || $irx_error < $irx_best_error} {
       set irx_best $irx_buffer
