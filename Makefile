@@ -2,7 +2,7 @@
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all model cases bench mutants synth floorplan place checks picture early ci signoff own_checks gds
+.PHONY: all model cases bench mutants synth floorplan place checks picture early ci signoff own_checks gds handoff
 
 all: place checks
 
@@ -44,6 +44,11 @@ signoff: gds
 
 own_checks:
 	tests/own_checks.sh
+
+# Build the hand-off views of one revision into build/handoff/REV (REV=rev135 or rev140).
+# HANDOFF_ODB, HANDOFF_GDS, HANDOFF_SPEF and CORE_PERIOD replace the revision's defaults.
+handoff:
+	$(FLOW) handoff
 
 early: place
 	signoff run signoff/irx_top.toml --early build/irx_top/placed.odb --out build/signoff/early
