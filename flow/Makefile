@@ -22,8 +22,8 @@ IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KL
 # edit of one stage's settings redoes no earlier stage
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
 IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
-IRX_SETTINGS_place := ^export (SLEW_MARGIN|CAP_MARGIN|SETUP_SLACK_MARGIN|PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
-IRX_SETTINGS_cts := ^export (CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
+IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
+IRX_SETTINGS_cts := ^export (IRX_SLEW_MARGIN|IRX_CAP_MARGIN|CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
 IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTENNAS|FILL_CELLS|MIN_ROUTING|MAX_ROUTING|DETAILED_ROUTE|SKIP_REPORT)
 
 .PHONY: FORCE

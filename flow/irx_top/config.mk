@@ -71,10 +71,6 @@ export MACRO_PLACEMENT_TCL = $(IRX_FLOW)/macros.tcl
 export PDN_TCL = $(IRX_FLOW)/pdn.tcl
 
 # Placement
-# Slew and capacitance are repaired with a margin for the extracted wires,
-# which came out longer than the estimates on the first layout
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -101,6 +97,12 @@ export PRE_CTS_TCL = $(IRX_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IRX_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance are repaired after the trees with a margin for the
+# extracted wires, which came out longer than the estimates on the first
+# layout. Placement's own repair keeps none, since with it the repair took
+# three times as long.
+export IRX_SLEW_MARGIN = 20
+export IRX_CAP_MARGIN = 20
 # Setup keeps the plan's 0.3 ns for the 140 MHz timing ECO
 export SETUP_SLACK_MARGIN = 0.3
 

@@ -117,7 +117,7 @@ report_tns
 # Repair slew, capacitance and fanout, then setup and hold at the slow and
 # the fast corner (the flow's corners), the SRAM inputs included, then
 # legalize what was added
-repair_design_helper
+repair_design -slew_margin $::env(IRX_SLEW_MARGIN) -cap_margin $::env(IRX_CAP_MARGIN) -match_cell_footprint
 repair_timing_helper
 detailed_placement
 
