@@ -202,14 +202,21 @@ rounds up to 2,388.96 um (79 steps of 30.24 um). The die is then
 2,388.96 + 2 x 393.12 = 3,175.2 um, rounded up to 3,176 um, with 31 pad
 places on each edge, and the utilization 52.3%. The closure layouts take
 this outline by setting the growth factor of the outline script to 1.20.
+Before the trees and the repairs after them, a placed layout holds cells
+grown by about 1.08, so ``check_floorplan`` holds a placed layout to the
+utilization that those cells give (50.3%) and the final layout to 53%.
 
 The strips are found by the antenna and strip numbers in their instance
 names and placed in four groups: antenna 0 northwest, 1 northeast, 2
 southwest and 3 southeast. Each group is two back-to-back pairs of strips.
 The strips of a pair face each other with their pin edges (one unrotated,
 one mirrored about the x axis, never turned), so each pair shares one logic
-channel 80 um deep that holds the two strips' ``cube_port`` logic and opens
-toward the centre of the core. The west groups stand 30 um off the core edge
+channel that holds the two strips' ``cube_port`` logic and opens
+toward the centre of the core. The two middle strips of a group stand back
+to back. The SRAM's N-well and Metal2 reach its top edge, so these strips
+stand 1.89 um apart (half a row, no room for a row between them), above the
+kit's N-well spacing of 1.8 um to another net (NW.b1), and ``check_floorplan``
+fails any two strips closer than that. The west groups stand 30 um off the core edge
 to leave a corridor for the ``core_clk`` trunk. Each channel is an exclusive
 region. During global placement it carries a 35% partial blockage, and
 afterwards each port's cells are moved into the channel of its strip, so that
@@ -237,7 +244,11 @@ flow from the sample pads in the west to the result pads in the east.
      - four core pairs, two I/O pairs
 
 The east edge, the fullest, holds 24 pads. The outline script widens the die
-when the fullest edge would leave no filler between its pads.
+when the fullest edge would leave no filler between its pads. Each signal
+port is placed on the Metal5 shape of its pad cell's ``pad`` pin, at the
+cell's outer edge beside its bond pad, because signals may use Metal1 to
+Metal5 only. The bond pads stay on their pads' nets, and the supply ports
+stay on their TopMetal2 bond pads.
 
 Power grid
 ----------
@@ -302,9 +313,27 @@ from the pad and 0.6 ns of skew over every sink, at every corner and in both
 modes. ``flow/check_clocks.tcl`` measures both on the final layout, without
 the constraints' derates.
 
-After the trees the constraints are read again with the built trees, and
-setup and hold are repaired at the slow and the fast corner with a hold margin
-of 0.05 ns, the SRAM inputs included.
+The clock nets are routed on Metal4 and Metal5, and the trees are built and
+balanced on estimates of Metal4 wires (0.63 ohm and 0.17 fF per um), so that
+the extracted branches stay close to the estimates. A tree that is even by
+level still leaves whole branches early, since its branches differ in wire
+length and each gate's clock is chosen on a wire model. After the trees every
+buffer whose registers all see the clock more than 0.12 ns before the latest
+one is downsized a step at a time (``sg13g2_buf_16`` down to
+``sg13g2_buf_1``), from the root toward the leaves and then through the gated
+trees, with the parasitics estimated again after each step.
+
+The core reset leaves its synchroniser through an even tree of
+``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree
+before the clock trees, in place of the chains that placement's fanout repair
+leaves. Its registers' recovery and removal checks then see a balanced fan-out
+from the synchroniser.
+
+After the trees the constraints are read again with the built trees.
+Slew, capacitance and fanout are repaired with a margin of 20% for the
+extracted wires, then setup with the plan's margin of 0.3 ns for the 140 MHz
+revision and hold with 0.05 ns, at the slow and the fast corner, the SRAM
+inputs included.
 
 Routing and layout finish
 -------------------------
@@ -316,9 +345,11 @@ strip blocks Metal2 to Metal4, so the channels between facing strips reach
 the logic band only sideways, and the channels are 120 um deep or more. Each
 strip is moved by whole rows until its pin edge lies in a global routing tile
 (7.2 um) that the strip covers by at most a fifth, or by half for the two
-strips of an abutting pair, because a tile that a strip nearly fills has no
-room left to reach the pins in it. Detailed routing starts only once global
-routing ends with no overflow. Antennas are repaired after detailed routing,
+strips of a back-to-back pair, because a tile that a strip nearly fills has no
+room left to reach the pins in it. Setup and hold are repaired again on the
+global routes. The flow's design-rule repair there is skipped, because it
+took more than a minute for each thousand nets on this die. Detailed routing
+starts only once global routing ends with no overflow. Antennas are repaired after detailed routing,
 and the rows are then filled with ``sg13g2_fill_*`` cells (no decap cells,
 which break Metal1 spacing). The GDS gets the kit's seal ring and its metal
 fill from Metal1 to TopMetal2 in the top cell. The kit's Activ and poly fill
