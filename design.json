@@ -70,7 +70,8 @@
       "+test=config_timing",
       "+test=packets",
       "+test=scenes",
-      "+test=io_stop"
+      "+test=io_stop",
+      "+test=core_stop"
     ]
   },
   "spec": "doc/interface.rst",

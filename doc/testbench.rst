@@ -27,7 +27,8 @@ Clocks and bus timing
 ---------------------
 
 ``io_clk`` runs at 50 ns and ``core_clk`` at the period given by
-``+period_ns`` (7.407 ns if none is given). ``test_mode``, ``scan_en`` and
+``+period_ns`` (7.407 ns if none is given). Either clock stops only where a
+case asks for it. ``test_mode``, ``scan_en`` and
 ``scan_in`` are held at 0. The testbench changes ``smp_data`` and
 ``smp_tag`` 25 ns after each rising edge of ``io_clk`` and samples
 ``res_data``, ``res_valid`` and ``res_frame`` 40 ns after it, so that both
@@ -81,6 +82,15 @@ depends on timing away from the moments where it could change the result:
   have taken as it leaves reset, so both agree on when the first packet
   starts.
 
+``core_stop`` goes beyond the interface specification, which does not say
+what happens when ``core_clk`` stops outside reset. The run holds
+``core_clk`` low for 200 ns at a time while samples keep arriving, and it
+expects every word to be kept. On the RTL, holds of up to 250 ns keep every
+word and holds of 300 ns lose some. These limits come from this run with the
+hold swept from 50 to 450 ns in steps of 50 ns, at 7.407 ns and at 7.143 ns.
+If the ingress buffer is ever made smaller, shorten the hold
+(``CORE_HOLD_NS`` in ``tb/gen_cases.py``) rather than drop the run.
+
 Note that the first word after each reset is a deliberate test of the
 specification's reset timing. The word sampled on the ninth rising edge of
 ``io_clk`` after ``rst_n`` rises is an idle sample, and a packet starts on
@@ -91,6 +101,9 @@ ignores the packet, and one that is armed too early starts a false dwell.
 
 Runs
 ----
+
+The sign-off takes at most twelve runs, and the testbench has twelve, so a
+new case must be added to an existing run.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +195,76 @@ Runs
      - ``io_clk`` stopped for 3 cycles in a pulse, for 1, 900 and 7 cycles
        during a report of 1,152 words, and for 100 cycles between reports
      - no sample lost, the pass holds and the report resumes intact
+   * - ``core_stop``
+     - one dwell with ``core_clk`` held low for 200 ns once in every pulse,
+       at a different phase of ``io_clk`` each time. Consecutive holds are
+       577 words apart, so they meet every word count modulo 16 twice
+     - no sample lost or repeated while the core side is held, with the
+       ingress buffer filled close to its limit at every read position
+
+Surviving mutants
+-----------------
+
+The sign-off's mutants check draws 30 mutants over all modules. Against the
+first eleven runs, four of the default draw survived in the sign-off run of
+the first routed layout, numbers 8, 12, 13 and 30 in its ``mutants.csv``.
+``core_stop`` was added for number 13. The other three change no output in
+operation, for the reasons below, so no run can catch them.
+
+Each of the four was applied by hand to a scratch copy of the RTL, and all
+twelve runs were played on each copy at 7.407 ns. Mutant 13 fails
+``core_stop``, where no report arrives, and passes the other eleven runs.
+Mutants 8, 12 and 30 pass all twelve. A sign-off run of the mutants check
+alone, on the same draw with the twelve runs, catches 27 of 30 over all
+modules (13 by ``core_stop``) and 20 of 20 in control logic, and leaves 8,
+12 and 30 as survivors.
+
+Mutant 13 holds bit 1 of the write side's copy of the read pointer at 0 in
+the full compare of ``u_ingress_fifo``. With the specified clocks the core
+side takes each word within a few core cycles, so the buffer never fills. The
+mutated compare reports full with five words waiting at read pointer values 3
+and 11, and with seven at 2 and 10. Only a held ``core_clk`` lets that many
+words wait, and then the buffer refuses samples in the middle of a pulse,
+which loses the dwell.
+
+Mutant 8 removes the reset of ``stage2`` in
+``u_ingress_fifo.g_ptr_sync[3].u_rd_to_wr``, the write side's copy of bit 3
+of the Gray read pointer. Without its reset the flop takes the reset value of
+``stage1`` on the first ``io_clk`` edge after ``rst_n`` falls. That edge
+always lies within the write side's reset, which ends only on the second
+edge after ``rst_n`` rises, even when ``io_clk`` is stopped for the whole
+reset pulse. A stale value therefore exists only while the write side is in
+reset and writes no word. A scratch case that pulsed ``rst_n`` 24 times
+while ``io_clk`` was stopped, which the specification does not allow, left
+the flop at 1 on 15 ``io_clk`` edges in reset, and the mutated copy passed
+it.
+
+Mutant 12 holds ``word == WORD_IDLE`` at 1 in the formatter's
+``pass_start``. This shows only if ``dwell_done`` rises while the formatter
+is in a report. The integrator raises ``dwell_done`` once for each dwell that
+it completes, and it drops every pulse header from the last chip of a dwell
+until ``pass_end``, which the formatter raises as it returns to
+``WORD_IDLE``. No dwell can therefore complete during a report. At the pins
+this is the rule that a pulse header during a pass is dropped (interface
+specification, section Dwells), which ``dwell_sync`` and ``config_timing``
+exercise. A finished report whose last words are still in the output buffer
+does not count, because the formatter is idle by then. A scratch copy of the
+RTL with a check on this condition saw 27 rises of ``dwell_done`` over the
+twelve runs, none of them during a report.
+
+Mutant 30 reads the constant 7 as 5 in ``fine_init_l_d`` of ``phase_fit``,
+so the fine accumulator of l is loaded with the coarse l at frame 5 instead
+of frame 7. The narrow multiplier has two register stages, so frames 5 and 6
+add the products of frames 3 and 4, where no fit coefficient is selected and
+the operand is 0 (``fine_gl`` covers frames 5 to 10 and ``fine_gm`` frames 11
+to 16). The coarse l is stored only at frame 8, so frames 5 and 7 load the
+same value, and from frame 7 on both versions hold the same sum. The frame
+count and ``pipe_clk`` move only when the direction unit advances, so its
+stalls do not change this. A scratch copy of the RTL with a second
+accumulator started at frame 5 compared the two sums in frames 8 to 13,
+13,194 times over the twelve runs, and found no difference. Started at frame
+8 instead, the second accumulator differs in ``scenes``, so the comparison
+does see a wrong start.
 
 Building and running
 --------------------

@@ -51,6 +51,13 @@ FULL_SCALE = 127
 # model takes words from the 9th and smp_tag must not rise before it.
 LOST_CYCLES = 8
 
+# core_clk holds in core_stop
+# The RTL keeps every word across holds of up to 250 ns. A full flag that rises at five waiting
+# words already loses samples at 150 ns, so 200 ns leaves one io_clk cycle of margin either way.
+CORE_HOLD_NS = 200
+CORE_HOLD_FIRST = 40
+CORE_HOLD_STEP = 4
+
 
 class CaseError(Exception):
     pass
@@ -956,6 +963,28 @@ def case_io_stop(seed):
     return case
 
 
+def case_core_stop(seed):
+    """core_clk held for a few io_clk cycles in every pulse of a dwell."""
+    case = Case("core_stop", seed)
+    rng = case.rng
+    case.wait_release()
+    case.send(settings_words(threshold=600, echo_limit=40))
+
+    # hold core_clk once in every pulse
+    # A pulse is 573 words, so consecutive holds are 577 words apart and meet every word count
+    # modulo 16 twice over the dwell.
+    pulses = pulses_of(stim.dwell(random_scene(rng, 10), ARRAY, noise=1.0, seed=rng.random()))
+    for index, pulse in enumerate(pulses):
+        split = CORE_HOLD_FIRST + CORE_HOLD_STEP * index
+        case.send(pulse[:split])
+        case.stop_core(delay=(7 + 11 * index) % 50 + 3, length=CORE_HOLD_NS)
+        case.send(pulse[split:])
+    case.require_pass("dwell with core_clk holds")
+    describe(case, "%d holds of %d ns" % (len(pulses), CORE_HOLD_NS))
+    case.settle()
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "reset_traffic": case_reset_traffic,
@@ -968,6 +997,7 @@ CASE_BUILDERS = {
     "packets": case_packets,
     "scenes": case_scenes,
     "io_stop": case_io_stop,
+    "core_stop": case_core_stop,
 }
 
 
