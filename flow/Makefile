@@ -174,18 +174,19 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/routed.odb
 	cp $(IRX_RESULTS)/6_final.gds $(IRX_BUILD)/flow.gds
 	cp $(IRX_RESULTS)/6_final.odb $@
 
-# Add the kit's seal ring and its metal fill (Metal1 to TopMetal2) in the top cell.
-# The Activ and poly fill is left out: on a die this size it does not end in
-# reasonable time, and the kit's scripts give no other way.
+# Add the kit's seal ring, then the chip's own fill of Activ, GatPoly and Metal1
+# to TopMetal2 in the top cell. The kit's filler.py is not used: its Activ and
+# poly fill does not end in reasonable time on this die, and its metal fill
+# leaves windows of the core under 25 %.
 gds: $(IRX_BUILD)/final.gds
-$(IRX_BUILD)/final.gds: $(IRX_BUILD)/final.odb
+$(IRX_BUILD)/final.gds: $(IRX_BUILD)/final.odb $(IRX_ROOT)/flow/fill.py
 	mkdir -p $(IRX_BUILD)/klayout_home
 	$(IRX_KLAYOUT) -r $(IRX_KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$(awk '/DIE_AREA/ {print $$6}' $(IRX_BUILD)/outline.mk) \
 	  -rd height=$$(awk '/DIE_AREA/ {print $$7}' $(IRX_BUILD)/outline.mk) \
 	  -rd input=$(IRX_BUILD)/flow.gds -rd output=$(IRX_BUILD)/sealed.gds
-	$(IRX_KLAYOUT) -r $(IRX_KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(IRX_BUILD)/filled.gds $(IRX_BUILD)/sealed.gds
+	$(IRX_KLAYOUT) -r $(IRX_ROOT)/flow/fill.py -rd threads=3 \
+	  -rd gds_in=$(IRX_BUILD)/sealed.gds -rd gds_out=$(IRX_BUILD)/filled.gds
 	mv $(IRX_BUILD)/filled.gds $@
 
 # Checks of the final layout, or of IRX_CHECK_ODB
