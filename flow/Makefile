@@ -391,3 +391,105 @@ handoff_compare: $(addprefix $(IRX_HANDOFF)/,irx_top.odb irx_top.v model/irx_top
   $(foreach corner,$(IRX_HANDOFF_CORNERS),spef/irx_top_$(corner).spef lib/irx_top_$(corner).lib))
 	@rm -f $(IRX_HANDOFF)/compare.txt
 	$(foreach corner,$(IRX_HANDOFF_CORNERS),$(call irx_handoff_compare,$(corner)))
+
+# Timing ECO round on a routed database: ECO_IN with the sign-off parasitics in
+# ECO_SPEF_DIR, repaired at CORE_PERIOD in the flow mode, written to ECO_OUT
+# with its netlist, the flow's GDS and the sealed and filled GDS. At 7.407 ns
+# it is the last setup and hold repair of the 135 MHz revision, at 7.143 ns a
+# round of the 140 MHz one.
+ECO_IN ?= $(IRX_BUILD)/final.odb
+ECO_SPEF_DIR ?= $(IRX_ROOT)/build/signoff/irx_top-rev135/parasitics
+ECO_OUT ?= $(IRX_ROOT)/build/irx_top_rev140
+ECO_SETUP_MARGIN ?= 0.0
+ECO_HOLD_MARGIN ?= 0.05
+ECO_REPAIR_DESIGN ?= 1
+ECO_SETUP_ARGS ?=
+ECO_HOLD_ARGS ?=
+ECO_ANTENNA_ROUNDS ?= 2
+ECO_GRT_ROUNDS ?= 5
+ECO_BALANCE_CLOCK ?= 0
+ECO_SKEW_WINDOW ?= 0.4
+IRX_ECO_OUT := $(abspath $(ECO_OUT))
+IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
+  WORK_HOME=$(IRX_ECO_OUT)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_ECO_OUT) IRX_RTL="$(IRX_RTL)"
+IRX_ECO_RESULTS := $(IRX_ECO_OUT)/orfs/results/ihp-sg13g2/irx_top/base
+
+.PHONY: eco eco_gds
+eco:
+	@if [ -z "$(CORE_PERIOD)" ]; then echo "eco: give CORE_PERIOD (ns)"; exit 1; fi
+	mkdir -p $(IRX_ECO_OUT)
+	cp $(ECO_IN) $(IRX_ECO_OUT)/start.odb
+	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_IN=$(abspath $(ECO_IN)) ECO_OUT=$(IRX_ECO_OUT) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  SIGNOFF_MODE=flow CORE_PERIOD=$(CORE_PERIOD) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS) \
+	  ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW)
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
+
+# Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does
+eco_gds:
+	rm -f $(IRX_ECO_RESULTS)/6_final.gds $(IRX_ECO_RESULTS)/6_1_merged.gds
+	$(IRX_ECO_ORFS) do-gds
+	cp $(IRX_ECO_RESULTS)/6_final.gds $(IRX_ECO_OUT)/flow.gds
+	mkdir -p $(IRX_ECO_OUT)/klayout_home
+	env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_ECO_OUT)/klayout_home \
+	  klayout -n sg13g2 -zz -r $(IRX_KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/DIE_AREA/ {print $$6}' $(IRX_ECO_OUT)/die_area.mk) \
+	  -rd height=$$(awk '/DIE_AREA/ {print $$7}' $(IRX_ECO_OUT)/die_area.mk) \
+	  -rd input=$(IRX_ECO_OUT)/flow.gds -rd output=$(IRX_ECO_OUT)/sealed.gds
+	env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_ECO_OUT)/klayout_home \
+	  klayout -n sg13g2 -zz -r $(IRX_ROOT)/flow/fill.py -rd threads=3 \
+	  -rd gds_in=$(IRX_ECO_OUT)/sealed.gds -rd gds_out=$(IRX_ECO_OUT)/filled.gds
+	mv $(IRX_ECO_OUT)/filled.gds $(IRX_ECO_OUT)/final.gds
+
+# Hold an ECO's database (ECO_OUT, or IRX_CHECK_ODB) to the routed 135 MHz one:
+# at most IRX_ECO_MAX_CHANGED_PCT of its standard cells changed, and its SRAMs,
+# pads, supply shapes and clock trees unchanged
+IRX_ECO_START ?= $(IRX_BUILD)/final.odb
+IRX_ECO_MAX_CHANGED_PCT ?= 4
+IRX_ECO_CHECK_ODB := $(abspath $(or $(IRX_CHECK_ODB),$(IRX_ECO_OUT)/final.odb))
+IRX_ECO_CHECK_ARGS = IRX_ECO_START=$(abspath $(IRX_ECO_START)) IRX_ECO_MAX_CHANGED_PCT=$(IRX_ECO_MAX_CHANGED_PCT)
+
+.PHONY: check_eco_cells check_eco_fixed check_eco_bad check_eco_bads
+check_eco_cells check_eco_fixed:
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/$@.tcl RUN_LOG_NAME_STEM=$@ \
+	  IRX_CHECK_ODB=$(IRX_ECO_CHECK_ODB) $(IRX_ECO_CHECK_ARGS)
+
+# Show each check failing on a spoilt copy of the start database with the
+# message that the case must raise: ECO_CASE names a script in tests/cases.
+# check_eco_bads runs every case.
+IRX_ECO_CASES := eco_many_moves eco_sram_moved eco_clock_buffer_resized eco_clock_sink_moved eco_grid_cut
+IRX_ECO_CHECK_eco_many_moves := check_eco_cells
+IRX_EXPECT_eco_many_moves := standard cells changed
+IRX_ECO_CHECK_eco_sram_moved := check_eco_fixed
+IRX_EXPECT_eco_sram_moved := SRAM u_core/u_pass/u_cube/u_sram_a0_s0/u_macro changed
+IRX_ECO_CHECK_eco_clock_buffer_resized := check_eco_fixed
+IRX_EXPECT_eco_clock_buffer_resized := changed from {sg13g2_buf_16
+IRX_ECO_CHECK_eco_clock_sink_moved := check_eco_fixed
+IRX_EXPECT_eco_clock_sink_moved := lost {{u_core/u_core_reset/u_sync/q
+IRX_ECO_CHECK_eco_grid_cut := check_eco_fixed
+IRX_EXPECT_eco_grid_cut := supply net VDD lost 1 shapes
+ECO_CASE ?= eco_many_moves
+
+check_eco_bad: check_eco_bad_$(ECO_CASE)
+check_eco_bads: $(addprefix check_eco_bad_,$(IRX_ECO_CASES))
+check_eco_bad_%:
+	@if $(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/$(IRX_ECO_CHECK_$*).tcl RUN_LOG_NAME_STEM=check_eco_bad_$* \
+	  IRX_CHECK_ODB=$(abspath $(IRX_ECO_START)) $(IRX_ECO_CHECK_ARGS) IRX_CHECK_CASE=$(IRX_ROOT)/tests/cases/$*.tcl; then \
+	  echo "check_eco_bad: $(IRX_ECO_CHECK_$*) passed $*"; exit 1; \
+	fi
+	@if grep '^FAIL' $(IRX_LOGS)/check_eco_bad_$*.log | grep -qF -- '$(IRX_EXPECT_$*)'; then \
+	  echo "check_eco_bad: $(IRX_ECO_CHECK_$*) failed on $* with '$(IRX_EXPECT_$*)' as it must"; \
+	else \
+	  echo "check_eco_bad: $(IRX_ECO_CHECK_$*) failed on $* but not with '$(IRX_EXPECT_$*)'"; exit 1; \
+	fi
+
+# Extract a routed layout's parasitics for the ECO round, at the slow, typical
+# and fast corner
+IRX_EXTRACT_ODB ?= $(IRX_BUILD)/final.odb
+IRX_EXTRACT_DIR ?= $(IRX_BUILD)/parasitics
+.PHONY: extract
+extract:
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=extract \
+	  IRX_EXTRACT_ODB=$(abspath $(IRX_EXTRACT_ODB)) IRX_EXTRACT_DIR=$(abspath $(IRX_EXTRACT_DIR))

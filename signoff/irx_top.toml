@@ -14,7 +14,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/irx_top.sdc"]
-vars = { SIGNOFF_MODE = "func" }
+vars = { SIGNOFF_MODE = "func", CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -41,26 +41,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Port budgets that the locked limits leave to the implementation
-# scan_in changes from 4 ns to 60% of the mode's core period after the clock
-# edge at the pins; scan_out gets 40% of it outside the chip
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [4.0, 4.444]
-driver = "sg13g2_buf_4"
-
+# Port budgets that the locked limits leave to the implementation. Those of
+# the scan pins in operation follow the core period, and stand in each
+# revision's file.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [4.0, 30.0]
 driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 2.963]
-load_ff = 10000
 
 [[timing.port]]
 name = "scan_out*"

@@ -1,0 +1,364 @@
+# Timing ECO round on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set out $::env(ECO_OUT)
+set started [clock seconds]
+
+proc step {text} {
+  puts "eco: $text ([expr {[clock seconds] - $::started}] s)"
+}
+
+# Load the copy of the routed database
+read_db $out/start.odb
+read_sdc $::env(IRX_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+step "read $::env(ECO_IN) in mode $::env(SIGNOFF_MODE), core period [get_property [get_clocks core_clk] period] ns"
+
+set block [ord::get_db_block]
+set fill_masters $::env(FILL_CELLS)
+set spef_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+
+# Measure timing and limits at both corners
+set figures [open $out/eco_figures.tsv w]
+puts $figures "stage\tcorner\tfigure\tvalue"
+
+proc file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc measure {stage} {
+  foreach corner {slow fast} {
+    set failing [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    set hold_failing [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach check {slew capacitance fanout} {
+      report_check_types -scenes $corner -max_$check -violators > $::out/${stage}_${corner}_$check.rpt
+      set count($check) [regexp -all {\(VIOLATED\)} [file_text $::out/${stage}_${corner}_$check.rpt]]
+    }
+    set values [list \
+      setup_wns_ns [format %.3f [sta::worst_slack -max -scene $corner]] \
+      setup_tns_ns [format %.3f [sta::total_negative_slack -max -scene $corner]] \
+      setup_failing_endpoints [llength $failing] \
+      hold_wns_ns [format %.3f [sta::worst_slack -min -scene $corner]] \
+      hold_failing_endpoints [llength $hold_failing] \
+      slew_violations $count(slew) \
+      capacitance_violations $count(capacitance) \
+      fanout_violations $count(fanout)]
+    foreach {name value} $values {
+      puts $::figures "$stage\t$corner\t$name\t$value"
+    }
+    puts "eco: $stage $corner: $values"
+  }
+  flush $::figures
+}
+
+proc report_worst {stage} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $::out/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $::out/${stage}_hold.rpt
+  report_checks -path_delay max -fields {slew capacitance fanout} > $::out/${stage}_worst.rpt
+}
+
+# Hold the clock trees and the ports. Clock buffers and the clock nets are
+# dont_touch. SRAMs, pads and clock gates are not, because a dont_touch
+# instance also holds its pins, and the resizer then stops with RSZ-3006 on
+# the first net that it buffers in front of one. They have no other size that
+# may be used, and are not unlocked for legalization, so they stay as they are.
+set_dont_use [list {*}$::env(DONT_USE_CELLS) sg13g2_slgcp_1 RM_IHPSG13_1P_256x64_c2_bm_bist]
+set fixed_insts {}
+set fixed_nets {}
+foreach inst [$block getInsts] {
+  set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+  if {![string match clktree_* [$inst getName]] && !$gate} {
+    continue
+  }
+  if {!$gate} {
+    lappend fixed_insts $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {$gate && [[$iterm getMTerm] getName] ni {CLK GCLK}} {
+      continue
+    }
+    lappend fixed_nets $net
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![[$bterm getNet] isSpecial]} {
+    lappend fixed_nets [$bterm getNet]
+  }
+}
+set fixed_nets [lsort -unique $fixed_nets]
+foreach inst $fixed_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $fixed_nets {
+  $net setDoNotTouch 1
+}
+step "set [llength $fixed_insts] clock buffers and [llength $fixed_nets] clock and port nets dont_touch"
+
+# Take out the fill and start incremental global routing
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    incr fill_count
+  }
+}
+# The global router sees only the nets that it reroutes, not the wires of
+# the others. With the flow's layer adjustments its negotiation on the
+# rerouted nets did not end in 20 minutes, so they are left at 0 here.
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+step "removed $fill_count fill cells, started incremental global routing"
+
+# Estimate every net from its placement first and read the extracted
+# parasitics over it. The resizer then estimates only the nets that it
+# changes, and keeps the extracted ones elsewhere. Estimates from global
+# routing would be closer, but with them repair_design legalized the whole
+# design after every few buffers, and had added about 100 in 27 minutes.
+estimate_parasitics -placement
+foreach {corner name} $spef_corners {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+}
+step "read the parasitics from $::env(ECO_SPEF_DIR)"
+
+measure before
+report_worst before
+step "measured the start"
+
+# Balance the core_clk tree on the extracted parasitics, in the 135 MHz
+# revision only, whose clock tree is not yet frozen
+if {$::env(ECO_BALANCE_CLOCK) == 1} {
+  foreach inst $fixed_insts {
+    $inst setDoNotTouch 0
+  }
+  source $::env(IRX_FLOW)/skew_balance.tcl
+  balance_clock $::env(ECO_SKEW_WINDOW)
+  foreach inst $fixed_insts {
+    $inst setDoNotTouch 1
+  }
+  measure balanced
+  step "balanced the clock tree"
+}
+
+# Record every cell and every net's pins
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair slew, capacitance and fanout, then setup, then hold.
+# Gate cloning, pin swaps and buffer removal are left out, because a round
+# changes no logic and removes no cell.
+set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
+if {$::env(ECO_REPAIR_DESIGN) == 1} {
+  repair_design -slew_margin 0 -cap_margin 0
+  step "repaired slew, capacitance and fanout"
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args {*}$::env(ECO_SETUP_ARGS)
+step "repaired setup"
+
+# Lock the unchanged cells during hold repair, which legalizes the whole
+# design between its passes: unlocked, it moved 1,110 cells of the first
+# routed layout.
+proc lock_unchanged {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::start_cells $name]} {
+      continue
+    }
+    if {[lindex [dict get $::start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set locked [lock_unchanged]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_args {*}$::env(ECO_HOLD_ARGS)
+unlock $locked
+step "repaired hold with a margin of $::env(ECO_HOLD_MARGIN) ns"
+measure repaired
+
+# Legalize the new and resized cells alone
+set locked [lock_unchanged]
+detailed_placement
+unlock $locked
+check_placement -verbose
+step "legalized with [llength $locked] unchanged cells locked"
+
+# Sort the cells into added, resized, moved and removed, fill aside
+proc sort_cells {} {
+  set ::changed_insts {}
+  set kinds [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master in $::fill_masters} {
+      continue
+    }
+    if {![dict exists $::start_cells $name]} {
+      set kind added
+    } else {
+      lassign [dict get $::start_cells $name] old_master old_location old_orient
+      if {$old_master ne $master} {
+        set kind resized
+      } elseif {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+        set kind moved
+      } else {
+        continue
+      }
+    }
+    lappend ::changed_insts $inst
+    dict incr kinds "$kind $master"
+  }
+  set ::removed 0
+  dict for {name cell} $::start_cells {
+    if {[$::block findInst $name] eq "NULL"} {
+      incr ::removed
+      dict incr kinds "removed [lindex $cell 0]"
+    }
+  }
+  return $kinds
+}
+
+proc write_cells {kinds} {
+  set channel [open $::out/eco_cells.tsv w]
+  puts $channel "change\tcell\tcount"
+  foreach key [lsort [dict keys $kinds]] {
+    puts $channel "[join $key \t]\t[dict get $kinds $key]"
+    puts "eco: $key [dict get $kinds $key]"
+  }
+  close $channel
+}
+
+write_cells [sort_cells]
+
+# Take the old wires off every net whose pins changed or moved
+set touched [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+step "[llength $changed_insts] cells changed, $removed removed, [dict size $touched] nets touched, $destroyed wires taken off"
+
+# Route the touched nets, with bounded negotiation rounds. What congestion
+# is left goes to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ROUNDS) -verbose \
+  -congestion_report_file $out/congestion.rpt
+step "routed the touched nets globally"
+
+set route_args [list -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set_thread_count $::env(NUM_CORES)
+detailed_route {*}$route_args
+step "routed in detail on $::env(NUM_CORES) threads"
+
+# Repair antennas, each round with another detailed route
+set round 0
+while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
+  incr round
+  repair_antennas
+  detailed_route {*}$route_args
+  step "antenna round $round"
+}
+check_antennas -report_file $out/antennas.rpt
+if {![design_is_routed]} {
+  puts "eco: ERROR the design has unrouted nets"
+  exit 1
+}
+
+# Fill and connect the supplies
+filler_placement $fill_masters
+check_placement
+global_connect
+step "placed the fill"
+
+# Count the cells again with the antenna diodes, and measure again. The
+# touched nets carry estimates, the rest the extracted parasitics.
+write_cells [sort_cells]
+measure after
+report_worst after
+close $figures
+
+# Write the database, the netlist and the DEF for the GDS.
+# The dont_touch marks are cleared first, because the database keeps them.
+foreach inst $fixed_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $fixed_nets {
+  $net setDoNotTouch 0
+}
+write_db $out/final.odb
+write_verilog -remove_cells [find_physical_only_masters] $out/final.v
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+set die [$block getDieArea]
+set channel [open $out/die_area.mk w]
+puts $channel "# Generated by flow/eco.tcl from the database's die"
+puts $channel "export DIE_AREA = 0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
+close $channel
+step "wrote $out/final.odb"
