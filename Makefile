@@ -33,12 +33,15 @@ synth floorplan place picture gds:
 checks:
 	$(FLOW) check_placed check_floorplan check_floorplan_bads
 
-# Build the chip to GDS, run the whole sign-off and then the project's own checks.
-# RECORD=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT ?= build/signoff/irx_top-rev135
+# Build both revisions and sign each off whole, then run the project's own
+# checks: rev135 to GDS, its sign-off, whose parasitics the timing ECO of
+# rev140 starts from, then rev140 and its sign-off.
+# RECORD=--record writes the runs' figures to runs/signoff.csv.
 signoff: gds
 	status=0; \
-	signoff run signoff/irx_top.toml --out $(SIGNOFF_OUT) $(RECORD) || status=1; \
+	signoff run signoff/irx_top.toml --out build/signoff/irx_top-rev135 $(RECORD) || status=1; \
+	$(FLOW) eco CORE_PERIOD=7.143 || status=1; \
+	signoff run signoff/irx_top.toml -D rev=rev140 --out build/signoff/irx_top-rev140 $(RECORD) || status=1; \
 	tests/own_checks.sh || status=1; \
 	exit $$status
 

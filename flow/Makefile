@@ -23,7 +23,7 @@ IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KL
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
 IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
 IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
-IRX_SETTINGS_cts := ^export (IRX_SLEW_MARGIN|IRX_CAP_MARGIN|CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
+IRX_SETTINGS_cts := ^export (IRX_SLEW_MARGIN|IRX_CAP_MARGIN|SKIP_BUFFER_REMOVAL|CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
 IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTENNAS|FILL_CELLS|MIN_ROUTING|MAX_ROUTING|DETAILED_ROUTE|SKIP_REPORT)
 
 .PHONY: FORCE
@@ -33,7 +33,7 @@ $(IRX_BUILD)/settings/%.mk: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings of stage $* changed"; fi
 
 .PHONY: check_eco_paths check_eco_paths_bad synth outline floorplan place place_timing check_placed check_floorplan check_floorplan_bad picture \
-  cts grt route final gds final_picture power_sources
+  cts grt route finish final gds final_picture power_sources
 
 synth: $(IRX_BUILD)/synth.v
 outline: $(IRX_BUILD)/outline.mk
@@ -164,15 +164,29 @@ $(IRX_BUILD)/routed.odb: $(IRX_BUILD)/grt.odb
 	$(IRX_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(IRX_RESULTS)/5_route.odb $@
 
-# Write the final database, netlist and the flow's GDS
-final: $(IRX_BUILD)/final.odb
-$(IRX_BUILD)/final.odb: $(IRX_BUILD)/routed.odb
+# Write the flow's final database, netlist and GDS
+finish: $(IRX_BUILD)/finished.odb
+$(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 	rm -f $(IRX_RESULTS)/6_*
 	$(IRX_ORFS) do-finish
 	$(IRX_ORFS) do-gds
-	cp $(IRX_RESULTS)/6_final.v $(IRX_BUILD)/final.v
-	cp $(IRX_RESULTS)/6_final.gds $(IRX_BUILD)/flow.gds
+	cp $(IRX_RESULTS)/6_final.v $(IRX_BUILD)/finished.v
+	cp $(IRX_RESULTS)/6_final.gds $(IRX_BUILD)/finished.gds
 	cp $(IRX_RESULTS)/6_final.odb $@
+
+# Repair the routed layout once more on its extracted parasitics, and balance
+# its clock tree on them: the timing ECO stage at the 135 MHz period
+final: $(IRX_BUILD)/final.odb
+$(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl extract.tcl irx_top/skew_balance.tcl)
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
+	  IRX_EXTRACT_ODB=$< IRX_EXTRACT_DIR=$(IRX_BUILD)/parasitics
+	rm -rf $(IRX_BUILD)/eco
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
+	  ECO_IN=$< ECO_SPEF_DIR=$(IRX_BUILD)/parasitics ECO_OUT=$(IRX_BUILD)/eco \
+	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=1
+	cp $(IRX_BUILD)/eco/final.v $(IRX_BUILD)/final.v
+	cp $(IRX_BUILD)/eco/flow.gds $(IRX_BUILD)/flow.gds
+	cp $(IRX_BUILD)/eco/final.odb $@
 
 # Add the kit's seal ring, then the chip's own fill of Activ, GatPoly and Metal1
 # to TopMetal2 in the top cell. The kit's filler.py is not used: its Activ and

@@ -144,8 +144,17 @@ if {$::env(ECO_BALANCE_CLOCK) == 1} {
   foreach inst $fixed_insts {
     $inst setDoNotTouch 0
   }
+  # Time the clocks in operation, where scan_en and test_mode are held low
+  set mode $::env(SIGNOFF_MODE)
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(IRX_SDC)
+  set_propagated_clock [all_clocks]
   source $::env(IRX_FLOW)/skew_balance.tcl
   balance_clock $::env(ECO_SKEW_WINDOW)
+  unset_case_analysis [get_ports scan_en]
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(IRX_SDC)
+  set_propagated_clock [all_clocks]
   foreach inst $fixed_insts {
     $inst setDoNotTouch 1
   }

@@ -18,6 +18,10 @@ checks=(
   "floorplan:make --no-print-directory -f flow/Makefile check_final_floorplan"
   "floorplan_bad:make --no-print-directory -f flow/Makefile check_floorplan_bads"
   "tm2_bad:make --no-print-directory -f flow/Makefile check_tm2_bad"
+  "eco_cells:make --no-print-directory -f flow/Makefile check_eco_cells"
+  "eco_fixed:make --no-print-directory -f flow/Makefile check_eco_fixed"
+  "eco_bad:make --no-print-directory -f flow/Makefile check_eco_bads"
+  "clocks_rev140:make --no-print-directory -f flow/Makefile check_clocks IRX_CHECK_ODB=build/irx_top_rev140/final.odb"
 )
 
 # Run every check, then sum up

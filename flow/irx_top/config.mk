@@ -105,6 +105,9 @@ export IRX_SLEW_MARGIN = 20
 export IRX_CAP_MARGIN = 20
 # Setup keeps the plan's 0.3 ns for the 140 MHz timing ECO
 export SETUP_SLACK_MARGIN = 0.3
+# Timing repair keeps the design-rule repair's buffers. Removing them left
+# 183 nets with fanouts of up to 30 on the first closure layout.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Global routing: the layer adjustments are set here, where the placer no
 # longer reads them. Setup and hold are repaired again on the global routes.

@@ -15,7 +15,7 @@ report_tns
 # Repair setup, then legalize what was added
 # Buffers that land in a channel or on a strip join that channel first,
 # since the exclusive channel regions would otherwise refuse them.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -max_passes 10
 source $::env(IRX_FLOW)/channels.tcl
 detailed_placement
 check_placement -verbose

@@ -28,7 +28,7 @@ proc irx_subtree_pins {net {through_gates 1}} {
       if {$through_gates} {
         lappend pins {*}[irx_subtree_pins [[$inst findITerm GCLK] getNet]]
       }
-    } else {
+    } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
@@ -42,7 +42,9 @@ proc irx_latest_of {pins} {
   return $latest
 }
 set irx_sinks [irx_subtree_pins [[[$irx_block findInst clktree_core_trunk_0] findITerm X] getNet]]
-set irx_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+# Buffers weaker than sg13g2_buf_4 left clock edges slower than the 150 ps
+# that sign-off allows at the typical corner
+set irx_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set irx_window 0.12
 
 # Downsize the early buffers one level at a time, the main tree first and

@@ -1,7 +1,8 @@
 # Clock balancing on extracted parasitics
 
 # Find the register and SRAM clock pins below a clock net, through the tree's
-# buffers and, if asked, through the clock gates
+# buffers and, if asked, through the clock gates. Antenna diodes on the tree's
+# nets are no sinks.
 proc balance_sinks {net {through_gates 1}} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -15,18 +16,36 @@ proc balance_sinks {net {through_gates 1}} {
       if {$through_gates} {
         lappend pins {*}[balance_sinks [[$inst findITerm GCLK] getNet]]
       }
-    } else {
+    } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   return $pins
 }
 
+# Read a pin's latest rising clock arrival at the slow corner from its paths'
+# tags, since a session with several corners gives a pin one arrival over all
+# of them
+proc balance_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set arrival -1e9
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner] && $corner eq $::balance_corner} {
+      set arrival [expr {max($arrival, 1e9 * [$path arrival])}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
 proc balance_range {pins} {
+  sta::worst_slack_cmd max
   set earliest 1e9
   set latest -1e9
   foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set arrival [balance_arrival $pin]
     set earliest [expr {min($earliest, $arrival)}]
     set latest [expr {max($latest, $arrival)}]
   }
@@ -38,10 +57,23 @@ proc balance_range {pins} {
 # the leaves up, then early ones downsized from the root down, one size step
 # at a time, each step kept only if it brings the branch closer. The
 # parasitics of the routed nets stay as they are, so a step is judged on them.
-proc balance_clock {window} {
+proc balance_clock {window {corner slow}} {
+  set ::balance_corner $corner
+  sta::worst_slack_cmd max
   set block [ord::get_db_block]
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set all [balance_sinks [[[$block findInst clktree_core_trunk_0] findITerm X] getNet]]
+
+  # Give every tree buffer at least the drive of sg13g2_buf_4, since weaker
+  # ones left clock edges slower than 150 ps at the typical corner
+  set raised 0
+  foreach inst [$block getInsts] {
+    if {[string match clktree_* [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr raised
+    }
+  }
+  puts "balance: $raised tree buffers raised to sg13g2_buf_4"
   lassign [balance_range $all] earliest latest
   puts [format "balance: %d sinks clocked at %.3f to %.3f ns before" [llength $all] $earliest $latest]
 
