@@ -13,7 +13,7 @@ IRX_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(IRX_BUILD)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_BUILD) IRX_RTL="$(IRX_RTL)"
 # routing.tcl is read at the floorplan too (FASTROUTE_TCL), but it only sets
 # global routing resources, which placement does not use here
-IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl port_pins.tcl macros.tcl pdn.tcl scan.tcl tracks.tcl)
+IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl port_pins.tcl macros.tcl tapcell.tcl pdn.tcl scan.tcl tracks.tcl)
 IRX_PLACE_TCL := $(addprefix $(IRX_FLOW_DIR)/,channel_density.tcl global_place.tcl stitch.tcl channels.tcl)
 IRX_KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_BUILD)/klayout_home klayout -n sg13g2 -zz
@@ -21,7 +21,7 @@ IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KL
 # Settings of each stage, rewritten only when their content changes, so that an
 # edit of one stage's settings redoes no earlier stage
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
-IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
+IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|TAPCELL_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
 IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
 IRX_SETTINGS_cts := ^export (IRX_SLEW_MARGIN|IRX_CAP_MARGIN|SKIP_BUFFER_REMOVAL|CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
 IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTENNAS|FILL_CELLS|MIN_ROUTING|MAX_ROUTING|DETAILED_ROUTE|SKIP_REPORT)
@@ -75,12 +75,13 @@ check_floorplan: $(IRX_BUILD)/placed.odb
 # Show the check failing on a spoilt floorplan with the message that the case
 # must raise: CASE names a script in tests/cases, EXPECT another message.
 # check_floorplan_bads runs every case.
-IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved floorplan_strips_abut tm2_close_lines
+IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved floorplan_strips_abut floorplan_row_at_strip tm2_close_lines
 IRX_EXPECT_floorplan_turned_strip := is turned (R90)
 IRX_EXPECT_floorplan_not_square := is not square
 IRX_EXPECT_floorplan_low_utilization := FAIL utilization
 IRX_EXPECT_floorplan_pad_moved := port res_valid has its pad u_pad_res_valid on the north edge, expected east
 IRX_EXPECT_floorplan_strips_abut := pairs of strips stand closer than 1.8 um
+IRX_EXPECT_floorplan_row_at_strip := rows come closer than 2.5 um to a strip edge
 IRX_EXPECT_tm2_close_lines := TopMetal2 lines wider than 5 um run side by side closer than 5 um
 CASE ?= floorplan_turned_strip
 IRX_FLOORPLAN_ODB := $(or $(IRX_CHECK_ODB),$(IRX_BUILD)/placed.odb)

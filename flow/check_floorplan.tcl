@@ -172,6 +172,30 @@ if {$close == 0} {
   fail [format "%d pairs of strips stand closer than %.1f um" $close $strip_gap]
 }
 
+# Keep the rows off the strips' top and bottom edges by the N-well spacing to
+# another net plus the N-wells' reach past the SRAM edge and below a row
+set row_gap 2.5
+set close_rows 0
+foreach entry $boxes {
+  lassign $entry inst x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMax]] <= $x0 || [microns [$box xMin]] >= $x1} {
+      continue
+    }
+    set above [expr {[microns [$box yMin]] - $y1}]
+    set below [expr {$y0 - [microns [$box yMax]]}]
+    if {($above > -1e-3 && $above < $row_gap) || ($below > -1e-3 && $below < $row_gap)} {
+      incr close_rows
+    }
+  }
+}
+if {$close_rows == 0} {
+  pass [format "no row comes closer than %.1f um to a strip edge" $row_gap]
+} else {
+  fail [format "%d rows come closer than %.1f um to a strip edge" $close_rows $row_gap]
+}
+
 foreach entry $boxes {
   lassign $entry inst x0 y0 x1 y1
   set name [$inst getName]

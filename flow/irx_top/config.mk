@@ -64,6 +64,7 @@ export IRX_WEST_CORRIDOR = 30
 export MAKE_TRACKS = $(IRX_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(IRX_FLOW)/routing.tcl
 export FOOTPRINT_TCL = $(IRX_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(IRX_FLOW)/tapcell.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1
 export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(IRX_FLOW)/scan.tcl
