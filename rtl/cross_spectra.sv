@@ -30,6 +30,7 @@ module cross_spectra (
   logic [3:0][31:0] spectrum;
   logic [3:0][16:0] plus;
   logic [3:0][16:1] minus;
+  logic [3:0][16:0] minus_full;
   logic [3:0]       u_hot;
   logic [3:0]       v_hot;
   logic [2:0]       issued_next;
@@ -70,6 +71,7 @@ module cross_spectra (
         minus[a] <= 16'(difference >> 1);
       end
     end
+    assign minus_full[a] = {minus[a], plus[a][0]};
   end
 
   // Issue the six pairs whenever the lane multipliers are free
@@ -105,7 +107,7 @@ module cross_spectra (
     op_v = '0;
     for (int a = 0; a < 4; a++) begin
       op_u = op_u | ({49{u_hot[a]}} & {plus[a], spectrum[a]});
-      op_v = op_v | ({50{v_hot[a]}} & {plus[a], minus[a], plus[a][0], 16'(spectrum[a])});
+      op_v = op_v | ({50{v_hot[a]}} & {plus[a], minus_full[a], 16'(spectrum[a])});
     end
   end
 
