@@ -19,7 +19,8 @@ IRX_KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_BUILD)/klayout_home klayout -n sg13g2 -zz
 
 # Settings of each stage, rewritten only when their content changes, so that an
-# edit of one stage's settings redoes no earlier stage
+# edit of one stage's settings redoes no earlier stage. Each make writes its
+# own copy first, since CI runs several checks of one build at once.
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
 IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|TAPCELL_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
 IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
@@ -29,8 +30,8 @@ IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTE
 .PHONY: FORCE
 $(IRX_BUILD)/settings/%.mk: FORCE
 	@mkdir -p $(@D)
-	@grep -E '$(IRX_SETTINGS_$*)' $(IRX_CONFIG) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings of stage $* changed"; fi
+	@grep -E '$(IRX_SETTINGS_$*)' $(IRX_CONFIG) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "settings of stage $* changed"; fi
 
 .PHONY: check_eco_paths check_eco_paths_bad synth outline floorplan place place_timing check_placed check_floorplan check_floorplan_bad picture \
   cts grt route finish final gds final_picture power_sources
