@@ -155,6 +155,13 @@ if {$::env(ECO_BALANCE_CLOCK) == 1} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(IRX_SDC)
   set_propagated_clock [all_clocks]
+
+  # Estimate and read the parasitics again, since the resizer refuses to
+  # repair with the state that the sizing left (EST-0104)
+  estimate_parasitics -placement
+  foreach {corner name} $spef_corners {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+  }
   foreach inst $fixed_insts {
     $inst setDoNotTouch 1
   }
@@ -200,6 +207,9 @@ step "repaired setup"
 # routed layout.
 proc lock_unchanged {} {
   set locked {}
+  if {$::env(ECO_LOCK_UNCHANGED) != 1} {
+    return $locked
+  }
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::start_cells $name]} {
