@@ -320,8 +320,20 @@ level still leaves whole branches early, since its branches differ in wire
 length and each gate's clock is chosen on a wire model. After the trees every
 buffer whose registers all see the clock more than 0.12 ns before the latest
 one is downsized a step at a time (``sg13g2_buf_16`` down to
-``sg13g2_buf_1``), from the root toward the leaves and then through the gated
-trees, with the parasitics estimated again after each step.
+``sg13g2_buf_4``), from the root toward the leaves and then through the gated
+trees, with the parasitics estimated again after each step. Weaker buffers
+are not used, because on the closure layout their leaves depended on the wire
+far more than the estimate allowed (skew 1.02 ns after routing) and slowed
+355 clock edges past the 150 ps that sign-off allows at the typical corner.
+
+The layout's last stage is a timing ECO on its own extraction
+(``flow/eco.tcl``, run by ``make -f flow/Makefile final``): every tree buffer
+weaker than ``sg13g2_buf_4`` is raised to it, and slew, capacitance, fanout,
+setup (with the 0.3 ns margin) and hold are repaired, the new and changed nets
+routed again in detail. Balancing the tree there on the extracted arrivals
+(``flow/irx_top/skew_balance.tcl`` with a window) worked on a trial layout
+(0.95 ns down to 0.49 ns of spread at slow), but took over 20 minutes on the
+closure layout's 2,600 buffers and is left out of the stage.
 
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree
