@@ -331,9 +331,10 @@ The layout's last stage is a timing ECO on its own extraction
 weaker than ``sg13g2_buf_4`` is raised to it, and slew, capacitance, fanout,
 setup (with the 0.3 ns margin) and hold are repaired, the new and changed nets
 routed again in detail. Balancing the tree there on the extracted arrivals
-(``flow/irx_top/skew_balance.tcl`` with a window) worked on a trial layout
-(0.95 ns down to 0.49 ns of spread at slow), but took over 20 minutes on the
-closure layout's 2,600 buffers and is left out of the stage.
+(``flow/irx_top/skew_balance.tcl`` with a window) narrowed the spread of a
+trial layout's arrivals at slow from 0.95 ns to 0.49 ns on its extraction,
+before any routing again, but took over 20 minutes on the closure layout's
+2,600 buffers and is left out of the stage.
 
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree
