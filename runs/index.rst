@@ -99,3 +99,12 @@ worst over the corners.
      - main rules: fill density only
      - 1.496
      - first-routed-rev135
+   * - ``89dc90b`` (flow ``086c536``)
+     - closure layout to GDS, layout, timing, function, power and IR checks
+     - -2.160
+     - -89.5
+     - -0.128
+     - 0
+     - main rules: 522 NW.b1 at two strip edges
+     - 1.499
+     - closure-rev135
