@@ -363,39 +363,42 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-The figures below are those of the first routed layout of rev135 (run
-``first-routed-rev135``, whole sign-off SIGNOFF OPEN). Each revision's own
-sign-off run replaces them.
+Neither revision is signed off. The figures below come from the closure
+layout of rev135 (run ``closure-rev135``, sign-off runs ``base135`` and
+``base135b``). rev140 has not been built, because its ECO rounds start from a
+closed rev135 database.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First routed layout
+     - rev135 closure layout
    * - setup, func, slow_1p08V_125C
-     - -3.210 ns, 558 endpoints
+     - -2.160 ns, 217 endpoints
    * - hold, every corner
-     - -0.233 ns at fast_1p32V_m40C
-   * - recovery on the core reset
-     - -0.351 ns
+     - -0.128 ns at fast_1p32V_m40C
+   * - recovery and removal on the core reset
+     - met
    * - slew and capacitance at slow_1p08V_125C
-     - 2,789 and 1,079 pins over their limits
-   * - ``core_clk`` skew
-     - 0.829 ns at slow_1p08V_125C, limit 0.6 ns
+     - 1,300 and 642 pins over their limits
+   * - ``core_clk`` insertion and skew
+     - 3.430 ns and 1.023 ns at slow_1p08V_125C, limits 3.5 ns and 0.6 ns
    * - DRC, main rules
-     - fill density only
+     - 522 NW.b1 markers at two strip edges, fill density met
    * - routing layers
-     - the 52 port pins lie on the TopMetal2 bond pads, above the Metal5
-       limit for signals
-   * - RTL comparison
-     - 1,755 of 12,197 registers differ where synthesis merged registers
-   * - LVS
-     - clean
+     - signals and ports on Metal1 to Metal5
+   * - RTL comparison, equivalence, LVS
+     - pass
+   * - static IR drop
+     - 0.55% on VDD, 0.64% on VSS
+   * - power on the workload at typ
+     - 76.2 mW
 
 These were not run or not checked:
 
-* the kit's extra DRC rules, its stricter antenna deck and its Activ and
-  poly fill on the final GDS;
+* the kit's extra DRC rules and its stricter antenna deck on the final GDS;
+* the hand-off views of the closure layout, which were built and compared
+  with flat timing only on the first routed layout;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;
