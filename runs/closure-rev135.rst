@@ -104,9 +104,9 @@ are not yet closed:
    * - DRC (main rules)
      - fill density, M2.b and NW.b1 inside the strips
      - 522 NW.b1 at two strip edges
-   * - utilization
-     - 55.1%
-     - see ``check_final_floorplan``
+   * - utilization (``check_final_floorplan``)
+     - 55.1%, core 2,328.48 um
+     - 52.4%, core 2,388.96 um
 
 The port read data nets run from the channels to the integrator in the band.
 Their routed wires carry up to 596 fF where the placement estimate that
@@ -188,6 +188,12 @@ Not run or not closed
   timing repair keeping its buffers, the ECO stage after the flow's final
   database). None of those changes has been through a layout yet.
 * The 140 MHz revision: its ECO rounds start from a closed rev135 database.
+
+Own checks on this layout: the scan shift of the final netlist passes (six
+chains) and fails on its broken chain, ``check_clocks`` fails on the skew
+above and fails on its slow-leaf case as it must, and
+``check_final_floorplan`` passes the square core and utilization but fails
+the 12 rows within 2.5 um of a strip edge.
 
 Figures of the sign-off runs: 69,873 synthesized cells, 1.499 mm2 of
 standard cells, die 3,176 um (10,086,976 um2, the outline goal), 7.89 m of

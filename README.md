@@ -41,7 +41,7 @@ and release 1.0 is **not signed off**: every miss below stays open in
 | LVS | clean | clean | sign-off lvs |
 | static IR drop, from the supply pads | at most 2.5% per rail (2.3% planned) | 0.55% on VDD, 0.64% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | sign-off goals |
-| square core at 53% utilization | 53% +/- 3 | see `check_final_floorplan` in `runs/closure-rev135.rst` | own check |
+| square core at 53% utilization | 53% +/- 3 | 52.4%, core 2,388.96 um square | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains shift on the final netlist | `make scan_shift` |
 | no unknown control output after reset | four-state simulation | none | `make xcheck` (CI) |
 | 140 MHz revision by ECO | every target at 7.143 ns | not built | none |
