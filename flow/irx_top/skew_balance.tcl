@@ -74,6 +74,9 @@ proc balance_clock {window {corner slow}} {
     }
   }
   puts "balance: $raised tree buffers raised to sg13g2_buf_4"
+  if {$window <= 0} {
+    return
+  }
   lassign [balance_range $all] earliest latest
   puts [format "balance: %d sinks clocked at %.3f to %.3f ns before" [llength $all] $earliest $latest]
 
