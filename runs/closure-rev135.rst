@@ -172,8 +172,43 @@ the rest on the extraction:
 Most capacitance violations left after repair are register outputs at
 0.39 to 0.40 pF against 0.3 pF, on nets whose new buffers the estimate puts
 closer than the router will, and the 16 output pads' board load, which
-[[timing.macro_pin]] covers. A fifth attempt without the antenna round was
-started at the end of the session (see the README for its outcome).
+[[timing.macro_pin]] covers.
+
+A fifth attempt ran the same stage without its antenna round
+(``ECO_ANTENNA_ROUNDS=0``, 12 threads, ``build/irx_top_eco2``). It routed
+the 4,682 touched nets with 0 violations and wrote its database in 14
+minutes. A sign-off run of the timing, electrical, clock, parasitics and
+antenna checks on it (``build/signoff/eco2``, scratch configuration) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure layout
+     - After the fifth ECO attempt
+   * - setup, func, slow
+     - -2.160 ns, 217 endpoints
+     - -0.870 ns, 20 endpoints (port read data to the integrator)
+   * - hold, fast
+     - -0.128 ns, 49 endpoints
+     - -0.048 ns, 6 endpoints
+   * - recovery, slow
+     - met
+     - -0.067 ns, 2 endpoints (core reset to two port registers)
+   * - slew / capacitance over the limit, slow
+     - 1,300 / 642
+     - 415 / 423
+   * - clock pins slower than 150 ps at typ
+     - 355
+     - 8
+   * - antenna
+     - 0 nets
+     - 209 nets (no antenna round)
+
+That database is not delivered: it breaks the antenna rule on 209 nets, and
+its GDS, DRC and LVS were not run. A second round on its own extraction,
+with an antenna repair that keeps the global routes free of congestion, is
+the next step.
 
 Not run or not closed
 ---------------------

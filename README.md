@@ -71,7 +71,9 @@ Open, each in `signoff/pending` with its figure and cause:
 
 * setup, hold, slew and capacitance on the long nets between the channels
   and the band, which the estimates put at about half their routed load; the
-  ECO stage that repairs them on the extraction stopped in its antenna round;
+  ECO stage that repairs them on the extraction stopped in its antenna round,
+  and an attempt without that round (setup -0.870 ns, 415 slew pins, 8 slow
+  clock edges) broke the antenna rule on 209 nets and is not delivered;
 * `core_clk` skew (1.023 ns against 0.6 ns) and 355 clock edges slower than
   150 ps, from the balancing after the trees, which downsized leaves too far;
 * 522 NW.b1 markers where rows came within 2.5 um of two strip edges, now
