@@ -55,7 +55,7 @@ Closed:
 * the specification, the plan, the design review table, the reference model,
   the RTL (duplicate registers removed, so the rtl check proves every
   register of the final netlist), the testbench with its coverage and
-  mutation checks, which CI runs (11.5 minutes on a clean clone);
+  mutation checks, which CI runs (11.5 and 14.7 minutes in two runs on a clean clone);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart (no M2.b or N-well marker between strips), the signal ports on
   the pads' Metal5, the core reset's even buffer tree (recovery met), the
