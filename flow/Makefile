@@ -14,7 +14,7 @@ IRX_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # routing.tcl is read at the floorplan too (FASTROUTE_TCL), but it only sets
 # global routing resources, which placement does not use here
 IRX_FLOORPLAN_TCL := $(addprefix $(IRX_FLOW_DIR)/,floorplan.tcl pads.tcl port_pins.tcl macros.tcl tapcell.tcl pdn.tcl scan.tcl tracks.tcl)
-IRX_PLACE_TCL := $(addprefix $(IRX_FLOW_DIR)/,channel_density.tcl global_place.tcl stitch.tcl channels.tcl)
+IRX_PLACE_TCL := $(addprefix $(IRX_FLOW_DIR)/,channel_density.tcl global_place.tcl stitch.tcl channels.tcl set_rc.tcl)
 IRX_KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KLAYOUT) HOME=$(IRX_BUILD)/klayout_home klayout -n sg13g2 -zz
 
@@ -23,7 +23,7 @@ IRX_KLAYOUT := env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(IRX_KIT_KL
 # own copy first, since CI runs several checks of one build at once.
 IRX_SETTINGS_synth := ^export (PLATFORM|DESIGN_|VERILOG_FILES|SYNTH_|ABC_|REMOVE_ABC|DONT_USE|ADDITIONAL_|CORNERS|LIB_FILES)|^IRX_SRAM
 IRX_SETTINGS_floorplan := ^export (IRX_ROUTING_TILE|IRX_STRIP_GAP|IRX_UTILIZATION|IRX_PLACE_GROWTH|IRX_RING_GAP|IRX_MOST_PADS|IRX_CHANNEL|IRX_WEST|MAKE_TRACKS|FASTROUTE_TCL|FOOTPRINT_TCL|TAPCELL_TCL|SKIP_REPAIR_TIE|DONT_BUFFER|POST_FLOORPLAN|MACRO_PLACEMENT|PDN_TCL)
-IRX_SETTINGS_place := ^export (PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
+IRX_SETTINGS_place := ^export (LAYER_PARASITICS_FILE|PLACE_DENSITY|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|PRE_DETAIL_PLACE|ENABLE_DPO)
 IRX_SETTINGS_cts := ^export (IRX_SLEW_MARGIN|IRX_CAP_MARGIN|SKIP_BUFFER_REMOVAL|CTS_|PRE_CTS|POST_CTS|SKIP_CTS|HOLD_SLACK|SETUP_SLACK)
 IRX_SETTINGS_route := ^export (PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|MAX_REPAIR_ANTENNAS|FILL_CELLS|MIN_ROUTING|MAX_ROUTING|DETAILED_ROUTE|SKIP_REPORT)
 

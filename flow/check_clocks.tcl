@@ -75,7 +75,7 @@ if {$routed} {
   file delete $spef
   puts "check_clocks: parasitics extracted from the routing with $rules"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
   puts "check_clocks: the layout has no routing, parasitics estimated from the placement"
 }

@@ -12,7 +12,7 @@ proc step {text} {
 # Load the copy of the routed database
 read_db $out/start.odb
 read_sdc $::env(IRX_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 step "read $::env(ECO_IN) in mode $::env(SIGNOFF_MODE), core period [get_property [get_clocks core_clk] period] ns"
 

@@ -71,6 +71,9 @@ export POST_FLOORPLAN_TCL = $(IRX_FLOW)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(IRX_FLOW)/macros.tcl
 export PDN_TCL = $(IRX_FLOW)/pdn.tcl
 
+# Wire parasitics of every estimate, fitted to the sign-off's extraction
+export LAYER_PARASITICS_FILE = $(IRX_FLOW)/set_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0

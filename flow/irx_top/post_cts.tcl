@@ -4,8 +4,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(IRX_SDC)
 set_propagated_clock [all_clocks]
-# Estimate clock wires as Metal4, where global routing puts them
-set_wire_rc -clock -layer Metal4
+# Estimate clock wires as Metal4, where global routing puts them, at each
+# corner's capacitance (set_rc.tcl)
+irx_set_rc
 estimate_parasitics -placement
 
 # Balance the core_clk tree on the estimates of Metal4 wires. The trees are

@@ -26,8 +26,9 @@ puts "pre_cts: $irx_regions channel regions removed"
 # the rest.
 source $::env(IRX_FLOW)/clock_tree.tcl
 
-# Estimate clock wires as Metal4, where global routing puts them
-set_wire_rc -clock -layer Metal4
+# Estimate clock wires as Metal4, where global routing puts them, at each
+# corner's capacitance (set_rc.tcl)
+irx_set_rc
 set irx_micron [$irx_block getDbUnitsPerMicron]
 # Halve regions wider than 800 um over two extra levels. One or three
 # extra levels gave more skew.
