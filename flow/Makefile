@@ -421,7 +421,7 @@ ECO_HOLD_MARGIN ?= 0.05
 ECO_REPAIR_DESIGN ?= 1
 ECO_SETUP_ARGS ?=
 ECO_HOLD_ARGS ?=
-ECO_ANTENNA_ROUNDS ?= 2
+ECO_ANTENNA_ROUNDS ?= 3
 ECO_GRT_ROUNDS ?= 5
 ECO_BALANCE_CLOCK ?= 0
 ECO_LOCK_UNCHANGED ?= 1

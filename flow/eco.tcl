@@ -335,11 +335,15 @@ set_thread_count $::env(NUM_CORES)
 detailed_route {*}$route_args
 step "routed in detail on $::env(NUM_CORES) threads"
 
-# Repair antennas, each round with another detailed route
+# Repair antennas, each round with another detailed route. The diodes'
+# incremental global route may leave some overflow among the routed wires;
+# without -allow_congestion it marks the guides congested, and the detailed
+# router then refuses them (DRT-0352, seen on the closure layout after 738
+# diodes).
 set round 0
 while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   incr round
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   step "antenna round $round"
 }

@@ -16,6 +16,14 @@ proc clock_sinks {net} {
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # An SRAM is clocked at its pin on the edge that faces its channel
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$found} {
+        set x $pin_x
+        set y $pin_y
+      }
+    }
     lappend sinks [list $x $y $iterm]
   }
   return $sinks
@@ -32,8 +40,95 @@ proc clock_centre {sinks} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Split sinks into parts of near-equal size by cuts across the longer side
-proc clock_split {sinks parts} {
+# The SRAM strips stand in columns. Their obstructions cover Metal1 to
+# Metal4, and Metal5 runs across them only horizontally, so a net whose pins
+# lie between different strips of one column routes around the strips' ends:
+# on the closure layout, 54 clock nets did so at 1.94 times their half
+# perimeter, and they set the latest arrivals. A sink's zone is the gap
+# between strips of a column that it lies in, or "open" outside the columns.
+proc clock_zones {} {
+  set ::clock_columns {}
+  set columns [dict create]
+  foreach inst [$::clock_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend columns [list [$box xMin] [$box xMax]] [$box yMin] [$box yMax]
+  }
+  # Cuts that split no gap: the middle of every strip
+  set ::clock_cuts_y {}
+  dict for {range edges} $columns {
+    set edges [lsort -integer $edges]
+    lappend ::clock_columns [list {*}$range $edges]
+    foreach {low high} $edges {
+      lappend ::clock_cuts_y [expr {($low + $high) / 2}]
+    }
+  }
+  set ::clock_cuts_y [lsort -integer -unique $::clock_cuts_y]
+  set ::clock_cuts_x {}
+  foreach column $::clock_columns {
+    lappend ::clock_cuts_x [lindex $column 0] [lindex $column 1]
+  }
+}
+
+proc clock_zone {x y} {
+  if {![info exists ::clock_columns]} {
+    clock_zones
+  }
+  set index 0
+  foreach column $::clock_columns {
+    lassign $column x_min x_max edges
+    if {$x >= $x_min && $x <= $x_max} {
+      set below 0
+      foreach edge $edges {
+        if {$edge < $y} {
+          incr below
+        }
+      }
+      # A point on a strip, such as an SRAM pin, belongs to the gap beside
+      # its nearer edge
+      if {$below % 2 == 1} {
+        set low [lindex $edges [expr {$below - 1}]]
+        set high [lindex $edges $below]
+        if {$high - $y < $y - $low} {
+          incr below
+        } else {
+          incr below -1
+        }
+      }
+      return "$index,[expr {$below / 2}]"
+    }
+    incr index
+  }
+  return open
+}
+
+# Number of columns in which the sinks lie in more than one gap
+proc clock_crossings {sinks} {
+  set seen [dict create]
+  foreach sink $sinks {
+    set zone [clock_zone [lindex $sink 0] [lindex $sink 1]]
+    if {$zone ne "open"} {
+      lassign [split $zone ,] column gap
+      dict set seen $column $gap 1
+    }
+  }
+  set count 0
+  dict for {column gaps} $seen {
+    if {[dict size $gaps] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Split sinks into parts of near-equal size by cuts across the longer side.
+# Where that cut leaves a part whose sinks lie between different strips of a
+# column, a cut through the middle of a strip or along a column's side is
+# taken instead, if it crosses fewer and no part then exceeds limit sinks
+# a part.
+proc clock_split {sinks parts {limit 0}} {
   if {$parts == 1} {
     return [list $sinks]
   }
@@ -45,10 +140,43 @@ proc clock_split {sinks parts} {
   }
   set sorted [lsort -integer -index $axis $sinks]
   set low_parts [expr {$parts / 2}]
+  set high_parts [expr {$parts - $low_parts}]
   set low_count [expr {int(round(double([llength $sinks]) * $low_parts / $parts))}]
+  set low [lrange $sorted 0 [expr {$low_count - 1}]]
+  set high [lrange $sorted $low_count end]
+  if {$limit > 0 && [clock_crossings $sinks] > 0} {
+    set best_crossings [expr {[clock_crossings $low] + [clock_crossings $high]}]
+    set best_skew 0
+    foreach {cut_axis cuts} [list 0 $::clock_cuts_x 1 $::clock_cuts_y] {
+      foreach cut $cuts {
+        set below {}
+        set above {}
+        foreach sink $sinks {
+          if {[lindex $sink $cut_axis] < $cut} {
+            lappend below $sink
+          } else {
+            lappend above $sink
+          }
+        }
+        set count [llength $below]
+        if {$count == 0 || [llength $above] == 0 || $count > $low_parts * $limit || \
+              [llength $above] > $high_parts * $limit} {
+          continue
+        }
+        set crossings [expr {[clock_crossings $below] + [clock_crossings $above]}]
+        set skew [expr {abs($count - $low_count)}]
+        if {$crossings < $best_crossings || ($crossings == $best_crossings && $skew < $best_skew)} {
+          set best_crossings $crossings
+          set best_skew $skew
+          set low [lsort -integer -index $cut_axis $below]
+          set high [lsort -integer -index $cut_axis $above]
+        }
+      }
+    }
+  }
   return [concat \
-    [clock_split [lrange $sorted 0 [expr {$low_count - 1}]] $low_parts] \
-    [clock_split [lrange $sorted $low_count end] [expr {$parts - $low_parts}]]]
+    [clock_split $low $low_parts $limit] \
+    [clock_split $high $high_parts $limit]]
 }
 
 # Collect the row segments by height. The rows are already cut around the
@@ -131,12 +259,22 @@ proc clock_refine {groups limit} {
   set sinks [concat {*}$groups]
   for {set pass 0} {$pass < 3} {incr pass} {
     set centres [lmap group $groups {clock_centre $group}]
+    set centre_zones [lmap centre $centres {clock_zone {*}$centre}]
     set pairs {}
     set index 0
     foreach sink $sinks {
+      set zone [clock_zone [lindex $sink 0] [lindex $sink 1]]
       set part 0
-      foreach centre $centres {
-        lappend pairs [list [expr {abs([lindex $sink 0] - [lindex $centre 0]) + abs([lindex $sink 1] - [lindex $centre 1])}] $index $part]
+      foreach centre $centres centre_zone $centre_zones {
+        set distance [expr {abs([lindex $sink 0] - [lindex $centre 0]) + abs([lindex $sink 1] - [lindex $centre 1])}]
+        # Between two gaps of one column the wire goes round a strip's end
+        if {$zone ne $centre_zone && $zone ne "open" && $centre_zone ne "open" && \
+              [lindex [split $zone ,] 0] == [lindex [split $centre_zone ,] 0]} {
+          lassign [lindex $::clock_columns [lindex [split $zone ,] 0]] x_min x_max
+          set x [lindex $sink 0]
+          incr distance [expr {2 * min($x - $x_min, $x_max - $x)}]
+        }
+        lappend pairs [list $distance $index $part]
         incr part
       }
       incr index
@@ -210,7 +348,7 @@ proc clock_build {sinks name {depth 0}} {
   set parts [expr {max(1, min($::clock_fanout, $parts, $count))}]
   set children {}
   set index 0
-  set groups [clock_split $sinks $parts]
+  set groups [clock_split $sinks $parts [expr {int(pow($::clock_fanout, $depth - 1))}]]
   if {$depth == 2} {
     set groups [clock_refine $groups $::clock_fanout]
   }
