@@ -179,13 +179,17 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 # Repair the routed layout once more on its extracted parasitics, and balance
 # its clock tree on them: the timing ECO stage at the 135 MHz period
 final: $(IRX_BUILD)/final.odb
-$(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl extract.tcl irx_top/skew_balance.tcl)
+$(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl extract.tcl balance_clock.tcl)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
 	  IRX_EXTRACT_ODB=$< IRX_EXTRACT_DIR=$(IRX_BUILD)/parasitics
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
+	  IRX_BALANCE_ODB=$< IRX_BALANCE_SPEF=$(IRX_BUILD)/parasitics/slow_1p08V_125C.spef \
+	  IRX_BALANCE_OUT=$(IRX_BUILD)/clock_changes.tcl
 	rm -rf $(IRX_BUILD)/eco
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
 	  ECO_IN=$< ECO_SPEF_DIR=$(IRX_BUILD)/parasitics ECO_OUT=$(IRX_BUILD)/eco \
-	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=1 ECO_SKEW_WINDOW=0 ECO_LOCK_UNCHANGED=0
+	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=0 \
+	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes.tcl
 	cp $(IRX_BUILD)/eco/final.v $(IRX_BUILD)/final.v
 	cp $(IRX_BUILD)/eco/flow.gds $(IRX_BUILD)/flow.gds
 	cp $(IRX_BUILD)/eco/final.odb $@
@@ -426,6 +430,7 @@ ECO_GRT_ROUNDS ?= 5
 ECO_BALANCE_CLOCK ?= 0
 ECO_LOCK_UNCHANGED ?= 1
 ECO_SKEW_WINDOW ?= 0.4
+ECO_CLOCK_SCRIPT ?=
 IRX_ECO_OUT := $(abspath $(ECO_OUT))
 IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
   WORK_HOME=$(IRX_ECO_OUT)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_ECO_OUT) IRX_RTL="$(IRX_RTL)"
@@ -441,7 +446,8 @@ eco:
 	  SIGNOFF_MODE=flow CORE_PERIOD=$(CORE_PERIOD) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS) \
-	  ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_LOCK_UNCHANGED=$(ECO_LOCK_UNCHANGED)
+	  ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_LOCK_UNCHANGED=$(ECO_LOCK_UNCHANGED) \
+	  ECO_CLOCK_SCRIPT=$(ECO_CLOCK_SCRIPT)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does
@@ -501,6 +507,17 @@ check_eco_bad_%:
 	else \
 	  echo "check_eco_bad: $(IRX_ECO_CHECK_$*) failed on $* but not with '$(IRX_EXPECT_$*)'"; exit 1; \
 	fi
+
+# Size the core_clk tree's buffers of a routed layout on its extracted
+# slow-corner parasitics, and write the sizes for the ECO round
+IRX_BALANCE_ODB ?= $(IRX_BUILD)/finished.odb
+IRX_BALANCE_SPEF ?= $(IRX_BUILD)/parasitics/slow_1p08V_125C.spef
+IRX_BALANCE_OUT ?= $(IRX_BUILD)/clock_sizes.tcl
+.PHONY: balance
+balance:
+	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/balance_clock.tcl RUN_LOG_NAME_STEM=balance_clock \
+	  IRX_BALANCE_ODB=$(abspath $(IRX_BALANCE_ODB)) IRX_BALANCE_SPEF=$(abspath $(IRX_BALANCE_SPEF)) \
+	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) SIGNOFF_MODE=func CORE_PERIOD=7.407
 
 # Extract a routed layout's parasitics for the ECO round, at the slow, typical
 # and fast corner

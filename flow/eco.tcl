@@ -191,6 +191,52 @@ foreach net [$block getNets] {
   }
 }
 
+# Apply the clock tree's changes that flow/balance_clock.tcl chose on the
+# extracted parasitics (ECO_CLOCK_SCRIPT): resized tree buffers and delay
+# buffers in front of early branches. They count as changed cells, and their
+# nets are routed again below.
+if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
+  if {![file exists $::env(ECO_CLOCK_SCRIPT)]} {
+    puts "eco: ERROR no clock script $::env(ECO_CLOCK_SCRIPT)"
+    exit 1
+  }
+  foreach inst $fixed_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $fixed_nets {
+    $net setDoNotTouch 0
+  }
+  set clock_changes 0
+  set channel [open $::env(ECO_CLOCK_SCRIPT)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(replace_cell|insert_buffer) } $line]} {
+      eval $line
+      incr clock_changes
+    }
+  }
+  close $channel
+  # Hold the new tree buffers and their nets as well
+  foreach inst [$block getInsts] {
+    if {[string match clktree_delay_* [$inst getName]]} {
+      lappend fixed_insts $inst
+      lappend fixed_nets [[$inst findITerm X] getNet]
+    }
+  }
+  foreach inst $fixed_insts {
+    $inst setDoNotTouch 1
+  }
+  foreach net $fixed_nets {
+    $net setDoNotTouch 1
+  }
+  # Estimate and read the parasitics again, since the new nets have none
+  estimate_parasitics -placement
+  foreach {corner name} $spef_corners {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+  }
+  measure clocked
+  step "applied $clock_changes clock tree changes from $::env(ECO_CLOCK_SCRIPT)"
+}
+
 # Repair slew, capacitance and fanout, then setup, then hold.
 # Gate cloning, pin swaps and buffer removal are left out, because a round
 # changes no logic and removes no cell.

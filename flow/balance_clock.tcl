@@ -1,0 +1,231 @@
+# Balance the core_clk tree of a routed layout on its extracted parasitics
+#
+# Runs in a session of its own with the slow corner alone, so that every
+# pin has one arrival. It resizes the tree's buffers and writes the sizes as
+# a script of replace_cell commands (IRX_BALANCE_OUT), which the ECO round
+# applies before it repairs, legalizes and routes. The routed wires keep
+# their extracted parasitics while the sizes change.
+#
+#   IRX_BALANCE_ODB   routed database
+#   IRX_BALANCE_SPEF  its slow-corner SPEF
+#   IRX_BALANCE_OUT   the script to write
+#   IRX_BALANCE_WINDOW  target spread of the sinks' arrivals, ns (0.40)
+#   IRX_BALANCE_MAX_SLEW  largest clock-pin slew that a downsized buffer may
+#                         leave at the slow corner, ns (0.22; the typical
+#                         corner's limit of 0.15 ns is about two thirds of it)
+
+set started [clock seconds]
+proc step {text} {
+  puts "balance: $text ([expr {[clock seconds] - $::started}] s)"
+}
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+define_corners slow
+foreach library [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib] {
+  read_liberty -corner slow $library
+}
+read_db $::env(IRX_BALANCE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(IRX_SDC)
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+read_spef $::env(IRX_BALANCE_SPEF)
+set window 0.40
+if {[info exists ::env(IRX_BALANCE_WINDOW)]} {
+  set window $::env(IRX_BALANCE_WINDOW)
+}
+set max_slew 0.22
+if {[info exists ::env(IRX_BALANCE_MAX_SLEW)]} {
+  set max_slew $::env(IRX_BALANCE_MAX_SLEW)
+}
+set block [ord::get_db_block]
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Least gap below the floor for a delay buffer, about its delay at slow
+set delay_step 0.08
+step "read $::env(IRX_BALANCE_ODB) with its slow-corner parasitics, mode $::env(SIGNOFF_MODE)"
+
+# Walk the tree from the trunk: each buffer's register and SRAM clock pins,
+# through the clock gates, and the buffers in order from the root down.
+# Antenna diodes on the tree's nets are no sinks.
+set top_down {}
+proc walk {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clktree_* [$inst getName]]} {
+      lappend ::top_down [list $depth $inst]
+      set below [walk [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      set ::subtree([$inst getName]) $below
+      lappend pins {*}$below
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      lappend pins {*}[walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+    } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+set root [$block findInst clktree_core_trunk_0]
+if {$root eq "NULL"} {
+  puts "balance: FAIL no core_clk trunk clktree_core_trunk_0"
+  exit 1
+}
+set all [walk [[$root findITerm X] getNet] 0]
+set top_down [lmap entry [lsort -integer -index 0 $top_down] {lindex $entry 1}]
+# Only the tree below the trunk is sized; the trunk's repeaters stay
+set buffers {}
+foreach inst $top_down {
+  if {![string match clktree_core_trunk_* [$inst getName]] && [llength $subtree([$inst getName])] > 0} {
+    lappend buffers $inst
+  }
+}
+foreach pin $all {
+  set pin_object($pin) [get_pins $pin]
+  if {$pin_object($pin) eq ""} {
+    puts "balance: FAIL no pin $pin"
+    exit 1
+  }
+}
+puts "balance: pins found"
+sta::worst_slack_cmd max
+puts "balance: timed"
+step "[llength $all] sinks under [llength $buffers] tree buffers"
+
+proc arrivals {} {
+  set ::earliest 1e9
+  set ::latest -1e9
+  foreach pin $::all {
+    set arrival [get_property $::pin_object($pin) arrival_max_rise]
+    set ::arrival($pin) $arrival
+    set ::earliest [expr {min($::earliest, $arrival)}]
+    set ::latest [expr {max($::latest, $arrival)}]
+  }
+}
+
+proc span {inst} {
+  set low 1e9
+  set high -1e9
+  foreach pin $::subtree([$inst getName]) {
+    set low [expr {min($low, $::arrival($pin))}]
+    set high [expr {max($high, $::arrival($pin))}]
+  }
+  return [list $low $high]
+}
+
+proc out_slew {inst} {
+  set pin [get_pins [$inst getName]/X]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set changes [dict create]
+proc resize {inst master} {
+  set name [$inst getName]
+  if {![dict exists $::changes $name]} {
+    dict set ::changes $name [list [[$inst getMaster] getName] $master]
+  } else {
+    dict set ::changes $name [list [lindex [dict get $::changes $name] 0] $master]
+  }
+  replace_cell $name $master
+}
+
+arrivals
+set start_earliest $earliest
+set start_latest $latest
+step [format "sinks clocked at %.3f to %.3f ns, spread %.3f" $earliest $latest [expr {$latest - $earliest}]]
+
+# Raise every buffer whose sinks all arrive among the latest to
+# sg13g2_buf_16, from the leaves up
+set threshold [expr {$latest - $window / 2}]
+set raised 0
+foreach inst [lreverse $buffers] {
+  lassign [span $inst] low high
+  set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$size >= 0 && $size < [llength $sizes] - 1 && $low > $threshold} {
+    resize $inst sg13g2_buf_16
+    incr raised
+  }
+}
+arrivals
+step [format "%d late buffers raised, %.3f to %.3f ns" $raised $earliest $latest]
+
+# Delay the early branches toward the latest. Downsizing alone moved the
+# earliest sink by no more than 30 ps on the closure layout, since most leaf
+# buffers already drive little. Each pass puts one sg13g2_buf_4 in front of
+# every highest buffer whose sinks all arrive more than one buffer's delay
+# before the floor (the latest less the window), at that buffer's place, so
+# that the new net is short. The branches below it wait for the next pass.
+set inserted {}
+for {set pass 1} {$pass <= 30} {incr pass} {
+  if {$latest - $earliest <= $window} {
+    break
+  }
+  set floor [expr {$latest - $window}]
+  set covered [dict create]
+  set count 0
+  foreach inst $buffers {
+    set name [$inst getName]
+    if {[dict exists $covered [lindex $subtree($name) 0]]} {
+      continue
+    }
+    lassign [span $inst] low high
+    if {$high < $floor - $delay_step} {
+      set location [$inst getLocation]
+      set buffer_name clktree_delay_[llength $inserted]
+      set x [ord::dbu_to_microns [lindex $location 0]]
+      set y [ord::dbu_to_microns [lindex $location 1]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A] -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      lappend inserted [list $name $x $y $buffer_name]
+      foreach pin $subtree($name) {
+        dict set covered $pin 1
+      }
+      incr count
+    }
+  }
+  if {$count == 0} {
+    break
+  }
+  arrivals
+  step [format "pass %d: %d delay buffers inserted, %.3f to %.3f ns" $pass $count $earliest $latest]
+}
+
+# Name the earliest sinks and the spread of their leaf buffers
+set order [lsort -real -index 1 [lmap pin $all {list $pin $arrival($pin)}]]
+foreach entry [lrange $order 0 4] {
+  lassign $entry pin value
+  set driver [get_full_name [get_pins -of_objects [get_nets -of_objects $pin_object($pin)] -filter "direction==output"]]
+  set leaf [lindex [split $driver /] 0]
+  set text ""
+  if {[info exists subtree($leaf)]} {
+    set text [format " (its %d sinks %.3f to %.3f ns)" [llength $subtree($leaf)] {*}[span [$block findInst $leaf]]]
+  }
+  step [format "early sink %s at %.3f ns under %s%s" $pin $value $driver $text]
+}
+
+# Write the changes as a script for the ECO round
+set channel [open $::env(IRX_BALANCE_OUT) w]
+puts $channel "# Generated by flow/balance_clock.tcl from $::env(IRX_BALANCE_ODB)"
+puts $channel [format "# core_clk sinks at the slow corner: %.3f to %.3f ns before, %.3f to %.3f ns after" \
+  $start_earliest $start_latest $earliest $latest]
+set count 0
+dict for {name change} $changes {
+  lassign $change old new
+  if {$old ne $new} {
+    puts $channel "replace_cell $name $new ;# was $old"
+    incr count
+  }
+}
+foreach entry $inserted {
+  lassign $entry name x y buffer_name
+  puts $channel "insert_buffer -buffer_cell sg13g2_buf_4 -load_pins \[get_pins \{$name/A\}\] -location \{$x $y\} -buffer_name $buffer_name -net_name ${buffer_name}_net"
+}
+close $channel
+step [format "%d buffers resized and %d inserted, spread %.3f ns before and %.3f ns after, written to %s" \
+  $count [llength $inserted] [expr {$start_latest - $start_earliest}] [expr {$latest - $earliest}] $::env(IRX_BALANCE_OUT)]
