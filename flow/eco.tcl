@@ -242,7 +242,15 @@ if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
 # changes no logic and removes no cell.
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
 if {$::env(ECO_REPAIR_DESIGN) == 1} {
-  repair_design -slew_margin 0 -cap_margin 0
+  # Repeaters on long nets (ECO_MAX_WIRE_LENGTH, um), where the kit's complex
+  # gates have no stronger size: on the closure layout the integrator's read
+  # multiplexer drove wires of up to 1 mm from sg13g2_a221oi_1 and
+  # sg13g2_nand4_1, at 1.7 ns a stage
+  set design_args {}
+  if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) > 0} {
+    lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+  }
+  repair_design -slew_margin 0 -cap_margin 0 {*}$design_args
   step "repaired slew, capacitance and fanout"
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args {*}$::env(ECO_SETUP_ARGS)
