@@ -378,6 +378,19 @@ global_route -end_incremental -allow_congestion -congestion_iterations $::env(EC
   -congestion_report_file $out/congestion.rpt
 step "routed the touched nets globally"
 
+# Repair antennas on the global routes first, as the flow's global-route
+# stage does: jumpers to a higher layer, then diodes. Repaired only after
+# detailed routing, the closure layout's ECO left 211 nets over the rule,
+# and its second diode round did not converge in the detailed router.
+if {$::env(ECO_GRT_ANTENNA_ROUNDS) > 0} {
+  repair_antennas -iterations $::env(ECO_GRT_ANTENNA_ROUNDS) -ratio_margin 10 -allow_congestion
+  step "repaired antennas on the global routes"
+}
+if {[info exists ::env(ECO_STOP_AFTER_GRT)] && $::env(ECO_STOP_AFTER_GRT) == 1} {
+  puts "eco: stopped after global routing (ECO_STOP_AFTER_GRT)"
+  exit 0
+}
+
 set route_args [list -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
