@@ -123,6 +123,71 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 step "removed $fill_count fill cells, started incremental global routing"
 
+# Record every cell and every net's pins
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Apply the clock tree's changes that flow/balance_clock.tcl chose on the
+# extracted parasitics (ECO_CLOCK_SCRIPT): resized tree buffers and delay
+# buffers in front of early branches. They count as changed cells, and their
+# nets are routed again below. They go in before the parasitics are estimated
+# and read: estimated again after the insertion, the state was refused
+# (EST-0104).
+if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
+  if {![file exists $::env(ECO_CLOCK_SCRIPT)]} {
+    puts "eco: ERROR no clock script $::env(ECO_CLOCK_SCRIPT)"
+    exit 1
+  }
+  foreach inst $fixed_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $fixed_nets {
+    $net setDoNotTouch 0
+  }
+  set clock_changes 0
+  set channel [open $::env(ECO_CLOCK_SCRIPT)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(replace_cell|insert_buffer) } $line]} {
+      eval $line
+      incr clock_changes
+    }
+  }
+  close $channel
+  # Hold the new tree buffers and their nets as well
+  foreach inst [$block getInsts] {
+    if {[string match clktree_delay_* [$inst getName]]} {
+      lappend fixed_insts $inst
+      lappend fixed_nets [[$inst findITerm X] getNet]
+    }
+  }
+  foreach inst $fixed_insts {
+    $inst setDoNotTouch 1
+  }
+  foreach net $fixed_nets {
+    $net setDoNotTouch 1
+  }
+  step "applied $clock_changes clock tree changes from $::env(ECO_CLOCK_SCRIPT)"
+}
+
+
 # Estimate every net from its placement first and read the extracted
 # parasitics over it. The resizer then estimates only the nets that it
 # changes, and keeps the extracted ones elsewhere. Estimates from global
@@ -167,74 +232,6 @@ if {$::env(ECO_BALANCE_CLOCK) == 1} {
   }
   measure balanced
   step "balanced the clock tree"
-}
-
-# Record every cell and every net's pins
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set start_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_pins [$net getName] [net_pins $net]
-  }
-}
-
-# Apply the clock tree's changes that flow/balance_clock.tcl chose on the
-# extracted parasitics (ECO_CLOCK_SCRIPT): resized tree buffers and delay
-# buffers in front of early branches. They count as changed cells, and their
-# nets are routed again below.
-if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
-  if {![file exists $::env(ECO_CLOCK_SCRIPT)]} {
-    puts "eco: ERROR no clock script $::env(ECO_CLOCK_SCRIPT)"
-    exit 1
-  }
-  foreach inst $fixed_insts {
-    $inst setDoNotTouch 0
-  }
-  foreach net $fixed_nets {
-    $net setDoNotTouch 0
-  }
-  set clock_changes 0
-  set channel [open $::env(ECO_CLOCK_SCRIPT)]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^(replace_cell|insert_buffer) } $line]} {
-      eval $line
-      incr clock_changes
-    }
-  }
-  close $channel
-  # Hold the new tree buffers and their nets as well
-  foreach inst [$block getInsts] {
-    if {[string match clktree_delay_* [$inst getName]]} {
-      lappend fixed_insts $inst
-      lappend fixed_nets [[$inst findITerm X] getNet]
-    }
-  }
-  foreach inst $fixed_insts {
-    $inst setDoNotTouch 1
-  }
-  foreach net $fixed_nets {
-    $net setDoNotTouch 1
-  }
-  # Estimate and read the parasitics again, since the new nets have none
-  estimate_parasitics -placement
-  foreach {corner name} $spef_corners {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
-  }
-  measure clocked
-  step "applied $clock_changes clock tree changes from $::env(ECO_CLOCK_SCRIPT)"
 }
 
 # Repair slew, capacitance and fanout, then setup, then hold.
