@@ -117,11 +117,21 @@ foreach inst [$block getInsts] {
 # The global router sees only the nets that it reroutes, not the wires of
 # the others. With the flow's layer adjustments its negotiation on the
 # rerouted nets did not end in 20 minutes, so they are left at 0 here.
+#
+# With ECO_FULL_ROUTE (the 135 MHz stage, whose changes are not limited),
+# every net is routed again as the flow routes it, since the incremental
+# global route of 8,366 nets among the routed wires of the first closure
+# layout had not ended after 30 minutes.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1}]
 remove_fillers
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-step "removed $fill_count fill cells, started incremental global routing"
+if {$full_route} {
+  step "removed $fill_count fill cells; every net is routed again at the end"
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  step "removed $fill_count fill cells, started incremental global routing"
+}
 
 # Record every cell and every net's pins
 set start_cells [dict create]
@@ -369,18 +379,37 @@ dict for {name net} $touched {
 }
 step "[llength $changed_insts] cells changed, $removed removed, [dict size $touched] nets touched, $destroyed wires taken off"
 
-# Route the touched nets, with bounded negotiation rounds. What congestion
-# is left goes to the detailed router.
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ROUNDS) -verbose \
-  -congestion_report_file $out/congestion.rpt
-step "routed the touched nets globally"
+if {$full_route} {
+  # Take every signal wire off and route the whole layout globally with the
+  # flow's layer adjustments and clock layers (FASTROUTE_TCL)
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
+  step "took the wires off $destroyed nets and routed every net globally"
+} else {
+  # Route the touched nets, with bounded negotiation rounds. What congestion
+  # is left goes to the detailed router.
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ROUNDS) -verbose \
+    -congestion_report_file $out/congestion.rpt
+  step "routed the touched nets globally"
+}
 
 # Repair antennas on the global routes first, as the flow's global-route
 # stage does: jumpers to a higher layer, then diodes. Repaired only after
 # detailed routing, the closure layout's ECO left 211 nets over the rule,
 # and its second diode round did not converge in the detailed router.
 if {$::env(ECO_GRT_ANTENNA_ROUNDS) > 0} {
-  repair_antennas -iterations $::env(ECO_GRT_ANTENNA_ROUNDS) -ratio_margin 10 -allow_congestion
+  if {$full_route} {
+    repair_antennas -iterations $::env(ECO_GRT_ANTENNA_ROUNDS) -ratio_margin 10
+  } else {
+    repair_antennas -iterations $::env(ECO_GRT_ANTENNA_ROUNDS) -ratio_margin 10 -allow_congestion
+  }
   step "repaired antennas on the global routes"
 }
 if {[info exists ::env(ECO_STOP_AFTER_GRT)] && $::env(ECO_STOP_AFTER_GRT) == 1} {
