@@ -350,6 +350,16 @@ proc write_cells {kinds} {
 
 write_cells [sort_cells]
 
+# The repairs are done: clear the dont_touch marks, which the database would
+# keep, and which stop the antenna repair from putting a diode on a clock
+# net (ODB-0373)
+foreach inst $fixed_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $fixed_nets {
+  $net setDoNotTouch 0
+}
+
 # Take the old wires off every net whose pins changed or moved
 set touched [dict create]
 foreach inst $changed_insts {
@@ -459,14 +469,7 @@ measure after
 report_worst after
 close $figures
 
-# Write the database, the netlist and the DEF for the GDS.
-# The dont_touch marks are cleared first, because the database keeps them.
-foreach inst $fixed_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $fixed_nets {
-  $net setDoNotTouch 0
-}
+# Write the database, the netlist and the DEF for the GDS
 write_db $out/final.odb
 write_verilog -remove_cells [find_physical_only_masters] $out/final.v
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
