@@ -76,13 +76,14 @@ check_floorplan: $(IRX_BUILD)/placed.odb
 # Show the check failing on a spoilt floorplan with the message that the case
 # must raise: CASE names a script in tests/cases, EXPECT another message.
 # check_floorplan_bads runs every case.
-IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved floorplan_strips_abut floorplan_row_at_strip tm2_close_lines
+IRX_FLOORPLAN_CASES := floorplan_turned_strip floorplan_not_square floorplan_low_utilization floorplan_pad_moved floorplan_strips_abut floorplan_row_at_strip floorplan_scan_in_cut tm2_close_lines
 IRX_EXPECT_floorplan_turned_strip := is turned (R90)
 IRX_EXPECT_floorplan_not_square := is not square
 IRX_EXPECT_floorplan_low_utilization := FAIL utilization
 IRX_EXPECT_floorplan_pad_moved := port res_valid has its pad u_pad_res_valid on the north edge, expected east
 IRX_EXPECT_floorplan_strips_abut := pairs of strips stand closer than 1.8 um
 IRX_EXPECT_floorplan_row_at_strip := rows come closer than 2.5 um to a strip edge
+IRX_EXPECT_floorplan_scan_in_cut := 5 scan chains start at the scan inputs, expected 6
 IRX_EXPECT_tm2_close_lines := TopMetal2 lines wider than 5 um run side by side closer than 5 um
 CASE ?= floorplan_turned_strip
 IRX_FLOORPLAN_ODB := $(or $(IRX_CHECK_ODB),$(IRX_BUILD)/placed.odb)

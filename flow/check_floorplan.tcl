@@ -499,6 +499,28 @@ if {$plain_flops == 0 && $scan_flops > 0} {
 } else {
   fail "$plain_flops flip-flops without scan, $scan_flops with scan"
 }
+# A scan input reaches its chain's first SCD pin directly or through
+# buffers and delay cells, which the timing repairs put on long nets and
+# in front of hold-critical pins
+proc scan_reaches_scd {net depth} {
+  if {$net eq "NULL" || $depth > 12} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+    set master [[[$load getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master] && \
+          [scan_reaches_scd [[[$load getInst] findITerm X] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set chains 0
 set stitched 0
 foreach bterm [$block getBTerms] {
@@ -513,10 +535,8 @@ foreach bterm [$block getBTerms] {
     if {$core_net eq "NULL"} {
       continue
     }
-    foreach load [$core_net getITerms] {
-      if {[[$load getMTerm] getName] eq "SCD"} {
-        incr stitched
-      }
+    if {[scan_reaches_scd $core_net 0]} {
+      incr stitched
     }
   }
   incr chains
