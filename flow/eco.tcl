@@ -435,7 +435,46 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set_thread_count $::env(NUM_CORES)
-detailed_route {*}$route_args
+
+# The detailed router can stop on an untouched pin that lost its access
+# points among the changed wires (DRT-1231, seen on the 140 MHz round). The
+# error names the pin only in the log: its instance's nets lose their wires
+# too, and the router runs again, up to five times.
+proc route_in_detail {route_args} {
+  set log [file join $::env(LOG_DIR) eco.log]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || ![file exists $log]} {
+      error $message
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    set inst_name [file dirname $pin]
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name for the pin that the router could not reach"
+    }
+    set freed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    step "the router found no access to $pin; took the wires off its instance's $freed nets, routing again"
+  }
+  error "eco: detailed routing still stopped with DRT-1231 after five attempts"
+}
+route_in_detail $route_args
 step "routed in detail on $::env(NUM_CORES) threads"
 
 # Repair antennas, each round with another detailed route. The diodes'
@@ -447,7 +486,7 @@ set round 0
 while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   incr round
   repair_antennas -allow_congestion
-  detailed_route {*}$route_args
+  route_in_detail $route_args
   step "antenna round $round"
 }
 check_antennas -report_file $out/antennas.rpt
