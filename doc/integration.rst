@@ -363,36 +363,38 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-Neither revision is signed off. The figures below come from the closure
-layout of rev135 (run ``closure-rev135``, sign-off runs ``base135`` and
-``base135b``). rev140 has not been built, because its ECO rounds start from a
-closed rev135 database.
+Neither revision is signed off. The figures below come from the second
+closure layout of rev135 (run ``closure-rev135-2``, sign-off runs ``r2_func``
+and ``r2_layout``). rev140's first ECO round on this layout changed 172
+cells but its detailed routing did not finish, so rev140 has no database yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - rev135 closure layout
+     - rev135, second closure layout
    * - setup, func, slow_1p08V_125C
-     - -2.160 ns, 217 endpoints
+     - -0.600 ns, 11 endpoints (the integrator's read multiplexer)
    * - hold, every corner
-     - -0.128 ns at fast_1p32V_m40C
+     - -0.050 ns at fast_1p32V_m40C (16 endpoints), -0.006 ns at typ (2)
    * - recovery and removal on the core reset
      - met
    * - slew and capacitance at slow_1p08V_125C
-     - 1,300 and 642 pins over their limits
+     - 269 and 208 pins over their limits
    * - ``core_clk`` insertion and skew
-     - 3.430 ns and 1.023 ns at slow_1p08V_125C, limits 3.5 ns and 0.6 ns
+     - 3.593 ns and 0.536 ns at slow_1p08V_125C, limits 3.5 ns and 0.6 ns
+   * - clock pins slower than 150 ps at typ_1p20V_25C
+     - 2 (195 ps)
    * - DRC, main rules
-     - 522 NW.b1 markers at two strip edges, fill density met
-   * - routing layers
-     - signals and ports on Metal1 to Metal5
+     - no marker
+   * - routing layers, antenna
+     - signals and ports on Metal1 to Metal5; no antenna violation
    * - RTL comparison, equivalence, LVS
-     - pass
+     - RTL comparison and equivalence pass; LVS clean
    * - static IR drop
-     - 0.55% on VDD, 0.64% on VSS
+     - 0.57% on VDD, 0.50% on VSS
    * - power on the workload at typ
-     - 76.2 mW
+     - 71.7 mW
 
 These were not run or not checked:
 

@@ -299,10 +299,20 @@ moves it little.
 and across to the root in the centre of the logic band, with a repeater every
 500 um. From the root an even tree splits the sinks in halves across the
 longer side of their region, level by level, down to leaf clusters of at most
-eight sinks. Its sinks are the ungated registers and the sixteen SRAM clock
-pins. Each clock gate gets a tree of its own over its registers and sits
-beside that tree's top buffer. Its clock comes from the buffer of the main
-tree whose arrival lines its latest register up with the latest ungated one.
+eight sinks. The SRAM strips block Metal1 to Metal4 and Metal5 crosses them
+only horizontally, so a net whose pins lie between different strips of one
+column routes round the strips' ends: on the first closure layout the 57 tree
+nets that did so routed at 1.94 times their half perimeter and set the latest
+arrivals. A split therefore takes a cut through the middle of a strip or
+along a column's side where the even cut would leave a part in two such gaps
+and the level's fanout allows it, the leaf clusters are regrouped with the
+way round a strip counted in the distance, and an SRAM is placed in the gap
+that its clock pin faces. On the closure placement this left 25 crossing
+nets, mostly at the top levels, which must cross. Its sinks are the ungated
+registers and the sixteen SRAM clock pins. Each clock gate gets a tree of its
+own over its registers and sits beside that tree's top buffer. Its clock
+comes from the buffer of the main tree whose arrival lines its latest
+register up with the latest ungated one.
 ``io_clk`` gets the same kind of tree from its west pad over the capture and
 result registers.
 
@@ -314,27 +324,37 @@ modes. ``flow/check_clocks.tcl`` measures both on the final layout, without
 the constraints' derates.
 
 The clock nets are routed on Metal4 and Metal5, and the trees are built and
-balanced on estimates of Metal4 wires (0.63 ohm and 0.17 fF per um), so that
-the extracted branches stay close to the estimates. A tree that is even by
-level still leaves whole branches early, since its branches differ in wire
-length and each gate's clock is chosen on a wire model. After the trees every
-buffer whose registers all see the clock more than 0.12 ns before the latest
-one is downsized a step at a time (``sg13g2_buf_16`` down to
+balanced on estimates of Metal4 wires, so that the extracted branches stay
+close to the estimates. Every estimate of the flow takes its wire
+capacitance from ``flow/irx_top/set_rc.tcl``, fitted by ``flow/fit_rc.py``
+to the sign-off's extraction of the first closure layout (0.156, 0.182, 0.171
+and 0.194 fF per um on Metal2 to Metal5 at the typical corner, 1.12 times
+that at slow and 0.88 times at fast, as the sign-off's extraction scales
+them). The platform's value for Metal5 was 0.086 fF per um, which hid half the
+load of the long Metal5 nets from the global-route repair. A tree that is
+even by level still leaves whole branches early, since its branches differ
+in wire length and each gate's clock is chosen on a wire model. After the
+trees every buffer whose registers all see the clock more than 0.12 ns before
+the latest one is downsized a step at a time (``sg13g2_buf_16`` down to
 ``sg13g2_buf_4``), from the root toward the leaves and then through the gated
 trees, with the parasitics estimated again after each step. Weaker buffers
-are not used, because on the closure layout their leaves depended on the wire
-far more than the estimate allowed (skew 1.02 ns after routing) and slowed
-355 clock edges past the 150 ps that sign-off allows at the typical corner.
+are not used, because on the first closure layout their leaves depended on
+the wire far more than the estimate allowed and slowed 355 clock edges past
+the 150 ps that sign-off allows at the typical corner.
 
-The layout's last stage is a timing ECO on its own extraction
-(``flow/eco.tcl``, run by ``make -f flow/Makefile final``): every tree buffer
-weaker than ``sg13g2_buf_4`` is raised to it, and slew, capacitance, fanout,
-setup (with the 0.3 ns margin) and hold are repaired, the new and changed nets
-routed again in detail. Balancing the tree there on the extracted arrivals
-(``flow/irx_top/skew_balance.tcl`` with a window) narrowed the spread of a
-trial layout's arrivals at slow from 0.95 ns to 0.49 ns on its extraction,
-before any routing again, but took over 20 minutes on the closure layout's
-2,600 buffers and is left out of the stage.
+The estimates still miss the routed tree, whose branches between the strips
+run longer than any estimate. The layout's last stage therefore balances the
+tree on its own extraction (``flow/balance_clock.tcl``, one session at the
+slow corner, about a minute): every buffer whose sinks all arrive among the
+latest is raised to ``sg13g2_buf_16``, and, pass by pass from the root down,
+an ``sg13g2_buf_4`` goes in front of each highest buffer whose sinks all
+arrive more than 0.08 ns before the latest less a window of 0.40 ns.
+Downsizing alone moved the earliest sink by 30 ps on the first closure
+layout, since most leaves drive little. The timing ECO (``flow/eco.tcl``,
+run by ``make -f flow/Makefile final``) applies these changes, then repairs
+slew, capacitance and fanout (with repeaters on nets longer than 800 um),
+setup with the 0.3 ns margin and hold, repairs antennas on the global routes
+of the changed nets, and routes them in detail.
 
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree

@@ -108,3 +108,13 @@ worst over the corners.
      - main rules: 522 NW.b1 at two strip edges
      - 1.499
      - closure-rev135
+   * - ``5fa68a1`` (flow ``f02dc26``)
+     - second closure layout to GDS after the ECO stage, whole sign-off in
+       two runs
+     - -0.600
+     - -2.3
+     - -0.050
+     - 0
+     - main rules: no marker
+     - 1.549
+     - closure-rev135-2
