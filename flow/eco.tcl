@@ -379,6 +379,32 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# In the incremental route, the detailed router stopped on untouched pins of
+# cells on the touched nets that had lost their access points among the old
+# wires (DRT-1231, the 140 MHz round on the second closure layout, one pin at
+# each of five attempts). Every other net of a cell on a touched net loses
+# its wires too and is routed again.
+if {!$full_route} {
+  set neighbours [dict create]
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getSigType] ne "CLOCK"} {
+          dict set neighbours [$other_net getName] $other_net
+        }
+      }
+    }
+  }
+  set added 0
+  dict for {name net} $neighbours {
+    if {![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr added
+    }
+  }
+  step "$added more nets of the cells on the touched nets routed again"
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
