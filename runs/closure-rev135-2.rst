@@ -24,7 +24,7 @@ cause. ``flow/fit_rc.py`` fitted the sign-off's typical extraction of that
 layout per layer over 37,760 routed nets: 0.156, 0.182, 0.171 and 0.194 fF
 per um on Metal2 to Metal5. The platform's estimate gives Metal5 0.086 fF per
 um, less than half, and the long nets between the channels and the band run
-on Metal5 (an integrator net of 966 um, 835 um of it on Metal5, estimated at
+on Metal5 (an integrator net of 965 um, 834 um of it on Metal5, estimated at
 0.10 pF on the global route and extracted at 0.27 pF). The flow now takes
 the fitted values for every estimate (``flow/irx_top/set_rc.tcl``), times
 1.12 at slow and 0.88 at fast as the sign-off's extraction scales them.
@@ -48,10 +48,13 @@ highest early branch instead, pass by pass (about a minute): on the first
 closure layout's extraction the spread at slow fell from 1.102 to 0.550 ns
 with 417 buffers.
 
-Antennas in the ECO. The ECO's diode rounds after detailed routing left 46
-of 211 nets and did not converge in the router's second round. Repaired on
-the global routes first, as the flow's own global-route stage does, the same
-changes needed three iterations (844 diodes, then 6 jumpers and 8 diodes,
+Antennas in the ECO. In a trial ECO round on the first closure layout
+(``build/eco_t1``, six threads, stopped), the diode rounds after detailed
+routing left 46 of 211 nets and did not converge in the router's second
+round. Repaired on
+the global routes first, as the flow's own global-route stage does (trial
+``build/eco_t2``, stopped after global routing), the same changes needed three
+iterations (844 diodes, then 6 jumpers and 8 diodes,
 then one jumper) with no net left on the global routes.
 
 Flow
@@ -236,4 +239,11 @@ DRT-1231 on an untouched scan data pin
 (``u_core/u_pass/u_cross/xs_im[117]``). The stage now takes the wires off
 that instance's nets and routes again; each of the next attempts stopped on
 another untouched scan data pin (``u_port_a0_s2/rdata[14]``,
-``u_sequencer/pass_wdata[805]``, ...). REV140END
+``u_sequencer/pass_wdata[805]``); the round was stopped at the fourth. A
+second attempt routed the other nets of every cell on a touched net again as
+well (2,505 more nets, commit ``6415270``), and stopped the same way at a gate
+output (``u_port_a1_s0/_307_/Y``) and then at another scan data pin; it was
+stopped too. The 135 MHz stage on the same layout routed every net again and
+met no such pin, so routing every net again in the 140 MHz round as well
+(``ECO_FULL_ROUTE=1``, about an hour) is the next attempt. rev140 has no
+database, and its own checks and sign-off were not run.

@@ -44,7 +44,7 @@ its figure and cause.
 | square core at 53% utilization | 53% +/- 3 | 53.3% | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | `make xcheck` (CI) |
-| 140 MHz revision by ECO | every target at 7.143 ns | first round on this layout: repair done (172 cells changed, setup -0.458 ns on one endpoint on estimates), detailed routing stopped on untouched pins without access points (DRT-1231); not signed off | `make -f flow/Makefile eco CORE_PERIOD=7.143`, `runs/closure-rev135-2.rst` |
+| 140 MHz revision by ECO | every target at 7.143 ns | first round on this layout: repair done (172 cells changed, setup -0.458 ns on one endpoint on estimates); its incremental detailed routing stopped on untouched pins without access points (DRT-1231) in two attempts; no database, not signed off | `make -f flow/Makefile eco CORE_PERIOD=7.143`, `runs/closure-rev135-2.rst` |
 | size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 85,873 placed cells, 1.549 mm2 of standard cells | sign-off size |
 | power | reported | 71.7 mW on the workload at 135 MHz, typ | sign-off power |
 
@@ -84,7 +84,7 @@ Open, each in `signoff/pending` with its figure and cause:
   every net again; a second round on the layout's own extraction was not run;
 * `core_clk` insertion 3.593 ns at slow against 3.5 ns, and 2 clock pins at
   195 ps at typ;
-* the 140 MHz revision, whose first ECO round on this layout did not finish routing (a pin left without access points among the changed wires, one more at each of five attempts), and release 1.0;
+* the 140 MHz revision, whose first ECO round on this layout did not finish its incremental routing (pins left without access points among the old wires, another at each retry); routing every net again, as the 135 MHz stage does, is the next attempt; and release 1.0;
 * `make signoff` in one piece from a clean checkout, which has not been run:
   this layout was built stage by stage with the flow's make targets, and its
   sign-off ran in two parts.
