@@ -353,8 +353,12 @@ Downsizing alone moved the earliest sink by 30 ps on the first closure
 layout, since most leaves drive little. The timing ECO (``flow/eco.tcl``,
 run by ``make -f flow/Makefile final``) applies these changes, then repairs
 slew, capacitance and fanout (with repeaters on nets longer than 800 um),
-setup with the 0.3 ns margin and hold, repairs antennas on the global routes
-of the changed nets, and routes them in detail.
+setup with the 0.3 ns margin and hold, routes every net again as the flow
+does, with the antennas repaired on the global routes first and after
+detailed routing. On the second closure layout (run ``closure-rev135-2``)
+the balancing took the spread at slow from 1.157 to 0.526 ns on the
+extraction with 497 delay buffers, and ``check_clocks`` measured 0.536 ns at
+slow on the routed result, with the latest sink at 3.593 ns.
 
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree
