@@ -230,7 +230,8 @@ far corner's ports, which the balancing does not speed up.
 ``make -f flow/Makefile eco CORE_PERIOD=7.143`` with the parasitics of this
 layout's own extraction (``make -f flow/Makefile extract``, the sign-off's
 scaling; the sign-off run's parasitics were not yet written when the round
-started). At 7.143 ns the layout started at setup -0.864 ns (17 endpoints)
+started). At 7.143 ns the layout started at setup WNS -0.864 ns, TNS -5.827 ns (17
+endpoints)
 and hold -0.039 ns at fast (16) on the extraction. The repair changed 172
 cells (unchanged cells locked) and reached -0.458 ns on one endpoint on
 estimates; 405 nets were routed again globally and their antennas repaired
