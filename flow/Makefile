@@ -177,8 +177,13 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 	cp $(IRX_RESULTS)/6_final.gds $(IRX_BUILD)/finished.gds
 	cp $(IRX_RESULTS)/6_final.odb $@
 
-# Repair the routed layout once more on its extracted parasitics, and balance
-# its clock tree on them: the timing ECO stage at the 135 MHz period
+# Repair the routed layout on its extracted parasitics, and balance its clock
+# tree on them: the timing ECO stage at the 135 MHz period, in two rounds.
+# The first routes every net again; the second repairs on the first's own
+# extraction, takes two repeaters out of the core_clk trunk, raises the tree
+# buffers on the latest sinks' paths and the drivers still over their
+# capacitance limit, and routes in detail along the unchanged nets' global
+# routes (ECO_KEEP_GUIDES).
 final: $(IRX_BUILD)/final.odb
 $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl extract.tcl balance_clock.tcl)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
@@ -190,10 +195,21 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
 	  ECO_IN=$< ECO_SPEF_DIR=$(IRX_BUILD)/parasitics ECO_OUT=$(IRX_BUILD)/eco \
 	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=0 \
-	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1
-	cp $(IRX_BUILD)/eco/final.v $(IRX_BUILD)/final.v
-	cp $(IRX_BUILD)/eco/flow.gds $(IRX_BUILD)/flow.gds
-	cp $(IRX_BUILD)/eco/final.odb $@
+	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_UPSIZE_OVER_CAP=0
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
+	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco_parasitics
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
+	  IRX_BALANCE_ODB=$(IRX_BUILD)/eco/final.odb IRX_BALANCE_SPEF=$(IRX_BUILD)/eco_parasitics/slow_1p08V_125C.spef \
+	  IRX_BALANCE_OUT=$(IRX_BUILD)/clock_changes2.tcl IRX_BALANCE_LATEST_PATH=1 \
+	  IRX_BALANCE_TRUNK_DROP="clktree_core_trunk_1 clktree_core_trunk_3"
+	rm -rf $(IRX_BUILD)/eco2
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
+	  ECO_IN=$(IRX_BUILD)/eco/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco_parasitics ECO_OUT=$(IRX_BUILD)/eco2 \
+	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
+	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes2.tcl ECO_MAX_WIRE_LENGTH=800 ECO_KEEP_GUIDES=1
+	cp $(IRX_BUILD)/eco2/final.v $(IRX_BUILD)/final.v
+	cp $(IRX_BUILD)/eco2/flow.gds $(IRX_BUILD)/flow.gds
+	cp $(IRX_BUILD)/eco2/final.odb $@
 
 # Add the kit's seal ring, then the chip's own fill of Activ, GatPoly and Metal1
 # to TopMetal2 in the top cell. The kit's filler.py is not used: its Activ and
@@ -436,6 +452,10 @@ ECO_MAX_WIRE_LENGTH ?= 0
 ECO_GRT_ANTENNA_ROUNDS ?= 3
 ECO_STOP_AFTER_GRT ?= 0
 ECO_FULL_ROUTE ?= 0
+ECO_KEEP_GUIDES ?= 0
+ECO_SLEW_MARGIN ?= 0
+ECO_CAP_MARGIN ?= 0
+ECO_UPSIZE_OVER_CAP ?= 1
 IRX_ECO_OUT := $(abspath $(ECO_OUT))
 IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
   WORK_HOME=$(IRX_ECO_OUT)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_ECO_OUT) IRX_RTL="$(IRX_RTL)"
@@ -453,7 +473,9 @@ eco:
 	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS) \
 	  ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_LOCK_UNCHANGED=$(ECO_LOCK_UNCHANGED) \
 	  ECO_CLOCK_SCRIPT=$(ECO_CLOCK_SCRIPT) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
-	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
+	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
+	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does
@@ -519,11 +541,14 @@ check_eco_bad_%:
 IRX_BALANCE_ODB ?= $(IRX_BUILD)/finished.odb
 IRX_BALANCE_SPEF ?= $(IRX_BUILD)/parasitics/slow_1p08V_125C.spef
 IRX_BALANCE_OUT ?= $(IRX_BUILD)/clock_sizes.tcl
+IRX_BALANCE_TRUNK_DROP ?=
+IRX_BALANCE_LATEST_PATH ?= 0
 .PHONY: balance
 balance:
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/balance_clock.tcl RUN_LOG_NAME_STEM=balance_clock \
 	  IRX_BALANCE_ODB=$(abspath $(IRX_BALANCE_ODB)) IRX_BALANCE_SPEF=$(abspath $(IRX_BALANCE_SPEF)) \
-	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) SIGNOFF_MODE=func CORE_PERIOD=7.407
+	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) IRX_BALANCE_TRUNK_DROP="$(IRX_BALANCE_TRUNK_DROP)" IRX_BALANCE_LATEST_PATH=$(IRX_BALANCE_LATEST_PATH) \
+	  SIGNOFF_MODE=func CORE_PERIOD=7.407
 
 # Extract a routed layout's parasitics for the ECO round, at the slow, typical
 # and fast corner

@@ -155,6 +155,48 @@ foreach inst [lreverse $buffers] {
 arrivals
 step [format "%d late buffers raised, %.3f to %.3f ns" $raised $earliest $latest]
 
+# Raise the buffers on the path to the latest sink, which sets the insertion
+# delay, and repeat for the next latest while that lowers it. On the second
+# closure layout the latest sinks (the far corner's port registers) hung
+# below an sg13g2_buf_8 whose other sinks were early, so that the step above
+# left it alone, and insertion stayed at 3.593 ns against 3.5.
+proc driver_buffer {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL" || ![string match clktree_* [$inst getName]] || [string match clktree_core_trunk_* [$inst getName]]} {
+    return ""
+  }
+  return $inst
+}
+set path_raised 0
+set path_rounds 0
+if {[info exists ::env(IRX_BALANCE_LATEST_PATH)] && $::env(IRX_BALANCE_LATEST_PATH) == 1} {
+  set path_rounds 20
+}
+for {set round 1} {$round <= $path_rounds} {incr round} {
+  set last_pin [lindex [lsort -real -index 1 [lmap pin $all {list $pin $arrival($pin)}]] end 0]
+  set before $latest
+  set count 0
+  set inst [driver_buffer $last_pin]
+  while {$inst ne ""} {
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      resize $inst sg13g2_buf_16
+      incr count
+    }
+    set inst [driver_buffer [$inst getName]/A]
+  }
+  if {$count == 0} {
+    break
+  }
+  arrivals
+  incr path_raised $count
+  if {$latest >= $before - 0.001} {
+    break
+  }
+}
+step [format "%d buffers raised on the latest paths, %.3f to %.3f ns" $path_raised $earliest $latest]
+
 # Delay the early branches toward the latest. Downsizing alone moved the
 # earliest sink by no more than 30 ps on the closure layout, since most leaf
 # buffers already drive little. Each pass puts one sg13g2_buf_4 in front of
@@ -221,6 +263,21 @@ dict for {name change} $changes {
     puts $channel "replace_cell $name $new ;# was $old"
     incr count
   }
+}
+# Repeaters that the trunk can lose (IRX_BALANCE_TRUNK_DROP). The trunk has
+# one every 500 um, where a sg13g2_buf_16 drives 1,000 um for less delay:
+# without clktree_core_trunk_1 and clktree_core_trunk_3 the root's clock came
+# 0.13 ns earlier on placement estimates of the second closure layout. The
+# merged nets have no extracted parasitics in this session, so the change is
+# not timed here; it moves every sink alike and leaves the skew as it is.
+if {[info exists ::env(IRX_BALANCE_TRUNK_DROP)] && [string trim $::env(IRX_BALANCE_TRUNK_DROP)] ne ""} {
+  foreach name $::env(IRX_BALANCE_TRUNK_DROP) {
+    if {[$block findInst $name] eq "NULL" || ![string match clktree_core_trunk_* $name]} {
+      puts "balance: FAIL $name is no repeater of the core_clk trunk"
+      exit 1
+    }
+  }
+  puts $channel "remove_buffers $::env(IRX_BALANCE_TRUNK_DROP) ;# trunk repeaters"
 }
 foreach entry $inserted {
   lassign $entry name x y buffer_name

@@ -72,33 +72,36 @@ proc report_worst {stage} {
 # the first net that it buffers in front of one. They have no other size that
 # may be used, and are not unlocked for legalization, so they stay as they are.
 set_dont_use [list {*}$::env(DONT_USE_CELLS) sg13g2_slgcp_1 RM_IHPSG13_1P_256x64_c2_bm_bist]
-set fixed_insts {}
-set fixed_nets {}
-foreach inst [$block getInsts] {
-  set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
-  if {![string match clktree_* [$inst getName]] && !$gate} {
-    continue
-  }
-  if {!$gate} {
-    lappend fixed_insts $inst
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+proc clock_tree_objects {} {
+  set ::fixed_insts {}
+  set ::fixed_nets {}
+  foreach inst [$::block getInsts] {
+    set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+    if {![string match clktree_* [$inst getName]] && !$gate} {
       continue
     }
-    if {$gate && [[$iterm getMTerm] getName] ni {CLK GCLK}} {
-      continue
+    if {!$gate} {
+      lappend ::fixed_insts $inst
     }
-    lappend fixed_nets $net
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$gate && [[$iterm getMTerm] getName] ni {CLK GCLK}} {
+        continue
+      }
+      lappend ::fixed_nets $net
+    }
   }
-}
-foreach bterm [$block getBTerms] {
-  if {![[$bterm getNet] isSpecial]} {
-    lappend fixed_nets [$bterm getNet]
+  foreach bterm [$::block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+      lappend ::fixed_nets [$bterm getNet]
+    }
   }
+  set ::fixed_nets [lsort -unique $::fixed_nets]
 }
-set fixed_nets [lsort -unique $fixed_nets]
+clock_tree_objects
 foreach inst $fixed_insts {
   $inst setDoNotTouch 1
 }
@@ -123,6 +126,14 @@ foreach inst [$block getInsts] {
 # global route of 8,366 nets among the routed wires of the first closure
 # layout had not ended after 30 minutes.
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1}]
+# With ECO_KEEP_GUIDES the touched nets are routed globally among the others'
+# guides, as in the incremental route, and then every signal wire comes off
+# and the detailed router routes the whole layout along the guides: the
+# unchanged nets keep their global routes, so their parasitics stay near the
+# extraction that the round repaired on, and no pin is left without access
+# among old wires (DRT-1231 stopped the incremental route of the 140 MHz round
+# on the second closure layout at five attempts)
+set keep_guides [expr {!$full_route && [info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES) == 1}]
 remove_fillers
 if {$full_route} {
   step "removed $fill_count fill cells; every net is routed again at the end"
@@ -155,6 +166,26 @@ foreach net [$block getNets] {
   }
 }
 
+# Take a repeater out of a net: its loads join its input net
+proc remove_repeater {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 # Apply the clock tree's changes that flow/balance_clock.tcl chose on the
 # extracted parasitics (ECO_CLOCK_SCRIPT): resized tree buffers and delay
 # buffers in front of early branches. They count as changed cells, and their
@@ -178,16 +209,28 @@ if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
     if {[regexp {^(replace_cell|insert_buffer) } $line]} {
       eval $line
       incr clock_changes
+    } elseif {[regexp {^remove_buffers (.+)$} $line -> names]} {
+      # Repeaters taken out of a trunk. remove_buffers with no name that
+      # matches strips every buffer, so each must be a trunk repeater here.
+      set names [regsub {\s*;#.*$} $names ""]
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match clktree_*_trunk_* $name]} {
+          puts "eco: ERROR the clock script removes $name, which is no trunk repeater here"
+          exit 1
+        }
+      }
+      # Taken out by hand: remove_buffers stops with GRT-0703 while the
+      # incremental global route is open, as it merges the two nets' routes
+      foreach name $names {
+        remove_repeater [$block findInst $name]
+      }
+      incr clock_changes [llength $names]
     }
   }
   close $channel
-  # Hold the new tree buffers and their nets as well
-  foreach inst [$block getInsts] {
-    if {[string match clktree_delay_* [$inst getName]]} {
-      lappend fixed_insts $inst
-      lappend fixed_nets [[$inst findITerm X] getNet]
-    }
-  }
+  # Hold the tree as it now is, the new delay buffers and their nets included
+  clock_tree_objects
   foreach inst $fixed_insts {
     $inst setDoNotTouch 1
   }
@@ -244,6 +287,45 @@ if {$::env(ECO_BALANCE_CLOCK) == 1} {
   step "balanced the clock tree"
 }
 
+# Raise each driver that the extraction still puts over its capacitance
+# limit at the slow corner to the next size of its kind. repair_design
+# buffers a net by its own estimate of the wire, and on the second closure
+# layout the routed nets from the channels to the band were 2 to 4 times as
+# long as their half perimeter (the routed wire of pass_wdata[287]: 2,485 um
+# for 548 um): it saw 0.12 pF where the extraction had 0.54 pF, and left 156
+# register outputs over their limit. An sg13g2_sdfrbpq_2 takes 0.6 pF.
+proc upsize_over_capacitance {} {
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    report_check_types -scenes slow -max_capacitance -violators > $::out/upsize_capacitance.rpt
+    set count 0
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [file_text $::out/upsize_capacitance.rpt]] {
+      set pin_object [get_pins -quiet $pin]
+      if {$pin_object eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin_object]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
+        continue
+      }
+      foreach next {2 4 8 16} {
+        if {$next > $size && [get_lib_cells -quiet */${base}_$next] ne "" && "${base}_$next" ni $::env(DONT_USE_CELLS)} {
+          replace_cell $cell ${base}_$next
+          incr count
+          break
+        }
+      }
+    }
+    incr total $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $total
+}
+
 # Repair slew, capacitance and fanout, then setup, then hold.
 # Gate cloning, pin swaps and buffer removal are left out, because a round
 # changes no logic and removes no cell.
@@ -257,8 +339,12 @@ if {$::env(ECO_REPAIR_DESIGN) == 1} {
   if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) > 0} {
     lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
   }
-  repair_design -slew_margin 0 -cap_margin 0 {*}$design_args
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$design_args
   step "repaired slew, capacitance and fanout"
+  if {![info exists ::env(ECO_UPSIZE_OVER_CAP)] || $::env(ECO_UPSIZE_OVER_CAP) == 1} {
+    set upsized [upsize_over_capacitance]
+    step "raised $upsized drivers over their capacitance limit on the extracted parasitics"
+  }
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args {*}$::env(ECO_SETUP_ARGS)
 step "repaired setup"
@@ -384,7 +470,7 @@ foreach net [$block getNets] {
 # wires (DRT-1231, the 140 MHz round on the second closure layout, one pin at
 # each of five attempts). Every other net of a cell on a touched net loses
 # its wires too and is routed again.
-if {!$full_route} {
+if {!$full_route && !$keep_guides} {
   set neighbours [dict create]
   dict for {name net} $touched {
     foreach iterm [$net getITerms] {
@@ -434,6 +520,16 @@ if {$full_route} {
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_GRT_ROUNDS) -verbose \
     -congestion_report_file $out/congestion.rpt
   step "routed the touched nets globally"
+}
+if {$keep_guides} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  step "took the wires off all $destroyed nets; the detailed router follows the guides"
 }
 
 # Repair antennas on the global routes first, as the flow's global-route
