@@ -205,8 +205,8 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	rm -rf $(IRX_BUILD)/eco2
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
 	  ECO_IN=$(IRX_BUILD)/eco/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco_parasitics ECO_OUT=$(IRX_BUILD)/eco2 \
-	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
-	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes2.tcl ECO_MAX_WIRE_LENGTH=800 ECO_KEEP_GUIDES=1
+	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
+	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes2.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75
 	cp $(IRX_BUILD)/eco2/final.v $(IRX_BUILD)/final.v
 	cp $(IRX_BUILD)/eco2/flow.gds $(IRX_BUILD)/flow.gds
 	cp $(IRX_BUILD)/eco2/final.odb $@
@@ -456,6 +456,7 @@ ECO_KEEP_GUIDES ?= 0
 ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_UPSIZE_OVER_CAP ?= 1
+ECO_WEAK_SLEW ?= 0
 IRX_ECO_OUT := $(abspath $(ECO_OUT))
 IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
   WORK_HOME=$(IRX_ECO_OUT)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_ECO_OUT) IRX_RTL="$(IRX_RTL)"
@@ -475,7 +476,7 @@ eco:
 	  ECO_CLOCK_SCRIPT=$(ECO_CLOCK_SCRIPT) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP)
+	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does

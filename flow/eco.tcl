@@ -287,44 +287,7 @@ if {$::env(ECO_BALANCE_CLOCK) == 1} {
   step "balanced the clock tree"
 }
 
-# Raise each driver that the extraction still puts over its capacitance
-# limit at the slow corner to the next size of its kind. repair_design
-# buffers a net by its own estimate of the wire, and on the second closure
-# layout the routed nets from the channels to the band were 2 to 4 times as
-# long as their half perimeter (the routed wire of pass_wdata[287]: 2,485 um
-# for 548 um): it saw 0.12 pF where the extraction had 0.54 pF, and left 156
-# register outputs over their limit. An sg13g2_sdfrbpq_2 takes 0.6 pF.
-proc upsize_over_capacitance {} {
-  set total 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    report_check_types -scenes slow -max_capacitance -violators > $::out/upsize_capacitance.rpt
-    set count 0
-    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [file_text $::out/upsize_capacitance.rpt]] {
-      set pin_object [get_pins -quiet $pin]
-      if {$pin_object eq ""} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin_object]
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
-        continue
-      }
-      foreach next {2 4 8 16} {
-        if {$next > $size && [get_lib_cells -quiet */${base}_$next] ne "" && "${base}_$next" ni $::env(DONT_USE_CELLS)} {
-          replace_cell $cell ${base}_$next
-          incr count
-          break
-        }
-      }
-    }
-    incr total $count
-    if {$count == 0} {
-      break
-    }
-  }
-  return $total
-}
+source $::env(IRX_ROOT)/flow/eco_repair.tcl
 
 # Repair slew, capacitance and fanout, then setup, then hold.
 # Gate cloning, pin swaps and buffer removal are left out, because a round
@@ -341,6 +304,12 @@ if {$::env(ECO_REPAIR_DESIGN) == 1} {
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$design_args
   step "repaired slew, capacitance and fanout"
+  # The buffers go in first: after replace_cell from a script the resizer
+  # refuses insert_buffer (EST-0104)
+  if {[info exists ::env(ECO_WEAK_SLEW)] && $::env(ECO_WEAK_SLEW) > 0} {
+    set isolated [isolate_weak_drivers $::env(ECO_WEAK_SLEW)]
+    step "put a buffer beside $isolated gates of no stronger size whose output slew passed $::env(ECO_WEAK_SLEW) ns"
+  }
   if {![info exists ::env(ECO_UPSIZE_OVER_CAP)] || $::env(ECO_UPSIZE_OVER_CAP) == 1} {
     set upsized [upsize_over_capacitance]
     step "raised $upsized drivers over their capacitance limit on the extracted parasitics"

@@ -1,0 +1,97 @@
+# Repairs of the timing ECO round that work on the extracted parasitics,
+# which the resizer's own repairs judge by their estimates of the wires.
+# Sourced by flow/eco.tcl, with $::out, $::block and file_text defined.
+
+# Raise each driver that the extraction still puts over its capacitance
+# limit at the slow corner to the next size of its kind. repair_design
+# buffers a net by its own estimate of the wire, and on the second closure
+# layout the routed nets from the channels to the band were 2 to 4 times as
+# long as their half perimeter (the routed wire of pass_wdata[287]: 2,485 um
+# for 548 um): it saw 0.12 pF where the extraction had 0.54 pF, and left 156
+# register outputs over their limit. An sg13g2_sdfrbpq_2 takes 0.6 pF.
+proc upsize_over_capacitance {} {
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    report_check_types -scenes slow -max_capacitance -violators > $::out/upsize_capacitance.rpt
+    set count 0
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [file_text $::out/upsize_capacitance.rpt]] {
+      set pin_object [get_pins -quiet $pin]
+      if {$pin_object eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin_object]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
+        continue
+      }
+      foreach next {2 4 8 16} {
+        if {$next > $size && [get_lib_cells -quiet */${base}_$next] ne "" && "${base}_$next" ni $::env(DONT_USE_CELLS)} {
+          replace_cell $cell ${base}_$next
+          incr count
+          break
+        }
+      }
+    }
+    incr total $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Put an sg13g2_buf_4 beside each gate that has no stronger size in the kit
+# and whose output slew at the slow corner passes the limit (ns) on the
+# extraction; the buffer drives the gate's net and the gate drives only the
+# buffer. On the second closure layout the integrator's read multiplexer
+# drove its long nets from sg13g2_o21ai_1, sg13g2_a221oi_1 and
+# sg13g2_nand4_1 at 1.0 to 2.1 ns of slew, 1.0 to 1.4 ns a stage, and
+# repair_timing, which judges its moves on placement estimates of those
+# nets, stopped 0.2 ns short on them. Clock and other dont_touch nets, and
+# gates with a stronger size (left to repair_timing), are left alone.
+proc isolate_weak_drivers {limit} {
+  set_max_transition $limit [current_design]
+  report_check_types -scenes slow -max_slew -violators > $::out/weak_drivers.rpt
+  # A design limit above the Liberty's leaves the Liberty's in force again
+  set_max_transition 1000 [current_design]
+  set count 0
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [file_text $::out/weak_drivers.rpt]] {
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq "" || [get_property $pin_object direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin_object]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate|sdf|df|antenna|tie)} $master]} {
+      continue
+    }
+    set stronger 0
+    foreach next {2 4 8 16} {
+      if {$next > $size && [get_lib_cells -quiet */${base}_$next] ne "" && "${base}_$next" ni $::env(DONT_USE_CELLS)} {
+        set stronger 1
+      }
+    }
+    if {$stronger} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin_object]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name weak_buffer_$count -net_name weak_buffer_${count}_net
+    incr count
+  }
+  return $count
+}
