@@ -185,7 +185,7 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 # capacitance limit, and routes in detail along the unchanged nets' global
 # routes (ECO_KEEP_GUIDES).
 final: $(IRX_BUILD)/final.odb
-$(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl extract.tcl balance_clock.tcl)
+$(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl eco_repair.tcl extract.tcl balance_clock.tcl)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
 	  IRX_EXTRACT_ODB=$< IRX_EXTRACT_DIR=$(IRX_BUILD)/parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
