@@ -40,7 +40,7 @@ checks:
 signoff: gds
 	status=0; \
 	signoff run signoff/irx_top.toml --out build/signoff/irx_top-rev135 $(RECORD) || status=1; \
-	$(FLOW) eco CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 ECO_WEAK_SLEW=0.75 || status=1; \
+	$(FLOW) eco CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 ECO_WEAK_SLEW=0.75 ECO_BUFFER_SLEW=0.75 ECO_DONT_USE=sg13g2_buf_1 || status=1; \
 	signoff run signoff/irx_top.toml -D rev=rev140 --out build/signoff/irx_top-rev140 $(RECORD) || status=1; \
 	tests/own_checks.sh || status=1; \
 	exit $$status

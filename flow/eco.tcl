@@ -71,7 +71,12 @@ proc report_worst {stage} {
 # instance also holds its pins, and the resizer then stops with RSZ-3006 on
 # the first net that it buffers in front of one. They have no other size that
 # may be used, and are not unlocked for legalization, so they stay as they are.
-set_dont_use [list {*}$::env(DONT_USE_CELLS) sg13g2_slgcp_1 RM_IHPSG13_1P_256x64_c2_bm_bist]
+# ECO_DONT_USE adds cells that the round's repairs may not insert
+set eco_dont_use {}
+if {[info exists ::env(ECO_DONT_USE)]} {
+  set eco_dont_use $::env(ECO_DONT_USE)
+}
+set_dont_use [list {*}$::env(DONT_USE_CELLS) sg13g2_slgcp_1 RM_IHPSG13_1P_256x64_c2_bm_bist {*}$eco_dont_use]
 proc clock_tree_objects {} {
   set ::fixed_insts {}
   set ::fixed_nets {}
@@ -313,6 +318,10 @@ if {$::env(ECO_REPAIR_DESIGN) == 1} {
   if {![info exists ::env(ECO_UPSIZE_OVER_CAP)] || $::env(ECO_UPSIZE_OVER_CAP) == 1} {
     set upsized [upsize_over_capacitance]
     step "raised $upsized drivers over their capacitance limit on the extracted parasitics"
+  }
+  if {[info exists ::env(ECO_BUFFER_SLEW)] && $::env(ECO_BUFFER_SLEW) > 0} {
+    set raised [upsize_slow_buffers $::env(ECO_BUFFER_SLEW)]
+    step "raised $raised sg13g2_buf_1 and sg13g2_buf_2 whose output slew passed $::env(ECO_BUFFER_SLEW) ns"
   }
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args {*}$::env(ECO_SETUP_ARGS)

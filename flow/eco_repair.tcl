@@ -95,3 +95,29 @@ proc isolate_weak_drivers {limit} {
   }
   return $count
 }
+
+# Raise each sg13g2_buf_1 and sg13g2_buf_2 whose output slew at the slow
+# corner passes the limit (ns) on the extraction to sg13g2_buf_4. On the third
+# closure layout the core reset's tree held sg13g2_buf_1 fanout buffers from
+# earlier repairs at 1.1 to 1.9 ns of slew (recovery -0.290 ns), and
+# sg13g2_buf_1 fanout buffers drove up to 542 fF against their 300 fF.
+proc upsize_slow_buffers {limit} {
+  set_max_transition $limit [current_design]
+  report_check_types -scenes slow -max_slew -violators > $::out/slow_buffers.rpt
+  set_max_transition 1000 [current_design]
+  set count 0
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [file_text $::out/slow_buffers.rpt]] {
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq "" || [get_property $pin_object direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin_object]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+      continue
+    }
+    replace_cell $cell sg13g2_buf_4
+    incr count
+  }
+  return $count
+}
