@@ -360,6 +360,21 @@ the balancing took the spread at slow from 1.157 to 0.526 ns on the
 extraction with 497 delay buffers, and ``check_clocks`` measured 0.536 ns at
 slow on the routed result, with the latest sink at 3.593 ns.
 
+A second round repairs on the first round's own extraction. Its balancing
+also raises every buffer on the path to the latest sink, and takes two of
+the trunk's five repeaters out (``clktree_core_trunk_1`` and
+``clktree_core_trunk_3``): a repeater every 500 um cost more in buffer delay
+than it saved in wire, and without those two the root's clock came 0.13 ns
+earlier on estimates. Its repairs work on the extraction where the resizer's
+estimates miss the routed wires, which run 2 to 4 times the half perimeter
+on the nets between the channels and the band (``flow/eco_repair.tcl``): a
+buffer beside each gate of no stronger size whose output slew at slow passes
+0.75 ns (the read multiplexer's ``sg13g2_o21ai_1``, ``sg13g2_a221oi_1`` and
+``sg13g2_nand4_1``), and the next size for each driver over its capacitance
+limit. It routes every net again too. On the third closure layout (run
+``closure-rev135-3``) ``check_clocks`` measured 3.438 ns of insertion and
+0.557 ns of skew at slow.
+
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree
 before the clock trees, in place of the chains that placement's fanout repair
