@@ -166,7 +166,22 @@ configuration of commit ``a175086``) read the layout first:
      - 3.438 ns; skew 0.557, 0.507 and 0.533 ns at slow, typ and fast:
        passes
 
-The whole sign-off of this layout is given below.
+Then one whole run, ``signoff run signoff/irx_top.toml -j 6 --record``
+(``build/signoff/irx_top-rev135``, configuration and pending list of commit
+``a175086`` with the rows above), which rewrote ``runs/signoff.csv``:
+**SIGNOFF OPEN**, 26 checks passed, open slack, clocks and electrical (the
+figures above, the same in this run), not applicable frozen, rebuilt,
+levels, faults and record (14 figures written, not compared). Passed: lock,
+design, bench, coverage (99.7% of lines, 98.6% of branches), mutants (28 of
+30, 20 of 20), gatesim (24 of 24), size (63,761 cells), equiv, rtl,
+structure, crossings, placement, macros, grid, routing (0 violations, no net
+above Metal5), antenna, power (71.9 mW on the workload at typ), ir (0.57% on
+VDD, 0.50% on VSS), drc (591 rules and density, no marker counted), lvs
+(309,848 instances, 84,854 nets, clean), corners, parasitics, sdc,
+constrained, exceptions and goals (14,392 pass cycles, die 10,086,976 um2).
+The raw reports of the kit's main deck were not searched again for markers
+between two strips on this layout, as they were on the second one (the
+strips have not moved since). The run took 49 minutes on six cores.
 
 What is left and why
 --------------------

@@ -118,3 +118,13 @@ worst over the corners.
      - main rules: no marker
      - 1.549
      - closure-rev135-2
+   * - ``5fa68a1`` (flow ``2a00f24``)
+     - third closure layout: second ECO round on the second's extraction,
+       whole sign-off
+     - -0.290 (recovery; setup met)
+     - -2.6 (recovery)
+     - +0.023
+     - 0
+     - main rules: no marker
+     - 1.565
+     - closure-rev135-3
