@@ -245,6 +245,19 @@ if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
   step "applied $clock_changes clock tree changes from $::env(ECO_CLOCK_SCRIPT)"
 }
 
+# Lock the clock tree's buffers that were there at the start for the whole
+# round, and set them PLACED again before the database is written. Only
+# dont_touch, 18 of them moved by up to 7.56 um in the 140 MHz round on the
+# third closure layout, with the antenna diodes' legalization.
+set clock_locked {}
+foreach inst $fixed_insts {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend clock_locked $inst
+  }
+}
+step "locked [llength $clock_locked] clock tree buffers in place"
+
 
 # Estimate every net from its placement first and read the extracted
 # parasitics over it. The resizer then estimates only the nets that it
@@ -609,6 +622,9 @@ report_worst after
 close $figures
 
 # Write the database, the netlist and the DEF for the GDS
+foreach inst $clock_locked {
+  $inst setPlacementStatus PLACED
+}
 write_db $out/final.odb
 write_verilog -remove_cells [find_physical_only_masters] $out/final.v
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
