@@ -363,44 +363,61 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-Neither revision is signed off. The figures below come from the second
-closure layout of rev135 (run ``closure-rev135-2``, sign-off runs ``r2_func``
-and ``r2_layout``). rev140's first ECO round on this layout changed 172
-cells but its detailed routing did not finish, so rev140 has no database yet.
+Neither revision is signed off. The rev135 figures come from its third
+closure layout (run ``closure-rev135-3``, whole sign-off run
+``irx_top-rev135``), the rev140 figures from its first ECO round on that
+layout (run ``eco-round-1``, sign-off run ``irx_top-rev140``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - rev135, second closure layout
-   * - setup, func, slow_1p08V_125C
-     - -0.600 ns, 11 endpoints (the integrator's read multiplexer)
+     - rev135, at 7.407 ns
+     - rev140, at 7.143 ns
+   * - setup, every corner and mode
+     - met
+     - -0.023 ns at slow_1p08V_125C on one endpoint inside a port
    * - hold, every corner
-     - -0.050 ns at fast_1p32V_m40C (16 endpoints), -0.006 ns at typ (2)
+     - met
+     - met
    * - recovery and removal on the core reset
+     - recovery -0.290 ns at slow_1p08V_125C (17 endpoints)
      - met
    * - slew and capacitance at slow_1p08V_125C
-     - 269 and 208 pins over their limits
-   * - ``core_clk`` insertion and skew
-     - 3.593 ns and 0.536 ns at slow_1p08V_125C, limits 3.5 ns and 0.6 ns
+     - 58 and 94 pins over their limits
+     - 6 and 44 pins over their limits
+   * - ``core_clk`` insertion and skew at slow_1p08V_125C
+     - 3.438 ns and 0.557 ns (limits 3.5 ns and 0.6 ns)
+     - 3.377 ns and 0.411 ns
    * - clock pins slower than 150 ps at typ_1p20V_25C
-     - 2 (195 ps)
+     - 1 (184 ps)
+     - 1 (177 ps)
    * - DRC, main rules
      - no marker
+     - REV140_DRC
    * - routing layers, antenna
      - signals and ports on Metal1 to Metal5; no antenna violation
+     - REV140_ROUTING
    * - RTL comparison, equivalence, LVS
-     - RTL comparison and equivalence pass; LVS clean
+     - pass; LVS clean
+     - REV140_LVS
    * - static IR drop
      - 0.57% on VDD, 0.50% on VSS
+     - REV140_IR
    * - power on the workload at typ
-     - 71.7 mW
+     - 71.9 mW
+     - REV140_POWER
+   * - cells changed against rev135; SRAMs, pads, grid and clock tree
+     - -
+     - 1.6% of the cells (at most 4%); 18 clock buffers moved by up to
+       7.56 um and one antenna diode on a clock net, against the rule that
+       the tree stays in place
 
 These were not run or not checked:
 
 * the kit's extra DRC rules and its stricter antenna deck on the final GDS;
-* the hand-off views of the closure layout, which were built and compared
-  with flat timing only on the first routed layout;
+* the hand-off views of these layouts (``make handoff``), which were built
+  and compared with flat timing only on the first routed layout;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;

@@ -183,6 +183,11 @@ The raw reports of the kit's main deck were not searched again for markers
 between two strips on this layout, as they were on the second one (the
 strips have not moved since). The run took 49 minutes on six cores.
 
+``check_final_floorplan`` on this layout: 53.5% of cells and macros, six scan
+chains from the scan inputs, TopMetal2 spacing held: passed. ``make
+scan_shift`` on its netlist: six chains, 12,149 scan flip-flops, 2,645 shift
+cycles, passed.
+
 What is left and why
 --------------------
 
