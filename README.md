@@ -32,12 +32,12 @@ has not been run.
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | REV140_GATESIM | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met at 7.407 ns | REV140_SETUP | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.023 ns) | REV140_HOLD | same |
-| recovery and removal on the core reset | slack >= 0 | recovery -0.290 ns at slow, 17 endpoints (reset tree's `sg13g2_buf_1` fanout buffers) | REV140_RECOVERY | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.438 ns and 0.557 ns at slow (0.507 typ, 0.533 fast) | REV140_CLOCKS | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | 1 pin over, 184 ps | REV140_CLKSLEW | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 58 pins over slew, 94 over capacitance at slow (27 typ, 14 fast); fanout met | REV140_ELECTRICAL | sign-off electrical |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met at 7.407 ns | -0.023 ns at 7.143 ns, one endpoint inside a port (`pass_owns` to `sram_ren`) | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.023 ns) | met | same |
+| recovery and removal on the core reset | slack >= 0 | recovery -0.290 ns at slow, 17 endpoints (reset tree's `sg13g2_buf_1` fanout buffers) | met | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.438 ns and 0.557 ns at slow (0.507 typ, 0.533 fast) | 3.377 ns and 0.411 ns at slow (0.453 typ, 0.486 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | 1 pin over, 184 ps | 1 pin over, 177 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 58 pins over slew, 94 over capacitance at slow (27 typ, 14 fast); fanout met | 6 pins over slew, 44 over capacitance at slow (12 typ, 4 fast); fanout met | sign-off electrical |
 | global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations | ECO logs, sign-off antenna and routing |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | REV140_ROUTING | sign-off routing |
 | DRC | no marker | no marker | REV140_DRC | sign-off drc (main rules) |
@@ -49,7 +49,7 @@ has not been run.
 | square core at 53% utilization | 53% +/- 3 | 53.5% | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.565 mm2 of standard cells | REV140_SIZE | sign-off size |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.565 mm2 of standard cells | 63,761 logic cells (same netlist) | sign-off size |
 | power | reported | 71.9 mW on the workload at 135 MHz, typ | REV140_POWER | sign-off power |
 
 ## What is closed and what is open
@@ -88,7 +88,13 @@ Open, each in `signoff/pending` with its figure and cause:
   again; most misses sit on `sg13g2_buf_1` fanout buffers, which the 140 MHz
   round now raises and no longer inserts, and a third 135 MHz round with
   those steps was not run;
-* rev140: REV140_OPEN
+* rev140: setup -0.023 ns on one endpoint, 6 slew and 44 capacitance pins at slow,
+  one clock pin at 177 ps, and the clock tree's place: 18 tree buffers moved
+  by up to 7.56 um with the antenna diodes' legalization (sign-off frozen
+  and `check_eco_fixed`), and one antenna diode joined a clock net
+  (`check_eco_fixed`). The round now locks the tree's buffers; a new first
+  round with that lock and a second round on its own extraction were not
+  run;
 * `make signoff` in one piece from a clean checkout, which has not been run:
   the layouts were built stage by stage with the flow's make targets.
 
