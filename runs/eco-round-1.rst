@@ -89,3 +89,44 @@ The round's last measurement, after routing, reads the old extraction on
 every net that it did not change, although every net was routed again; it is
 not a sign-off figure (the same measurement read -0.450 ns of hold on the
 third closure layout, whose sign-off found hold met).
+
+Checks of the round
+-------------------
+
+``check_eco_cells`` (against ``build/irx_top/final.odb``, limit 4%):
+passed; the round's cells file counts 464 added (278 of them antenna
+diodes), 397 resized and 526 moved, 1,387 of about 87,000 placed cells,
+1.6%. ``check_eco_fixed``: failed with 19 differences, 18 clock tree buffers
+moved by up to 7.56 um (one row or a few sites; held dont_touch, which does
+not hold a cell's place, they moved when the antenna diodes were legalized)
+and one antenna diode on the clock net ``clktree_core_1_1_0_1_net``. The
+round now locks the tree's buffers from the start to the end (commit after
+``a175086``); that has not been run, and nothing yet keeps a diode off a
+clock net. ``check_clocks`` on this layout: insertion 3.377 ns, skew 0.411
+ns at slow (0.453 typ, 0.486 fast), passed in both modes.
+
+Sign-off
+--------
+
+``signoff run signoff/irx_top.toml -D rev=rev140 -j 11 --record``
+(``build/signoff/irx_top-rev140``), with the pending list that held rows for
+rev135 only, so that every miss of this run failed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.023 ns at slow_1p08V_125C in func, one endpoint
+       (``u_port_a0_s1/pass_owns`` to ``u_port_a0_s1/sram_ren``); hold,
+       recovery and removal met
+   * - electrical
+     - 6 pins over slew, 44 over capacitance at slow (12 at typ, 4 at fast);
+       worst ``u_sequencer/pass_wdata[302]`` at 411 fF on an
+       ``sg13g2_sdfrbpq_1``
+   * - clocks
+     - one clock pin at 177 ps at typ (``g_antenna[0].req[0]``, the leaf
+       wire that rev135 has too)
+   * - frozen
+     - clock_tree: the 18 moved buffers; the other six items passed
