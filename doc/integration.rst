@@ -394,19 +394,19 @@ layout (run ``eco-round-1``, sign-off run ``irx_top-rev140``).
      - 1 (177 ps)
    * - DRC, main rules
      - no marker
-     - REV140_DRC
+     - no marker
    * - routing layers, antenna
      - signals and ports on Metal1 to Metal5; no antenna violation
-     - REV140_ROUTING
+     - the same
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
-     - REV140_LVS
+     - pass; LVS clean
    * - static IR drop
      - 0.57% on VDD, 0.50% on VSS
-     - REV140_IR
+     - 0.59% on VDD, 0.52% on VSS
    * - power on the workload at typ
      - 71.9 mW
-     - REV140_POWER
+     - 74.1 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
      - 1.6% of the cells (at most 4%); 18 clock buffers moved by up to

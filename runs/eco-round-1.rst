@@ -130,3 +130,29 @@ rev135 only, so that every miss of this run failed it:
        wire that rev135 has too)
    * - frozen
      - clock_tree: the 18 moved buffers; the other six items passed
+   * - every other check
+     - passed: lock, design, bench, coverage, mutants, gatesim (24 of 24),
+       size, equiv, rtl, structure, crossings, placement, macros, grid,
+       routing (0 violations, nothing above Metal5), antenna, power (74.1 mW
+       on the workload at 7.143 ns, typ), ir (0.59% on VDD, 0.52% on VSS),
+       drc (591 rules and density), lvs (310,093 instances, 85,040 nets,
+       clean), corners, parasitics, sdc, constrained, exceptions, goals
+       (period 7.143 ns, 0 cells removed, 1.46% of cells changed in the
+       frozen check's count, 14,392 pass cycles at the bench's 7.407 ns, die
+       10,086,976 um2)
+
+Verdict: **SIGNOFF FAIL** (26 passed; failed frozen, slack, clocks,
+electrical; not applicable rebuilt, levels, faults, record, whose 15 figures
+went into ``runs/signoff.csv``). The four failed checks now have rows in
+``signoff/pending``, written after the run, so the next run of this layout
+would end OPEN. The run took 56 minutes on eleven cores.
+
+Equivalence: the sign-off's equiv check passed on this round's netlist.
+
+Next round
+----------
+
+A second round on this layout's own extraction would raise the 44 drivers
+over their capacitance limit and repair the one setup endpoint; the clock
+buffers that moved can only be put back by running round 1 again with the
+lock. Neither was run.

@@ -19,9 +19,12 @@ the flow up to the first ECO round as in the second closure layout
 (`runs/closure-rev135-2.rst`), then the second ECO round with the flow of
 commit `2a00f24`, signed off in one whole run (`build/signoff/irx_top-rev135`,
 configuration of commit `a175086`, `--record`, which wrote
-`runs/signoff.csv`). The rev140 figures come from its first ECO round on
+`runs/signoff.csv`: SIGNOFF OPEN, 26 checks passed, open slack, clocks and
+electrical). The rev140 figures come from its first ECO round on
 that layout (`runs/eco-round-1.rst`, flow of commit `a175086`) and its
-sign-off run (`-D rev=rev140`). Neither revision is signed off, and release
+sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`:
+SIGNOFF FAIL, 26 checks passed, failed frozen, slack, clocks and electrical,
+whose rows went into `signoff/pending` after the run). Neither revision is signed off, and release
 1.0 is **not signed off**: every miss below stays open in `signoff/pending`,
 with its figure and cause. `make signoff` in one piece from a clean checkout
 has not been run.
@@ -29,7 +32,7 @@ has not been run.
 | Target | Required | rev135, third closure layout | rev140, ECO round 1 | Run |
 | --- | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload` (the second with `+period_ns=7.143`) |
-| testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | REV140_GATESIM | sign-off bench, gatesim |
+| testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
 | setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met at 7.407 ns | -0.023 ns at 7.143 ns, one endpoint inside a port (`pass_owns` to `sram_ren`) | sign-off slack |
@@ -39,10 +42,10 @@ has not been run.
 | clock edges at the pins | sign-off's 150 ps at typ | 1 pin over, 184 ps | 1 pin over, 177 ps | sign-off clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 58 pins over slew, 94 over capacitance at slow (27 typ, 14 fast); fanout met | 6 pins over slew, 44 over capacitance at slow (12 typ, 4 fast); fanout met | sign-off electrical |
 | global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations | ECO logs, sign-off antenna and routing |
-| signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | REV140_ROUTING | sign-off routing |
-| DRC | no marker | no marker | REV140_DRC | sign-off drc (main rules) |
-| LVS | clean | clean (23 of 23) | REV140_LVS | sign-off lvs |
-| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | REV140_IR | sign-off ir |
+| signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
+| DRC | no marker | no marker | no marker | sign-off drc (main rules) |
+| LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
+| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
 | cells changed by the 140 MHz rounds | at most 4% | - | 1,387 of about 87,000 (464 added, 397 resized, 526 moved): passes | `check_eco_cells` |
 | SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | fails: 18 clock buffers moved by up to 7.56 um, one antenna diode on a clock net | `check_eco_fixed` |
@@ -50,7 +53,7 @@ has not been run.
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
 | size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.565 mm2 of standard cells | 63,761 logic cells (same netlist) | sign-off size |
-| power | reported | 71.9 mW on the workload at 135 MHz, typ | REV140_POWER | sign-off power |
+| power | reported | 71.9 mW on the workload at 135 MHz, typ | 74.1 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
