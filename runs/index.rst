@@ -128,3 +128,13 @@ worst over the corners.
      - main rules: no marker
      - 1.565
      - closure-rev135-3
+   * - ``5fa68a1``, rev140 (flow ``a175086``)
+     - ECO round 1 at 7.143 ns on the third closure layout, whole sign-off
+       with ``-D rev=rev140``
+     - -0.023
+     - -0.023
+     - +0.046
+     - 0
+     - main rules: no marker
+     - 1.572
+     - eco-round-1
