@@ -133,7 +133,7 @@ Sign-off
 --------
 
 ``build/signoff/r3_timing`` (``--only parasitics,slack,clocks,electrical``,
-configuration of commit ``a175086``) read the layout first:
+configuration of commit ``2a00f24``) read the layout first:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ configuration of commit ``a175086``) read the layout first:
 
 Then one whole run, ``signoff run signoff/irx_top.toml -j 6 --record``
 (``build/signoff/irx_top-rev135``, configuration and pending list of commit
-``a175086`` with the rows above), which rewrote ``runs/signoff.csv``:
+``b4d9df0`` with the rows above), which rewrote ``runs/signoff.csv``:
 **SIGNOFF OPEN**, 26 checks passed, open slack, clocks and electrical (the
 figures above, the same in this run), not applicable frozen, rebuilt,
 levels, faults and record (14 figures written, not compared). Passed: lock,

@@ -100,8 +100,8 @@ diodes), 397 resized and 526 moved, 1,387 of about 87,000 placed cells,
 moved by up to 7.56 um (one row or a few sites; held dont_touch, which does
 not hold a cell's place, they moved when the antenna diodes were legalized)
 and one antenna diode on the clock net ``clktree_core_1_1_0_1_net``. The
-round now locks the tree's buffers from the start to the end (commit after
-``a175086``); that has not been run, and nothing yet keeps a diode off a
+round now locks the tree's buffers from the start to the end (commit
+``2591407``); that has not been run, and nothing yet keeps a diode off a
 clock net. ``check_clocks`` on this layout: insertion 3.377 ns, skew 0.411
 ns at slow (0.453 typ, 0.486 fast), passed in both modes.
 
@@ -109,7 +109,8 @@ Sign-off
 --------
 
 ``signoff run signoff/irx_top.toml -D rev=rev140 -j 11 --record``
-(``build/signoff/irx_top-rev140``), with the pending list that held rows for
+(``build/signoff/irx_top-rev140``, configuration of commit ``d32311a``),
+with the pending list that held rows for
 rev135 only, so that every miss of this run failed it:
 
 .. list-table::

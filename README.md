@@ -18,7 +18,7 @@ revision (`runs/closure-rev135-3.rst`): the RTL of commit `5fa68a1` through
 the flow up to the first ECO round as in the second closure layout
 (`runs/closure-rev135-2.rst`), then the second ECO round with the flow of
 commit `2a00f24`, signed off in one whole run (`build/signoff/irx_top-rev135`,
-configuration of commit `a175086`, `--record`, which wrote
+configuration of commit `b4d9df0`, `--record`, which wrote
 `runs/signoff.csv`: SIGNOFF OPEN, 26 checks passed, open slack, clocks and
 electrical). The rev140 figures come from its first ECO round on
 that layout (`runs/eco-round-1.rst`, flow of commit `a175086`) and its
