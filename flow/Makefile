@@ -178,12 +178,14 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 	cp $(IRX_RESULTS)/6_final.odb $@
 
 # Repair the routed layout on its extracted parasitics, and balance its clock
-# tree on them: the timing ECO stage at the 135 MHz period, in two rounds.
-# The first routes every net again; the second repairs on the first's own
-# extraction, takes two repeaters out of the core_clk trunk, raises the tree
+# tree on them: the timing ECO stage at the 135 MHz period, in three rounds,
+# each on the extraction of the one before and each routing every net again.
+# The second takes two repeaters out of the core_clk trunk, raises the tree
 # buffers on the latest sinks' paths and the drivers still over their
-# capacitance limit, and routes in detail along the unchanged nets' global
-# routes (ECO_KEEP_GUIDES).
+# capacitance limit, and buffers the weak gates. The third raises the slow
+# sg13g2_buf_1 and sg13g2_buf_2 (the core reset's tree), raises drivers over
+# 240 fF so that the new routes keep under 300 fF, and moves a clock sink far
+# from its leaf buffer to a nearer leaf.
 final: $(IRX_BUILD)/final.odb
 $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl eco_repair.tcl extract.tcl balance_clock.tcl)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
@@ -207,9 +209,20 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	  ECO_IN=$(IRX_BUILD)/eco/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco_parasitics ECO_OUT=$(IRX_BUILD)/eco2 \
 	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
 	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes2.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75
-	cp $(IRX_BUILD)/eco2/final.v $(IRX_BUILD)/final.v
-	cp $(IRX_BUILD)/eco2/flow.gds $(IRX_BUILD)/flow.gds
-	cp $(IRX_BUILD)/eco2/final.odb $@
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
+	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco2/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco2_parasitics
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
+	  IRX_BALANCE_ODB=$(IRX_BUILD)/eco2/final.odb IRX_BALANCE_SPEF=$(IRX_BUILD)/eco2_parasitics/slow_1p08V_125C.spef \
+	  IRX_BALANCE_OUT=$(IRX_BUILD)/clock_changes3.tcl IRX_BALANCE_MOVE_SLEW=0.22 IRX_BALANCE_SINKS_ONLY=1
+	rm -rf $(IRX_BUILD)/eco3
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
+	  ECO_IN=$(IRX_BUILD)/eco2/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco2_parasitics ECO_OUT=$(IRX_BUILD)/eco3 \
+	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
+	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes3.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75 \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_UPSIZE_CAP_LIMIT=0.24 ECO_BUFFER_SLEW=0.75 ECO_DONT_USE=sg13g2_buf_1
+	cp $(IRX_BUILD)/eco3/final.v $(IRX_BUILD)/final.v
+	cp $(IRX_BUILD)/eco3/flow.gds $(IRX_BUILD)/flow.gds
+	cp $(IRX_BUILD)/eco3/final.odb $@
 
 # Add the kit's seal ring, then the chip's own fill of Activ, GatPoly and Metal1
 # to TopMetal2 in the top cell. The kit's filler.py is not used: its Activ and
@@ -458,6 +471,7 @@ ECO_CAP_MARGIN ?= 0
 ECO_UPSIZE_OVER_CAP ?= 1
 ECO_WEAK_SLEW ?= 0
 ECO_BUFFER_SLEW ?= 0
+ECO_UPSIZE_CAP_LIMIT ?= 0
 ECO_DONT_USE ?=
 IRX_ECO_OUT := $(abspath $(ECO_OUT))
 IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
@@ -478,7 +492,8 @@ eco:
 	  ECO_CLOCK_SCRIPT=$(ECO_CLOCK_SCRIPT) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)"
+	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)" \
+	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does
@@ -546,11 +561,15 @@ IRX_BALANCE_SPEF ?= $(IRX_BUILD)/parasitics/slow_1p08V_125C.spef
 IRX_BALANCE_OUT ?= $(IRX_BUILD)/clock_sizes.tcl
 IRX_BALANCE_TRUNK_DROP ?=
 IRX_BALANCE_LATEST_PATH ?= 0
+IRX_BALANCE_MOVE_SLEW ?= 0
+IRX_BALANCE_SINKS_ONLY ?= 0
+IRX_BALANCE_MOVE_WINDOW ?= 0.25
 .PHONY: balance
 balance:
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/balance_clock.tcl RUN_LOG_NAME_STEM=balance_clock \
 	  IRX_BALANCE_ODB=$(abspath $(IRX_BALANCE_ODB)) IRX_BALANCE_SPEF=$(abspath $(IRX_BALANCE_SPEF)) \
 	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) IRX_BALANCE_TRUNK_DROP="$(IRX_BALANCE_TRUNK_DROP)" IRX_BALANCE_LATEST_PATH=$(IRX_BALANCE_LATEST_PATH) \
+	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) \
 	  SIGNOFF_MODE=func CORE_PERIOD=7.407
 
 # Extract a routed layout's parasitics for the ECO round, at the slow, typical

@@ -13,6 +13,11 @@
 #   IRX_BALANCE_MAX_SLEW  largest clock-pin slew that a downsized buffer may
 #                         leave at the slow corner, ns (0.22; the typical
 #                         corner's limit of 0.15 ns is about two thirds of it)
+#   IRX_BALANCE_MOVE_SLEW  clock-pin slew at the slow corner, ns, above which
+#                         a sink moves to a nearer leaf buffer of the same
+#                         ungated tree (0: no move)
+#   IRX_BALANCE_SINKS_ONLY  1: only such moves, no resizing and no delay
+#                         buffers
 
 set started [clock seconds]
 proc step {text} {
@@ -51,7 +56,7 @@ step "read $::env(IRX_BALANCE_ODB) with its slow-corner parasitics, mode $::env(
 # through the clock gates, and the buffers in order from the root down.
 # Antenna diodes on the tree's nets are no sinks.
 set top_down {}
-proc walk {net depth} {
+proc walk {net depth {gated 0}} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
@@ -61,11 +66,12 @@ proc walk {net depth} {
     set master [[$inst getMaster] getName]
     if {[string match clktree_* [$inst getName]]} {
       lappend ::top_down [list $depth $inst]
-      set below [walk [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      set ::gated([$inst getName]) $gated
+      set below [walk [[$inst findITerm X] getNet] [expr {$depth + 1}] $gated]
       set ::subtree([$inst getName]) $below
       lappend pins {*}$below
     } elseif {$master eq "sg13g2_slgcp_1"} {
-      lappend pins {*}[walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+      lappend pins {*}[walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] 1]
     } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
@@ -140,26 +146,6 @@ set start_earliest $earliest
 set start_latest $latest
 step [format "sinks clocked at %.3f to %.3f ns, spread %.3f" $earliest $latest [expr {$latest - $earliest}]]
 
-# Raise every buffer whose sinks all arrive among the latest to
-# sg13g2_buf_16, from the leaves up
-set threshold [expr {$latest - $window / 2}]
-set raised 0
-foreach inst [lreverse $buffers] {
-  lassign [span $inst] low high
-  set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-  if {$size >= 0 && $size < [llength $sizes] - 1 && $low > $threshold} {
-    resize $inst sg13g2_buf_16
-    incr raised
-  }
-}
-arrivals
-step [format "%d late buffers raised, %.3f to %.3f ns" $raised $earliest $latest]
-
-# Raise the buffers on the path to the latest sink, which sets the insertion
-# delay, and repeat for the next latest while that lowers it. On the second
-# closure layout the latest sinks (the far corner's port registers) hung
-# below an sg13g2_buf_8 whose other sinks were early, so that the step above
-# left it alone, and insertion stayed at 3.593 ns against 3.5.
 proc driver_buffer {pin} {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
   set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
@@ -168,74 +154,213 @@ proc driver_buffer {pin} {
   }
   return $inst
 }
-set path_raised 0
-set path_rounds 0
-if {[info exists ::env(IRX_BALANCE_LATEST_PATH)] && $::env(IRX_BALANCE_LATEST_PATH) == 1} {
-  set path_rounds 20
-}
-for {set round 1} {$round <= $path_rounds} {incr round} {
-  set last_pin [lindex [lsort -real -index 1 [lmap pin $all {list $pin $arrival($pin)}]] end 0]
-  set before $latest
-  set count 0
-  set inst [driver_buffer $last_pin]
-  while {$inst ne ""} {
-    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$size >= 0 && $size < [llength $sizes] - 1} {
-      resize $inst sg13g2_buf_16
-      incr count
-    }
-    set inst [driver_buffer [$inst getName]/A]
-  }
-  if {$count == 0} {
-    break
-  }
-  arrivals
-  incr path_raised $count
-  if {$latest >= $before - 0.001} {
-    break
-  }
-}
-step [format "%d buffers raised on the latest paths, %.3f to %.3f ns" $path_raised $earliest $latest]
 
-# Delay the early branches toward the latest. Downsizing alone moved the
-# earliest sink by no more than 30 ps on the closure layout, since most leaf
-# buffers already drive little. Each pass puts one sg13g2_buf_4 in front of
-# every highest buffer whose sinks all arrive more than one buffer's delay
-# before the floor (the latest less the window), at that buffer's place, so
-# that the new net is short. The branches below it wait for the next pass.
-set inserted {}
-for {set pass 1} {$pass <= 30} {incr pass} {
-  if {$latest - $earliest <= $window} {
-    break
-  }
-  set floor [expr {$latest - $window}]
-  set covered [dict create]
-  set count 0
+# Move each clock sink whose slew at the slow corner passes
+# IRX_BALANCE_MOVE_SLEW to the nearest leaf buffer of the ungated tree whose
+# output is clocked within IRX_BALANCE_MOVE_WINDOW (0.25 ns) of its own
+# leaf's, and which drives no more than 12 pins, if that is less than half as
+# far. On the third closure layout u_core/u_integrator/g_antenna[0].req[0]
+# hung 358 um from clktree_core_0_0_0_3_2_6, whose seven other sinks lie
+# beside it, and its clock pin took 184 ps at the typical corner against
+# 150 ps, 0.10 ns of it on the wire. The nearest leaves, 157 um from it,
+# clock 0.2 ns earlier, which the sink's own wire delay of 0.1 ns partly
+# makes up; the earliest sink is 0.3 ns before it.
+set moves {}
+set move_slew 0
+if {[info exists ::env(IRX_BALANCE_MOVE_SLEW)]} {
+  set move_slew $::env(IRX_BALANCE_MOVE_SLEW)
+}
+set move_window 0.25
+if {[info exists ::env(IRX_BALANCE_MOVE_WINDOW)]} {
+  set move_window $::env(IRX_BALANCE_MOVE_WINDOW)
+}
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$move_slew > 0} {
+  set leaves {}
+  set all_leaves {}
   foreach inst $buffers {
     set name [$inst getName]
-    if {[dict exists $covered [lindex $subtree($name) 0]]} {
+    if {$gated($name) || [string match clktree_core_trunk_* $name]} {
       continue
     }
-    lassign [span $inst] low high
-    if {$high < $floor - $delay_step} {
-      set location [$inst getLocation]
-      set buffer_name clktree_delay_[llength $inserted]
-      set x [ord::dbu_to_microns [lindex $location 0]]
-      set y [ord::dbu_to_microns [lindex $location 1]]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A] -location [list $x $y] \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net
-      lappend inserted [list $name $x $y $buffer_name]
-      foreach pin $subtree($name) {
-        dict set covered $pin 1
+    set direct 0
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
       }
-      incr count
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr direct
+      }
+    }
+    if {$direct > 0} {
+      lappend all_leaves $inst
+      set leaf_loads($name) $loads
+      if {$loads <= 12} {
+        lappend leaves $inst
+      }
     }
   }
-  if {$count == 0} {
-    break
+  foreach pin $all {
+    set slew [pin_slew $pin_object($pin)]
+    if {$slew <= $move_slew} {
+      continue
+    }
+    set leaf [driver_buffer $pin]
+    if {$leaf eq "" || $gated([$leaf getName])} {
+      step [format "sink %s at %.3f ns of slew has no ungated leaf buffer, left" $pin $slew]
+      continue
+    }
+    set sink [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    lassign [inst_centre $sink] sx sy
+    lassign [inst_centre $leaf] lx ly
+    set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+    set leaf_arrival [get_property [get_pins [$leaf getName]/X] arrival_max_rise]
+    set best ""
+    set best_distance [expr {$distance / 2}]
+    foreach other $leaves {
+      if {$other eq $leaf} {
+        continue
+      }
+      set other_arrival [get_property [get_pins [$other getName]/X] arrival_max_rise]
+      if {abs($other_arrival - $leaf_arrival) > $move_window} {
+        continue
+      }
+      lassign [inst_centre $other] ox oy
+      set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+      if {$d < $best_distance} {
+        set best $other
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      # Name the nearest leaf buffers of the ungated tree, whatever their times
+      set near {}
+      foreach other $all_leaves {
+        lassign [inst_centre $other] ox oy
+        lappend near [list [$other getName] [expr {abs($sx - $ox) + abs($sy - $oy)}]]
+      }
+      set text ""
+      foreach entry [lrange [lsort -integer -index 1 $near] 0 2] {
+        lassign $entry name d
+        append text [format " %s (%.0f um, output at %.3f ns, %d loads)" $name [ord::dbu_to_microns $d] \
+          [get_property [get_pins $name/X] arrival_max_rise] $leaf_loads($name)]
+      }
+      step [format "sink %s at %.3f ns of slew, %.0f um from %s (output at %.3f ns): no nearer leaf buffer, left; nearest:%s" \
+        $pin $slew [ord::dbu_to_microns $distance] [$leaf getName] $leaf_arrival $text]
+      continue
+    }
+    lappend moves [list $pin [$best getName] [$leaf getName]]
+    step [format "sink %s at %.3f ns of slew moves from %s (%.0f um, output at %.3f ns) to %s (%.0f um, output at %.3f ns)" \
+      $pin $slew [$leaf getName] [ord::dbu_to_microns $distance] $leaf_arrival [$best getName] \
+      [ord::dbu_to_microns $best_distance] [get_property [get_pins [$best getName]/X] arrival_max_rise]]
+  }
+}
+
+set sinks_only 0
+if {[info exists ::env(IRX_BALANCE_SINKS_ONLY)]} {
+  set sinks_only $::env(IRX_BALANCE_SINKS_ONLY)
+}
+set inserted {}
+if {$sinks_only != 1} {
+  # Raise every buffer whose sinks all arrive among the latest to
+  # sg13g2_buf_16, from the leaves up
+  set threshold [expr {$latest - $window / 2}]
+  set raised 0
+  foreach inst [lreverse $buffers] {
+    lassign [span $inst] low high
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $sizes] - 1 && $low > $threshold} {
+      resize $inst sg13g2_buf_16
+      incr raised
+    }
   }
   arrivals
-  step [format "pass %d: %d delay buffers inserted, %.3f to %.3f ns" $pass $count $earliest $latest]
+  step [format "%d late buffers raised, %.3f to %.3f ns" $raised $earliest $latest]
+
+  # Raise the buffers on the path to the latest sink, which sets the insertion
+  # delay, and repeat for the next latest while that lowers it. On the second
+  # closure layout the latest sinks (the far corner's port registers) hung
+  # below an sg13g2_buf_8 whose other sinks were early, so that the step above
+  # left it alone, and insertion stayed at 3.593 ns against 3.5.
+  set path_raised 0
+  set path_rounds 0
+  if {[info exists ::env(IRX_BALANCE_LATEST_PATH)] && $::env(IRX_BALANCE_LATEST_PATH) == 1} {
+    set path_rounds 20
+  }
+  for {set round 1} {$round <= $path_rounds} {incr round} {
+    set last_pin [lindex [lsort -real -index 1 [lmap pin $all {list $pin $arrival($pin)}]] end 0]
+    set before $latest
+    set count 0
+    set inst [driver_buffer $last_pin]
+    while {$inst ne ""} {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        resize $inst sg13g2_buf_16
+        incr count
+      }
+      set inst [driver_buffer [$inst getName]/A]
+    }
+    if {$count == 0} {
+      break
+    }
+    arrivals
+    incr path_raised $count
+    if {$latest >= $before - 0.001} {
+      break
+    }
+  }
+  step [format "%d buffers raised on the latest paths, %.3f to %.3f ns" $path_raised $earliest $latest]
+
+  # Delay the early branches toward the latest. Downsizing alone moved the
+  # earliest sink by no more than 30 ps on the closure layout, since most leaf
+  # buffers already drive little. Each pass puts one sg13g2_buf_4 in front of
+  # every highest buffer whose sinks all arrive more than one buffer's delay
+  # before the floor (the latest less the window), at that buffer's place, so
+  # that the new net is short. The branches below it wait for the next pass.
+  set inserted {}
+  for {set pass 1} {$pass <= 30} {incr pass} {
+    if {$latest - $earliest <= $window} {
+      break
+    }
+    set floor [expr {$latest - $window}]
+    set covered [dict create]
+    set count 0
+    foreach inst $buffers {
+      set name [$inst getName]
+      if {[dict exists $covered [lindex $subtree($name) 0]]} {
+        continue
+      }
+      lassign [span $inst] low high
+      if {$high < $floor - $delay_step} {
+        set location [$inst getLocation]
+        set buffer_name clktree_delay_[llength $inserted]
+        set x [ord::dbu_to_microns [lindex $location 0]]
+        set y [ord::dbu_to_microns [lindex $location 1]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A] -location [list $x $y] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        lappend inserted [list $name $x $y $buffer_name]
+        foreach pin $subtree($name) {
+          dict set covered $pin 1
+        }
+        incr count
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+    arrivals
+    step [format "pass %d: %d delay buffers inserted, %.3f to %.3f ns" $pass $count $earliest $latest]
+  }
+
 }
 
 # Name the earliest sinks and the spread of their leaf buffers
@@ -279,10 +404,14 @@ if {[info exists ::env(IRX_BALANCE_TRUNK_DROP)] && [string trim $::env(IRX_BALAN
   }
   puts $channel "remove_buffers $::env(IRX_BALANCE_TRUNK_DROP) ;# trunk repeaters"
 }
+foreach entry $moves {
+  lassign $entry pin leaf old
+  puts $channel "move_sink $pin $leaf ;# was under $old"
+}
 foreach entry $inserted {
   lassign $entry name x y buffer_name
   puts $channel "insert_buffer -buffer_cell sg13g2_buf_4 -load_pins \[get_pins \{$name/A\}\] -location \{$x $y\} -buffer_name $buffer_name -net_name ${buffer_name}_net"
 }
 close $channel
-step [format "%d buffers resized and %d inserted, spread %.3f ns before and %.3f ns after, written to %s" \
-  $count [llength $inserted] [expr {$start_latest - $start_earliest}] [expr {$latest - $earliest}] $::env(IRX_BALANCE_OUT)]
+step [format "%d sinks moved, %d buffers resized and %d inserted, spread %.3f ns before and %.3f ns after, written to %s" \
+  [llength $moves] $count [llength $inserted] [expr {$start_latest - $start_earliest}] [expr {$latest - $earliest}] $::env(IRX_BALANCE_OUT)]

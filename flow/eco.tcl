@@ -214,6 +214,31 @@ if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
     if {[regexp {^(replace_cell|insert_buffer) } $line]} {
       eval $line
       incr clock_changes
+    } elseif {[regexp {^move_sink (\S+) (\S+)} $line -> pin leaf]} {
+      # A clock sink far from its leaf buffer joins a nearer leaf's net
+      set sink [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+      set leaf_inst [$block findInst $leaf]
+      if {$sink eq "NULL" || $leaf_inst eq "NULL" || ![string match clktree_* $leaf]} {
+        puts "eco: ERROR the clock script moves $pin to $leaf, which are not both here"
+        exit 1
+      }
+      set iterm [$sink findITerm [lindex [split $pin /] end]]
+      set net [[$leaf_inst findITerm X] getNet]
+      set driven 0
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal] && [string match clktree_* [[$other getInst] getName]]} {
+            set driven 1
+          }
+        }
+      }
+      if {!$driven || $net eq "NULL"} {
+        puts "eco: ERROR the clock script moves $pin, which is no clock pin here"
+        exit 1
+      }
+      $iterm disconnect
+      $iterm connect $net
+      incr clock_changes
     } elseif {[regexp {^remove_buffers (.+)$} $line -> names]} {
       # Repeaters taken out of a trunk. remove_buffers with no name that
       # matches strips every buffer, so each must be a trunk repeater here.
@@ -329,8 +354,12 @@ if {$::env(ECO_REPAIR_DESIGN) == 1} {
     step "put a buffer beside $isolated gates of no stronger size whose output slew passed $::env(ECO_WEAK_SLEW) ns"
   }
   if {![info exists ::env(ECO_UPSIZE_OVER_CAP)] || $::env(ECO_UPSIZE_OVER_CAP) == 1} {
-    set upsized [upsize_over_capacitance]
-    step "raised $upsized drivers over their capacitance limit on the extracted parasitics"
+    set cap_limit 0
+    if {[info exists ::env(ECO_UPSIZE_CAP_LIMIT)]} {
+      set cap_limit $::env(ECO_UPSIZE_CAP_LIMIT)
+    }
+    set upsized [upsize_over_capacitance $cap_limit]
+    step "raised $upsized drivers over their capacitance limit (design limit $cap_limit pF, 0 for the library's) on the extracted parasitics"
   }
   if {[info exists ::env(ECO_BUFFER_SLEW)] && $::env(ECO_BUFFER_SLEW) > 0} {
     set raised [upsize_slow_buffers $::env(ECO_BUFFER_SLEW)]

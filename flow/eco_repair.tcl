@@ -9,10 +9,21 @@
 # long as their half perimeter (the routed wire of pass_wdata[287]: 2,485 um
 # for 548 um): it saw 0.12 pF where the extraction had 0.54 pF, and left 156
 # register outputs over their limit. An sg13g2_sdfrbpq_2 takes 0.6 pF.
-proc upsize_over_capacitance {} {
+# A limit (pF) below the library's leaves a margin for the new routes, since
+# the round routes every net again: on the third closure layout 94 pins were
+# over 300 fF after the second round had raised every driver over it on the
+# first round's extraction.
+proc upsize_over_capacitance {{limit 0}} {
   set total 0
   for {set pass 1} {$pass <= 3} {incr pass} {
+    if {$limit > 0} {
+      set_max_capacitance $limit [current_design]
+    }
     report_check_types -scenes slow -max_capacitance -violators > $::out/upsize_capacitance.rpt
+    if {$limit > 0} {
+      # A design limit above the Liberty's leaves the Liberty's in force again
+      set_max_capacitance 1000 [current_design]
+    }
     set count 0
     foreach {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [file_text $::out/upsize_capacitance.rpt]] {
       set pin_object [get_pins -quiet $pin]
