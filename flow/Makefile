@@ -564,12 +564,13 @@ IRX_BALANCE_LATEST_PATH ?= 0
 IRX_BALANCE_MOVE_SLEW ?= 0
 IRX_BALANCE_SINKS_ONLY ?= 0
 IRX_BALANCE_MOVE_WINDOW ?= 0.25
+IRX_BALANCE_SWAP ?= 0
 .PHONY: balance
 balance:
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/balance_clock.tcl RUN_LOG_NAME_STEM=balance_clock \
 	  IRX_BALANCE_ODB=$(abspath $(IRX_BALANCE_ODB)) IRX_BALANCE_SPEF=$(abspath $(IRX_BALANCE_SPEF)) \
 	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) IRX_BALANCE_TRUNK_DROP="$(IRX_BALANCE_TRUNK_DROP)" IRX_BALANCE_LATEST_PATH=$(IRX_BALANCE_LATEST_PATH) \
-	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) \
+	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) IRX_BALANCE_SWAP=$(IRX_BALANCE_SWAP) \
 	  SIGNOFF_MODE=func CORE_PERIOD=7.407
 
 # Extract a routed layout's parasitics for the ECO round, at the slow, typical

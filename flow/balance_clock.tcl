@@ -170,6 +170,14 @@ set move_slew 0
 if {[info exists ::env(IRX_BALANCE_MOVE_SLEW)]} {
   set move_slew $::env(IRX_BALANCE_MOVE_SLEW)
 }
+set swap 0
+if {[info exists ::env(IRX_BALANCE_SWAP)]} {
+  set swap $::env(IRX_BALANCE_SWAP)
+}
+set max_fanout 8
+if {[info exists ::env(IRX_BALANCE_MAX_FANOUT)]} {
+  set max_fanout $::env(IRX_BALANCE_MAX_FANOUT)
+}
 set move_window 0.25
 if {[info exists ::env(IRX_BALANCE_MOVE_WINDOW)]} {
   set move_window $::env(IRX_BALANCE_MOVE_WINDOW)
@@ -262,6 +270,36 @@ if {$move_slew > 0} {
     step [format "sink %s at %.3f ns of slew moves from %s (%.0f um, output at %.3f ns) to %s (%.0f um, output at %.3f ns)" \
       $pin $slew [$leaf getName] [ord::dbu_to_microns $distance] $leaf_arrival [$best getName] \
       [ord::dbu_to_microns $best_distance] [get_property [get_pins [$best getName]/X] arrival_max_rise]]
+    # With IRX_BALANCE_SWAP=1, a leaf that the move would raise over the
+    # fanout limit (IRX_BALANCE_MAX_FANOUT, 8) gives the sink nearest to the
+    # first leaf back to it. On the fourth closure layout the move without
+    # it left clktree_core_0_0_0_3_2_4 with 9 loads against 8; every ungated
+    # leaf near the sink had 8, and the gated ones clock other registers.
+    incr leaf_loads([$best getName])
+    incr leaf_loads([$leaf getName]) -1
+    if {$swap == 1 && $leaf_loads([$best getName]) > $max_fanout} {
+      set give ""
+      set give_distance 1e18
+      foreach iterm [[[$best findITerm X] getNet] getITerms] {
+        set other_sink [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![[$other_sink getMaster] isSequential]} {
+          continue
+        }
+        lassign [inst_centre $other_sink] ox oy
+        set d [expr {abs($ox - $lx) + abs($oy - $ly)}]
+        if {$d < $give_distance} {
+          set give "[$other_sink getName]/[[$iterm getMTerm] getName]"
+          set give_distance $d
+        }
+      }
+      if {$give ne ""} {
+        lappend moves [list $give [$leaf getName] [$best getName]]
+        incr leaf_loads([$best getName]) -1
+        incr leaf_loads([$leaf getName])
+        step [format "sink %s moves from %s to %s (%.0f um), which keeps %s within %d loads" $give [$best getName] \
+          [$leaf getName] [ord::dbu_to_microns $give_distance] [$best getName] $max_fanout]
+      }
+    }
   }
 }
 
