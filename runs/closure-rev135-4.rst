@@ -178,6 +178,16 @@ touches (the incremental route of ``flow/eco.tcl``, which met DRT-1231 and
 stuck antenna rounds on earlier layouts), or a lower bar with the cost of
 more raised drivers.
 
+A trial of the first way on this layout (``make -f flow/Makefile eco`` into
+a scratch folder, flow of commit ``a51ecef``, the same settings as the third
+round but ``ECO_FULL_ROUTE=0``, this layout's sign-off parasitics, and a
+hand-written clock script that moved ``pass_req[3]`` back to
+``clktree_core_0_0_0_3_2_6``): 516 cells changed and 9,281 nets touched,
+then the detailed router stopped five times on a pin without access points
+(DRT-1231: ``clktree_core_1_1_0_0_5_5/X``, a port register's ``SCD``,
+``wire4811/X``, two more), each time after the round had freed that cell's
+nets, and the round gave up after 33 minutes. Its layout was not used.
+
 Fanout: the move should have taken only a leaf with fewer than 8 loads, and
 none lies near. ``IRX_BALANCE_SWAP=1`` (commit ``a51ecef``, off in the flow)
 lets the receiving leaf give back the sink nearest to the first leaf; on the
