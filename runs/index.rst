@@ -138,3 +138,23 @@ worst over the corners.
      - main rules: no marker
      - 1.572
      - eco-round-1
+   * - ``5fa68a1`` (flow ``bcc204d``)
+     - fourth closure layout: third ECO round on the second's extraction,
+       whole sign-off
+     - +0.372
+     - 0
+     - +0.033
+     - 0
+     - main rules: no marker
+     - 1.586
+     - closure-rev135-4
+   * - ``5fa68a1``, rev140 (flow ``157b11a``)
+     - ECO round 2 at 7.143 ns on the fourth closure layout, whole sign-off
+       with ``-D rev=rev140``
+     - +0.147
+     - 0
+     - +0.040
+     - 0
+     - main rules: no marker
+     - 1.595
+     - eco-round-2
