@@ -363,10 +363,10 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-Neither revision is signed off. The rev135 figures come from its third
-closure layout (run ``closure-rev135-3``, whole sign-off run
-``irx_top-rev135``), the rev140 figures from its first ECO round on that
-layout (run ``eco-round-1``, sign-off run ``irx_top-rev140``).
+Neither revision is signed off. The rev135 figures come from its fourth
+closure layout (run ``closure-rev135-4``, whole sign-off run
+``irx_top-rev135``), the rev140 figures from its second ECO round, on that
+layout (run ``eco-round-2``, sign-off run ``irx_top-rev140``).
 
 .. list-table::
    :header-rows: 1
@@ -375,29 +375,36 @@ layout (run ``eco-round-1``, sign-off run ``irx_top-rev140``).
      - rev135, at 7.407 ns
      - rev140, at 7.143 ns
    * - setup, every corner and mode
-     - met
-     - -0.023 ns at slow_1p08V_125C on one endpoint inside a port
+     - met (+0.372 ns at slow_1p08V_125C)
+     - met (+0.147 ns at slow_1p08V_125C)
    * - hold, every corner
-     - met
-     - met
+     - met (+0.033 ns at fast_1p32V_m40C)
+     - met (+0.040 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
-     - recovery -0.290 ns at slow_1p08V_125C (17 endpoints)
+     - met
      - met
    * - slew and capacitance at slow_1p08V_125C
-     - 58 and 94 pins over their limits
-     - 6 and 44 pins over their limits
+     - slew met; 22 pins over capacitance (worst 383 fF against 300 fF)
+     - 3 and 4 pins over their limits
+   * - fanout
+     - one clock leaf buffer at 9 loads against 8
+     - the same leaf (the tree is rev135's)
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
-     - 3.438 ns and 0.557 ns (limits 3.5 ns and 0.6 ns)
-     - 3.377 ns and 0.411 ns
+     - 3.438 ns and 0.532 ns (limits 3.5 ns and 0.6 ns)
+     - 3.570 ns (over) and 0.515 ns
    * - clock pins slower than 150 ps at typ_1p20V_25C
-     - 1 (184 ps)
-     - 1 (177 ps)
+     - none (worst 142 ps)
+     - 2 (167 ps)
    * - DRC, main rules
      - no marker
      - no marker
    * - routing layers, antenna
      - signals and ports on Metal1 to Metal5; no antenna violation
      - the same
+   * - parasitics
+     - every net extracted whole
+     - one tie-low net to SRAM BIST inputs extracted in two pieces (LVS
+       finds no open; cause not found)
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
      - pass; LVS clean
@@ -405,13 +412,13 @@ layout (run ``eco-round-1``, sign-off run ``irx_top-rev140``).
      - 0.57% on VDD, 0.50% on VSS
      - 0.59% on VDD, 0.52% on VSS
    * - power on the workload at typ
-     - 71.9 mW
-     - 74.1 mW
+     - 72.0 mW
+     - 74.3 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
-     - 1.6% of the cells (at most 4%); 18 clock buffers moved by up to
-       7.56 um and one antenna diode on a clock net, against the rule that
-       the tree stays in place
+     - 1.13% of the cells (at most 4%); SRAMs, pads, grid and every clock
+       cell unchanged; one antenna diode on a clock net, against the rule
+       that the tree stays in place
 
 These were not run or not checked:
 

@@ -375,6 +375,19 @@ limit. It routes every net again too. On the third closure layout (run
 ``closure-rev135-3``) ``check_clocks`` measured 3.438 ns of insertion and
 0.557 ns of skew at slow.
 
+A third round, on the second's extraction, changes no tree buffer. Its
+balancing moves each sink whose clock slew at slow passes 0.22 ns to the
+nearest leaf of the ungated tree clocked within 0.25 ns of its own leaf, if
+that is less than half as far (``IRX_BALANCE_MOVE_SLEW``): one register
+hung 358 um from its leaf and took 184 ps at typ. Its repairs raise each
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` whose slew passes 0.75 ns (the reset
+tree's fanout buffers from earlier repairs) and each driver over 240 fF.
+On the fourth closure layout (run ``closure-rev135-4``) ``check_clocks``
+measured 3.438 ns of insertion and 0.552 ns of skew at worst, and no clock
+pin passed 150 ps at typ; the moved sink left its new leaf at 9 loads, one
+over the limit above, and the move should have taken only a leaf with fewer
+than 8 (``IRX_BALANCE_SWAP`` gives a sink back; not yet run).
+
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree
 before the clock trees, in place of the chains that placement's fanout repair

@@ -13,47 +13,49 @@ sends a report with the amplitude of every range gate and the echo list on a
 
 ## Targets and results
 
-The rev135 figures come from the third closure layout of the 135 MHz
-revision (`runs/closure-rev135-3.rst`): the RTL of commit `5fa68a1` through
-the flow up to the first ECO round as in the second closure layout
-(`runs/closure-rev135-2.rst`), then the second ECO round with the flow of
-commit `2a00f24`, signed off in one whole run (`build/signoff/irx_top-rev135`,
-configuration of commit `b4d9df0`, `--record`, which wrote
-`runs/signoff.csv`: SIGNOFF OPEN, 26 checks passed, open slack, clocks and
-electrical). The rev140 figures come from its first ECO round on
-that layout (`runs/eco-round-1.rst`, flow of commit `a175086`) and its
-sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`:
-SIGNOFF FAIL, 26 checks passed, failed frozen, slack, clocks and electrical,
-whose rows went into `signoff/pending` after the run). Neither revision is signed off, and release
-1.0 is **not signed off**: every miss below stays open in `signoff/pending`,
-with its figure and cause. `make signoff` in one piece from a clean checkout
-has not been run.
+The rev135 figures come from the fourth closure layout of the 135 MHz
+revision (`runs/closure-rev135-4.rst`): the RTL of commit `5fa68a1` through
+the flow up to the second ECO round as in the third closure layout
+(`runs/closure-rev135-3.rst`), then the third ECO round with the flow of
+commit `bcc204d`, signed off in one whole run (`build/signoff/irx_top-rev135`,
+configuration of commit `157b11a`, `--record`, which wrote the rev135 rows of
+`runs/signoff.csv`: SIGNOFF FAIL, 26 checks passed; slack and clocks failed
+only on pending rows under which nothing failed any more, which were then
+removed; electrical open). The rev140 figures come from its second ECO
+round, on that layout (`runs/eco-round-2.rst`, flow of commit `157b11a`),
+and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140
+--record`, configuration of commit `157b11a`: SIGNOFF FAIL, 25 checks
+passed; frozen and slack failed only on stale pending rows, parasitics
+failed, clocks and electrical open; the rows were rewritten after the run).
+Neither revision is signed off, and release 1.0 is **not signed off**: every
+miss below stays open in `signoff/pending`, with its figure and cause.
+`make signoff` in one piece from a clean checkout has not been run.
 
-| Target | Required | rev135, third closure layout | rev140, ECO round 1 | Run |
+| Target | Required | rev135, fourth closure layout | rev140, ECO round 2 | Run |
 | --- | --- | --- | --- | --- |
-| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload` (the second with `+period_ns=7.143`) |
+| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`; the rev140 figure from its power check's workload run at 7.143 ns |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met at 7.407 ns | -0.023 ns at 7.143 ns, one endpoint inside a port (`pass_owns` to `sram_ren`) | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.023 ns) | met | same |
-| recovery and removal on the core reset | slack >= 0 | recovery -0.290 ns at slow, 17 endpoints (reset tree's `sg13g2_buf_1` fanout buffers) | met | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.438 ns and 0.557 ns at slow (0.507 typ, 0.533 fast) | 3.377 ns and 0.411 ns at slow (0.453 typ, 0.486 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | 1 pin over, 184 ps | 1 pin over, 177 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 58 pins over slew, 94 over capacitance at slow (27 typ, 14 fast); fanout met | 6 pins over slew, 44 over capacitance at slow (12 typ, 4 fast); fanout met | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations | ECO logs, sign-off antenna and routing |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.372 ns at 7.407 ns | met, +0.147 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.033 ns, fast) | met (worst +0.040 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.328 ns) | met (recovery +2.266 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.438 ns and 0.532 ns at slow (0.516 typ, 0.552 fast) | insertion 3.570 ns at slow: fails; skew 0.515 ns (0.521 typ, 0.542 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 142 ps) | 2 pins over, 167 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew met; 22 pins over capacitance at slow (3 typ, 1 fast); one clock leaf at 9 loads against 8 | 3 pins over slew, 4 over capacitance at slow (1 typ, 1 fast); the same clock leaf at 9 loads | sign-off electrical |
+| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations; one tie net extracted in two pieces (sign-off parasitics fails) | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
 | static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 1,387 of about 87,000 (464 added, 397 resized, 526 moved): passes | `check_eco_cells` |
-| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | fails: 18 clock buffers moved by up to 7.56 um, one antenna diode on a clock net | `check_eco_fixed` |
+| cells changed by the 140 MHz rounds | at most 4% | - | 995 of 87,687 (377 added, 325 resized, 293 moved, 1.13%): passes | `check_eco_cells` |
+| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | fails on one antenna diode on a clock net; SRAMs, pads, grid and all 3,413 clock cells unchanged (sign-off frozen passes) | `check_eco_fixed` |
 | square core at 53% utilization | 53% +/- 3 | 53.5% | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.565 mm2 of standard cells | 63,761 logic cells (same netlist) | sign-off size |
-| power | reported | 71.9 mW on the workload at 135 MHz, typ | 74.1 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.586 mm2 of standard cells | 63,761 logic cells, 1.595 mm2 | sign-off size |
+| power | reported | 72.0 mW on the workload at 135 MHz, typ | 74.3 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -68,16 +70,22 @@ Closed:
   ports on the pads' Metal5, the project's own tiled fill;
 * the wire capacitance of the flow's estimates fitted to the sign-off's
   extraction (`flow/fit_rc.py`, `flow/irx_top/set_rc.tcl`);
-* setup and hold of rev135 at every corner in both modes, after the second
-  ECO round on the first round's extraction, which buffers the read
-  multiplexer's weak gates and raises the drivers that the extraction puts
-  over their capacitance limit (`flow/eco_repair.tcl`);
-* `core_clk` insertion (3.438 ns) and skew (0.557 ns) at every corner and in
-  both modes, after the trunk lost two of its five repeaters and the
-  balancing raised the buffers on the latest sinks' paths;
+* setup, hold, recovery and removal of rev135 at every corner in both
+  modes, after the third ECO round raised the core reset tree's slow
+  `sg13g2_buf_1` fanout buffers and the drivers over 240 fF on the second
+  round's extraction (`flow/eco_repair.tcl`); every slew limit, and every
+  clock pin under 150 ps at typ, after the one far clock sink moved to a
+  nearer leaf (`flow/balance_clock.tcl`);
+* `core_clk` insertion (3.438 ns) and skew (0.552 ns at worst) of rev135 at
+  every corner and in both modes;
 * LVS, DRC, equivalence, structure, crossings, grid, macros, placement,
   antenna, parasitics, routing, corners, gate-level simulation, power and IR
   drop on the rev135 layout;
+* setup, hold and recovery of rev140 at 7.143 ns at every corner in both
+  modes, with 1.13% of the cells changed, and the sign-off's frozen check
+  on rev140 (logic, ports, pins, outline, clock tree, TopMetal1 and
+  TopMetal2 unchanged), after the 140 MHz round began to lock the tree's
+  buffers;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held), each failing on its bad cases, the 140 MHz sign-off
   configuration, the hand-off views (`make handoff`), the pad list and the
@@ -85,21 +93,28 @@ Closed:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-* rev135: recovery -0.290 ns on 17 reset pins, 58 slew and 94 capacitance
-  pins at slow, one clock pin at 184 ps at typ: the second round's repairs
-  were judged on the first round's extraction and every net was then routed
-  again; most misses sit on `sg13g2_buf_1` fanout buffers, which the 140 MHz
-  round now raises and no longer inserts, and a third 135 MHz round with
-  those steps was not run;
-* rev140: setup -0.023 ns on one endpoint, 6 slew and 44 capacitance pins at slow,
-  one clock pin at 177 ps, and the clock tree's place: 18 tree buffers moved
-  by up to 7.56 um with the antenna diodes' legalization (sign-off frozen
-  and `check_eco_fixed`), and one antenna diode joined a clock net
-  (`check_eco_fixed`). The round now locks the tree's buffers; a new first
-  round with that lock and a second round on its own extraction were not
-  run;
+* rev135: 22 register outputs over 300 fF at slow (worst 383 fF), on nets
+  that the third round judged under its 240 fF bar and then routed again,
+  since every round routes every net again; and the clock leaf
+  `clktree_core_0_0_0_3_2_4` at 9 loads against 8, which the sink move
+  caused (`IRX_BALANCE_SWAP`, written for it, has not been run);
+* rev140: one tie net extracted in two pieces (sign-off parasitics; the
+  router reported no violation and LVS no open; cause not found), 2 clock
+  pins at 167 ps at typ and insertion 3.570 ns at slow (`check_clocks`), one
+  antenna diode on a clock net (`check_eco_fixed`), all three from the
+  clock nets that the round routes again with every other net; 3 slew and 4
+  capacitance pins at slow; and rev135's 9-load leaf, which the frozen tree
+  keeps;
+* a round that routes only the nets it touches, which would keep the clock
+  nets' routes and the extraction valid: the incremental route of
+  `flow/eco.tcl` stopped five times on DRT-1231 in a trial on the fourth
+  closure layout;
 * `make signoff` in one piece from a clean checkout, which has not been run:
-  the layouts were built stage by stage with the flow's make targets.
+  the layouts were built stage by stage with the flow's make targets, and
+  by the stage times in the run records, the whole chain (synthesis to
+  rev135's three ECO rounds, rev140 and both sign-offs) would take about 7.5
+  hours on this machine at the runs' thread counts; it has not been timed
+  in one piece.
 
 Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons and the flat-synthesis comparison);
@@ -107,7 +122,8 @@ the integrator's read multiplexer spans the die from the sixteen ports to the
 band in one cycle, and its complex gates have no stronger size in the kit,
 so it set the worst setup paths until the ECO buffered them; the routed nets
 between the channels and the band run 2 to 4 times their half perimeter,
-which no estimate of the flow sees; the direction unit scales small
+which no estimate of the flow sees, and each full route of an ECO round
+lays them out anew; the direction unit scales small
 cross-spectra down but never up, so their phases are coarse (see the
 interface specification, section Direction); two drawn mutants survive (a
 synchroniser stage without reset and a formatter guard), and
