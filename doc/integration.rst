@@ -423,8 +423,12 @@ layout (run ``eco-round-2``, sign-off run ``irx_top-rev140``).
 These were not run or not checked:
 
 * the kit's extra DRC rules and its stricter antenna deck on the final GDS;
-* the hand-off views of these layouts (``make handoff``), which were built
-  and compared with flat timing only on the first routed layout;
+* the comparison of the hand-off views with flat timing, which was made only
+  on the first routed layout. ``make handoff REV=rev135`` built every view
+  of the fourth closure layout (about 4 minutes); ``make handoff REV=rev140``
+  built the abstract, netlist, constraints and pad list and then stopped at
+  the slow timing view, whose check of the parasitics finds the one tie net
+  that the sign-off extraction gives in two pieces;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;
