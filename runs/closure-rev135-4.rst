@@ -160,7 +160,13 @@ round on eight.
 Own checks on this layout: ``check_clocks`` as above, passed;
 ``check_final_floorplan`` (53.5% of cells and macros, six chains, TopMetal2
 spacing), passed; ``make scan_shift`` (6 chains, 12,149 scan flip-flops,
-2,645 shift cycles), passed.
+2,645 shift cycles), passed. The other own checks, run one by one (the
+check script in one piece was stopped before its layout checks, since their
+make rules would have judged the database by file dates), with
+``IRX_CHECK_ODB`` naming this layout: ``make xcheck`` and ``xcheck_bad``
+passed, and every bad case failed as it must (``scan_shift_bad``,
+``check_clocks_bad``, ``check_floorplan_bads``, ``check_tm2_bad``,
+``check_eco_bads``).
 
 The same layout timed at 7.143 ns with these parasitics, before the 140 MHz
 round repaired anything (``eco-round-2.rst``): setup +0.108 ns at slow in
