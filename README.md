@@ -64,7 +64,8 @@ Closed:
 * the specification, the plan, the design review table, the reference model,
   the RTL (the rtl check proves every register of the final netlist), the
   testbench with its coverage and mutation checks, which CI runs (15.5
-  minutes on clean clones of commits `165974a` and `5c99822`);
+  minutes on clean clones of commits `165974a` and `5c99822`, about 17.5
+  minutes on a clean clone of commit `4d52461`);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
