@@ -466,6 +466,8 @@ ECO_GRT_ANTENNA_ROUNDS ?= 3
 ECO_STOP_AFTER_GRT ?= 0
 ECO_FULL_ROUTE ?= 0
 ECO_KEEP_GUIDES ?= 0
+ECO_KEEP_CLOCK_ROUTES ?= 0
+ECO_KEEP_CLOCK_GUIDES ?= 0
 ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_UPSIZE_OVER_CAP ?= 1
@@ -491,7 +493,7 @@ eco:
 	  ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_LOCK_UNCHANGED=$(ECO_LOCK_UNCHANGED) \
 	  ECO_CLOCK_SCRIPT=$(ECO_CLOCK_SCRIPT) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
-	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_KEEP_CLOCK_ROUTES=$(ECO_KEEP_CLOCK_ROUTES) ECO_KEEP_CLOCK_GUIDES=$(ECO_KEEP_CLOCK_GUIDES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)" \
 	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
@@ -565,12 +567,13 @@ IRX_BALANCE_MOVE_SLEW ?= 0
 IRX_BALANCE_SINKS_ONLY ?= 0
 IRX_BALANCE_MOVE_WINDOW ?= 0.25
 IRX_BALANCE_SWAP ?= 0
+IRX_BALANCE_FANOUT_REPAIR ?= 0
 .PHONY: balance
 balance:
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/balance_clock.tcl RUN_LOG_NAME_STEM=balance_clock \
 	  IRX_BALANCE_ODB=$(abspath $(IRX_BALANCE_ODB)) IRX_BALANCE_SPEF=$(abspath $(IRX_BALANCE_SPEF)) \
 	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) IRX_BALANCE_TRUNK_DROP="$(IRX_BALANCE_TRUNK_DROP)" IRX_BALANCE_LATEST_PATH=$(IRX_BALANCE_LATEST_PATH) \
-	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) IRX_BALANCE_SWAP=$(IRX_BALANCE_SWAP) \
+	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) IRX_BALANCE_SWAP=$(IRX_BALANCE_SWAP) IRX_BALANCE_FANOUT_REPAIR=$(IRX_BALANCE_FANOUT_REPAIR) \
 	  SIGNOFF_MODE=func CORE_PERIOD=7.407
 
 # Extract a routed layout's parasitics for the ECO round, at the slow, typical

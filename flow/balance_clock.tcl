@@ -18,6 +18,8 @@
 #                         ungated tree (0: no move)
 #   IRX_BALANCE_SINKS_ONLY  1: only such moves, no resizing and no delay
 #                         buffers
+#   IRX_BALANCE_FANOUT_REPAIR  1: leaf buffers over the fanout limit give
+#                         sinks to nearby leaves
 
 set started [clock seconds]
 proc step {text} {
@@ -301,6 +303,99 @@ if {$move_slew > 0} {
       }
     }
   }
+}
+
+# With IRX_BALANCE_FANOUT_REPAIR=1, each leaf buffer of the ungated tree
+# that drives more pins than the fanout limit (IRX_BALANCE_MAX_FANOUT, 8)
+# gives sinks to other leaves until it is within it: each time the sink and
+# leaf nearest each other, among leaves under the limit whose output is
+# clocked within IRX_BALANCE_MOVE_WINDOW of its own. The third closure round
+# moved g_antenna[0].req[0] to clktree_core_0_0_0_3_2_4, which then drove 9
+# pins against 8 at sign-off.
+if {[info exists ::env(IRX_BALANCE_FANOUT_REPAIR)] && $::env(IRX_BALANCE_FANOUT_REPAIR) == 1} {
+  set fanout_leaves {}
+  foreach inst $buffers {
+    set name [$inst getName]
+    if {$gated($name) || [string match clktree_core_trunk_* $name]} {
+      continue
+    }
+    # Loads as the timer counts them: antenna diodes have no timing. A leaf
+    # here drives registers and SRAMs only.
+    set loads 0
+    set other 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] ne "INPUT" || [$master getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      incr loads
+      if {!(([$master isSequential] && [$master getName] ne "sg13g2_slgcp_1") || [$master isBlock])} {
+        incr other
+      }
+    }
+    if {$loads > 0 && $other == 0} {
+      lappend fanout_leaves $inst
+      set fanout_loads($name) $loads
+    }
+  }
+  # Sinks already moved in this run count under their new leaf
+  foreach entry $moves {
+    lassign $entry pin leaf old
+    if {[info exists fanout_loads($leaf)]} {
+      incr fanout_loads($leaf)
+    }
+    if {[info exists fanout_loads($old)]} {
+      incr fanout_loads($old) -1
+    }
+  }
+  set given 0
+  foreach leaf $fanout_leaves {
+    set name [$leaf getName]
+    set leaf_arrival [get_property [get_pins $name/X] arrival_max_rise]
+    while {$fanout_loads($name) > $max_fanout} {
+      set best ""
+      set best_distance 1e18
+      foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![[$sink getMaster] isSequential] || [[$sink getMaster] isBlock]} {
+          continue
+        }
+        set pin "[$sink getName]/[[$iterm getMTerm] getName]"
+        if {[lsearch -exact -index 0 $moves $pin] >= 0} {
+          continue
+        }
+        lassign [inst_centre $sink] sx sy
+        foreach other $fanout_leaves {
+          set other_name [$other getName]
+          if {$other eq $leaf || $fanout_loads($other_name) >= $max_fanout} {
+            continue
+          }
+          if {abs([get_property [get_pins $other_name/X] arrival_max_rise] - $leaf_arrival) > $move_window} {
+            continue
+          }
+          lassign [inst_centre $other] ox oy
+          set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+          if {$d < $best_distance} {
+            set best [list $pin $other_name]
+            set best_distance $d
+          }
+        }
+      }
+      if {$best eq ""} {
+        puts "balance: FAIL $name drives $fanout_loads($name) pins against $max_fanout, and no leaf can take one"
+        exit 1
+      }
+      lassign $best pin other_name
+      lappend moves [list $pin $other_name $name]
+      incr fanout_loads($name) -1
+      incr fanout_loads($other_name)
+      incr given
+      step [format "sink %s moves from %s, which drives %d pins, to %s (%.0f um, output at %.3f ns against %.3f)" \
+        $pin $name [expr {$fanout_loads($name) + 1}] $other_name [ord::dbu_to_microns $best_distance] \
+        [get_property [get_pins $other_name/X] arrival_max_rise] $leaf_arrival]
+    }
+  }
+  step "$given sinks given to other leaves for the fanout limit of $max_fanout"
 }
 
 set sinks_only 0

@@ -171,6 +171,58 @@ foreach net [$block getNets] {
   }
 }
 
+# With ECO_KEEP_CLOCK_GUIDES, keep the global routes (guides) that the clock
+# and port nets had at the start, to give them back before detailed routing
+# to each such net whose pins have not changed. The 140 MHz round on the
+# fourth closure layout routed every net again from new global routes, and
+# the core_clk trunk nets came out up to 406 um longer (clktree_core_0_0_net
+# 3,166 to 3,572 um, clktree_core_0_0_0_1_net 1,809 to 2,182 um): insertion
+# rose from 3.438 to 3.570 ns at slow, two clock pins passed 150 ps at typ,
+# and a diode joined a clock net. Keeping their wires instead
+# (ECO_KEEP_CLOCK_ROUTES) puts the detailed router in its incremental mode,
+# which stopped on DRT-1231 at pins of every kind, 1 to 103 an attempt, on
+# six attempts of each of two rounds.
+set start_guides [dict create]
+if {[info exists ::env(ECO_KEEP_CLOCK_GUIDES)] && $::env(ECO_KEEP_CLOCK_GUIDES) == 1} {
+  foreach net $fixed_nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      lappend guides [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] > 0} {
+      dict set start_guides [$net getName] $guides
+    }
+  }
+  step "kept the global routes of [dict size $start_guides] clock and port nets"
+}
+proc restore_guides {} {
+  set restored 0
+  set changed 0
+  dict for {name guides} $::start_guides {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [net_pins $net] ne [dict get $::start_pins $name]} {
+      incr changed
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $guides {
+      lassign $entry layer via_layer x1 y1 x2 y2 congested jumper term
+      set box [odb::Rect]
+      $box init $x1 $y1 $x2 $y2
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  step "gave [dict size $::start_guides] clock and port nets' start global routes back to $restored of them ($changed with other pins now keep the new ones)"
+}
+
 # Take a repeater out of a net: its loads join its input net
 proc remove_repeater {inst} {
   set in_net [[$inst findITerm A] getNet]
@@ -521,19 +573,53 @@ dict for {name net} $touched {
 }
 step "[llength $changed_insts] cells changed, $removed removed, [dict size $touched] nets touched, $destroyed wires taken off"
 
+# How many of the nets that kept their wires lost or changed them, judged by
+# the wire's count of shapes and of its encoded entries
+proc wire_print {wire} {
+  return "[$wire count] [$wire length]"
+}
+# How many of the nets that kept their wires lost or changed them
+set keep_routes [dict create]
+proc kept_routes_changed {stage} {
+  set changed {}
+  dict for {name length} $::keep_routes {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_print [$net getWire]] ne $length} {
+      lappend changed $name
+    }
+  }
+  step "after $stage, [llength $changed] of the [dict size $::keep_routes] nets that kept their wires have other wires[expr {[llength $changed] ? ": [lrange $changed 0 9]" : ""}]"
+  return [llength $changed]
+}
 if {$full_route} {
   # Take every signal wire off and route the whole layout globally with the
-  # flow's layer adjustments and clock layers (FASTROUTE_TCL)
+  # flow's layer adjustments and clock layers (FASTROUTE_TCL).
+  #
+  # With ECO_KEEP_CLOCK_ROUTES the clock and port nets that the round left
+  # as they were keep their wires: the detailed router's first three
+  # iterations leave every net with wires alone (incremental mode), and the
+  # antenna checks judge such a net on its wires. The 140 MHz round on the
+  # fourth closure layout that routed them again raised core_clk's insertion
+  # from 3.438 to 3.570 ns at slow, two clock pins to 167 ps of slew, and
+  # put an antenna diode on a clock net.
+  set keep_routes [dict create]
+  if {[info exists ::env(ECO_KEEP_CLOCK_ROUTES)] && $::env(ECO_KEEP_CLOCK_ROUTES) == 1} {
+    foreach net $fixed_nets {
+      if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+        dict set keep_routes [$net getName] [wire_print [$net getWire]]
+      }
+    }
+  }
   set destroyed 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $keep_routes [$net getName]]} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
-  step "took the wires off $destroyed nets and routed every net globally"
+  step "took the wires off $destroyed nets, kept them on [dict size $keep_routes] clock and port nets, and routed the nets globally"
 } else {
   # Route the touched nets, with bounded negotiation rounds. What congestion
   # is left goes to the detailed router.
@@ -559,6 +645,7 @@ if {$keep_guides} {
 if {$::env(ECO_GRT_ANTENNA_ROUNDS) > 0} {
   if {$full_route} {
     repair_antennas -iterations $::env(ECO_GRT_ANTENNA_ROUNDS) -ratio_margin 10
+    kept_routes_changed "the antenna repair on the global routes"
   } else {
     repair_antennas -iterations $::env(ECO_GRT_ANTENNA_ROUNDS) -ratio_margin 10 -allow_congestion
   }
@@ -580,11 +667,14 @@ set_thread_count $::env(NUM_CORES)
 
 # The detailed router can stop on an untouched pin that lost its access
 # points among the changed wires (DRT-1231, seen on the 140 MHz round). The
-# error names the pin only in the log: its instance's nets lose their wires
-# too, and the router runs again, up to five times.
+# error names the pins only in the log: the instances of every pin that this
+# attempt named lose the wires of their nets too, and the router runs again,
+# up to eight times. In a trial on the fourth closure layout each attempt
+# named 1 to 7 pins, and freeing one a time stopped at five attempts.
 proc route_in_detail {route_args} {
   set log [file join $::env(LOG_DIR) eco.log]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    set start [expr {[file exists $log] ? [file size $log] : 0}]
     if {![catch {detailed_route {*}$route_args} message]} {
       return
     }
@@ -592,32 +682,47 @@ proc route_in_detail {route_args} {
       error $message
     }
     set channel [open $log]
+    seek $channel $start
     set text [read $channel]
     close $channel
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    set pins {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
     if {[llength $pins] == 0} {
       error $message
     }
-    set pin [lindex $pins end]
-    set inst_name [file dirname $pin]
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name for the pin that the router could not reach"
-    }
     set freed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
+    set names {}
+    foreach pin $pins {
+      lappend names $pin
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name for the pin that the router could not reach"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
       }
     }
-    step "the router found no access to $pin; took the wires off its instance's $freed nets, routing again"
+    step "attempt $attempt: the router found no access to [llength $names] pins ([join $names {, }]); took the wires off their instances' $freed nets, routing again"
   }
-  error "eco: detailed routing still stopped with DRT-1231 after five attempts"
+  error "eco: detailed routing still stopped with DRT-1231 after eight attempts"
+}
+if {[dict size $start_guides] > 0} {
+  restore_guides
 }
 route_in_detail $route_args
 step "routed in detail on $::env(NUM_CORES) threads"
+kept_routes_changed "detailed routing"
 
 # Repair antennas, each round with another detailed route. The diodes'
 # incremental global route may leave some overflow among the routed wires;
@@ -632,6 +737,7 @@ while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   step "antenna round $round"
 }
 check_antennas -report_file $out/antennas.rpt
+kept_routes_changed "the antenna rounds"
 if {![design_is_routed]} {
   puts "eco: ERROR the design has unrouted nets"
   exit 1
