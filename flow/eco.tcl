@@ -198,11 +198,40 @@ if {[info exists ::env(ECO_KEEP_CLOCK_GUIDES)] && $::env(ECO_KEEP_CLOCK_GUIDES) 
   }
   step "kept the global routes of [dict size $start_guides] clock and port nets"
 }
+# With ECO_DROP_CLOCK_DIODES, an antenna diode that the repair on the new
+# global routes put on such a net comes off again first: the net is routed
+# along its old global route, on which rev135 needed no such diode, and the
+# repair after detailed routing judges its new wires. The third 140 MHz round
+# put ANTENNA_3808 on clktree_gate11_0_0_0_net that way (check_eco_fixed).
 proc restore_guides {} {
   set restored 0
   set changed 0
+  set dropped 0
+  set drop [expr {[info exists ::env(ECO_DROP_CLOCK_DIODES)] && $::env(ECO_DROP_CLOCK_DIODES) == 1}]
   dict for {name guides} $::start_guides {
     set net [$::block findNet $name]
+    if {$net ne "NULL" && $drop && [net_pins $net] ne [dict get $::start_pins $name]} {
+      set start [dict get $::start_pins $name]
+      set diodes {}
+      set other 0
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {$pin in $start} {
+          continue
+        }
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          lappend diodes [$iterm getInst]
+        } else {
+          set other 1
+        }
+      }
+      if {!$other} {
+        foreach diode $diodes {
+          odb::dbInst_destroy $diode
+          incr dropped
+        }
+      }
+    }
     if {$net eq "NULL" || [net_pins $net] ne [dict get $::start_pins $name]} {
       incr changed
       continue
@@ -220,7 +249,7 @@ proc restore_guides {} {
     }
     incr restored
   }
-  step "gave [dict size $::start_guides] clock and port nets' start global routes back to $restored of them ($changed with other pins now keep the new ones)"
+  step "took $dropped antenna diodes off them and gave [dict size $::start_guides] clock and port nets' start global routes back to $restored of them ($changed with other pins now keep the new ones)"
 }
 
 # Take a repeater out of a net: its loads join its input net

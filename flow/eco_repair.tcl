@@ -36,11 +36,28 @@ proc upsize_over_capacitance {{limit 0}} {
       if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
         continue
       }
+      set raised 0
       foreach next {2 4 8 16} {
         if {$next > $size && [get_lib_cells -quiet */${base}_$next] ne "" && "${base}_$next" ni $::env(DONT_USE_CELLS)} {
           replace_cell $cell ${base}_$next
           incr count
+          set raised 1
           break
+        }
+      }
+      # With ECO_CAP_ISOLATE, a driver with no stronger size (the hold
+      # delay cells sg13g2_dlygate4sd3_1 of earlier rounds) gets an
+      # sg13g2_buf_4 beside it that drives its net. The third 140 MHz round
+      # left three of them at 330 to 336 fF against 300 fF at slow.
+      if {!$raised && [info exists ::env(ECO_CAP_ISOLATE)] && $::env(ECO_CAP_ISOLATE) == 1} {
+        set db_net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+        set net [get_nets -quiet -of_objects $pin_object]
+        if {$net ne "" && $db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] ne "CLOCK"} {
+          lassign [$inst getLocation] x y
+          insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name cap_buffer_${pass}_$count -net_name cap_buffer_${pass}_${count}_net
+          incr count
         }
       }
     }
