@@ -558,6 +558,31 @@ check_eco_bad_%:
 	  echo "check_eco_bad: $(IRX_ECO_CHECK_$*) failed on $* but not with '$(IRX_EXPECT_$*)'"; exit 1; \
 	fi
 
+# Geometric connectivity of routed nets (flow/check_net_connect.py): the
+# own check that stands in for the sign-off's parasitics check on the BIST tie
+# nets that its extraction gives in pieces on rev140 (signoff/pending), and
+# its bad case, the tie cell moved off its wire
+IRX_NET_CONNECT_ODB ?= $(IRX_ROOT)/build/irx_top_rev140/final.odb
+IRX_NET_CONNECT_NETS ?= u_core/u_pass/u_cube/u_sram_a3_s0/_3__17_tie u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie
+.PHONY: check_net_connect check_net_connect_bad
+check_net_connect:
+	IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) IRX_NETS="$(IRX_NET_CONNECT_NETS)" \
+	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py
+check_net_connect_bad:
+	@mkdir -p $(IRX_ROOT)/build/own
+	@if IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) IRX_NETS="u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie" \
+	  IRX_CHECK_CASE=$(IRX_ROOT)/tests/cases/net_tie_moved.py \
+	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py > $(IRX_ROOT)/build/own/net_connect_bad.out 2>&1; then \
+	  cat $(IRX_ROOT)/build/own/net_connect_bad.out; echo "check_net_connect_bad: the check passed a tie cell off its wire"; exit 1; \
+	fi
+	@cat $(IRX_ROOT)/build/own/net_connect_bad.out
+	@if grep '^FAIL' $(IRX_ROOT)/build/own/net_connect_bad.out | grep -qF -- '2 groups' && \
+	  grep '^FAIL' $(IRX_ROOT)/build/own/net_connect_bad.out | grep -qF -- '; u_core/u_pass/u_cube/u_sram_a0_s0/_3__17/L_LO'; then \
+	  echo "check_net_connect_bad: the check failed on the tie cell off its wire as it must"; \
+	else \
+	  echo "check_net_connect_bad: the check failed but not on the tie cell alone"; exit 1; \
+	fi
+
 # Size the core_clk tree's buffers of a routed layout on its extracted
 # slow-corner parasitics, and write the sizes for the ECO round
 IRX_BALANCE_ODB ?= $(IRX_BUILD)/finished.odb

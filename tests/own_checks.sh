@@ -22,6 +22,8 @@ checks=(
   "eco_fixed:make --no-print-directory -f flow/Makefile check_eco_fixed"
   "eco_bad:make --no-print-directory -f flow/Makefile check_eco_bads"
   "clocks_rev140:make --no-print-directory -f flow/Makefile check_clocks IRX_CHECK_ODB=build/irx_top_rev140/final.odb"
+  "net_connect_rev140:make --no-print-directory -f flow/Makefile check_net_connect"
+  "net_connect_bad:make --no-print-directory -f flow/Makefile check_net_connect_bad"
 )
 
 # Run every check, then sum up

@@ -1,0 +1,143 @@
+# Geometric connectivity of routed nets
+#
+# For each net named in IRX_NETS (space separated), joins the drawn shapes of
+# its wire (segments and via boxes, a via's boxes joined to each other) and
+# the shapes of its instance pins wherever two shapes on one layer overlap or
+# abut, and fails unless every pin of the net lies in one group. It stands in
+# for the sign-off's parasitics check on nets that the sign-off extraction
+# gives in pieces although their wires join: on rev140 the detailed router
+# ends branches of SRAM BIST tie nets on the middle of another Metal2 wire,
+# and the extraction leaves one branch unjoined.
+#
+#   IRX_CHECK_ODB  the routed database
+#   IRX_NETS       the nets to check
+#   IRX_CHECK_CASE a Python file run on the loaded database first, to spoil
+#                  it for a bad case (tests/cases)
+#
+# Run with: openroad -python -exit flow/check_net_connect.py
+import os
+import sys
+
+import odb
+
+
+def fail(message):
+    print("check_net_connect: FAIL " + message)
+    sys.exit(1)
+
+
+odb_path = os.environ.get("IRX_CHECK_ODB", "")
+names = os.environ.get("IRX_NETS", "").split()
+if not odb_path or not os.path.exists(odb_path):
+    fail("no database '%s'" % odb_path)
+if not names:
+    fail("no nets named in IRX_NETS")
+db = odb.dbDatabase.create()
+odb.read_db(db, odb_path)
+block = db.getChip().getBlock()
+case = os.environ.get("IRX_CHECK_CASE", "")
+if case:
+    exec(open(case).read(), {"odb": odb, "block": block})
+    print("check_net_connect: applied the case " + case)
+
+
+def wire_shapes(wire):
+    """(layer name, box, group) of each drawn shape; a via's boxes share a group."""
+    shapes = []
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    via_group = 0
+    while itr.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while itr.getNextShape(shape):
+            s = shape.shape
+            if s.isVia():
+                via_group += 1
+                via = s.getTechVia() if s.getType() == odb.dbShape.TECH_VIA else s.getVia()
+                x, y = s.getViaXY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    shapes.append((layer.getName() if layer else "",
+                                   (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y),
+                                   "via%d" % via_group))
+            else:
+                shapes.append((s.getTechLayer().getName(),
+                               (s.xMin(), s.yMin(), s.xMax(), s.yMax()), None))
+    return shapes
+
+
+def pin_shapes(iterm):
+    """(layer name, box) of each shape of the pin, placed"""
+    shapes = []
+    for layer, rect in iterm.getGeometries():
+        if layer is None:
+            continue
+        shapes.append((layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())))
+    return shapes
+
+
+def touch(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+failed = 0
+for name in names:
+    net = block.findNet(name)
+    if net is None:
+        fail("no net %s" % name)
+    wire = net.getWire()
+    if wire is None:
+        print("FAIL %s has no wire" % name)
+        failed += 1
+        continue
+    nodes = []  # (layer, box, label)
+    for layer, box, group in wire_shapes(wire):
+        nodes.append((layer, box, group))
+    pins = []
+    for iterm in net.getITerms():
+        label = "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName())
+        shapes = pin_shapes(iterm)
+        if not shapes:
+            fail("pin %s of %s has no shapes" % (label, name))
+        pins.append(label)
+        for layer, box in shapes:
+            nodes.append((layer, box, "pin:" + label))
+    parent = list(range(len(nodes)))
+
+    def find(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    def join(i, j):
+        ri, rj = find(i), find(j)
+        if ri != rj:
+            parent[ri] = rj
+
+    first_of = {}
+    for i, (layer, box, label) in enumerate(nodes):
+        if label is not None:
+            if label in first_of:
+                join(i, first_of[label])
+            else:
+                first_of[label] = i
+    for i in range(len(nodes)):
+        for j in range(i + 1, len(nodes)):
+            if nodes[i][0] == nodes[j][0] and touch(nodes[i][1], nodes[j][1]):
+                join(i, j)
+    groups = {}
+    for label in pins:
+        groups.setdefault(find(first_of["pin:" + label]), []).append(label)
+    wire_nodes = sum(1 for node in nodes if not (node[2] or "").startswith("pin:"))
+    if len(groups) == 1:
+        print("ok   %s: %d pins joined by %d wire shapes" % (name, len(pins), wire_nodes))
+    else:
+        failed += 1
+        parts = "; ".join(", ".join(sorted(group)) for group in groups.values())
+        print("FAIL %s: %d pins in %d groups: %s" % (name, len(pins), len(groups), parts))
+if failed:
+    print("check_net_connect: FAIL, %d of %d nets not joined" % (failed, len(names)))
+    sys.exit(1)
+print("check_net_connect: passed, %d nets joined" % len(names))
