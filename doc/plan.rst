@@ -386,7 +386,22 @@ On the fourth closure layout (run ``closure-rev135-4``) ``check_clocks``
 measured 3.438 ns of insertion and 0.552 ns of skew at worst, and no clock
 pin passed 150 ps at typ; the moved sink left its new leaf at 9 loads, one
 over the limit above, and the move should have taken only a leaf with fewer
-than 8 (``IRX_BALANCE_SWAP`` gives a sink back; not yet run).
+than 8. ``IRX_BALANCE_FANOUT_REPAIR`` gives a sink of each leaf over the
+limit to the nearest leaf under it, clocked within 0.25 ns of its own. A
+fourth round with it, with drivers over 200 fF raised and the clock nets
+routed along their old global routes, was tried and not adopted (run
+``trial-rev135-round4``): the fanout and most capacitance pins closed on the
+flow's extraction, but routing every net again took insertion to 3.518 ns
+and skew to 0.624 ns at slow, 80 ps later at the latest sink through the
+clock trunk's coupling to its new neighbours.
+
+The 140 MHz rounds route every net again as well. From the third round on,
+the clock and port nets get back the global routes that they had in rev135
+before detailed routing (``ECO_KEEP_CLOCK_GUIDES``): in the second round
+the new global routes had made ``core_clk`` trunk nets up to 406 um longer.
+Keeping their wires instead puts OpenROAD's detailed router into its
+incremental mode, which stopped on DRT-1231 (a pin without an access point
+in its worker's box) at six attempts in each of two trials.
 
 The core reset leaves its synchroniser through an even tree of
 ``sg13g2_buf_4`` over every reset pin, built the same way as a clock tree

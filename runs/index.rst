@@ -158,3 +158,23 @@ worst over the corners.
      - main rules: no marker
      - 1.595
      - eco-round-2
+   * - ``5fa68a1``, rev135 (flow ``70050c6``)
+     - trial of a fourth 135 MHz ECO round on the fourth closure layout;
+       not signed off, not adopted
+     - +0.234 (flow's extraction)
+     - 0
+     - +0.201 (flow's extraction, slow)
+     - 0
+     - not run
+     - not measured
+     - trial-rev135-round4
+   * - ``5fa68a1``, rev140 (flow ``70050c6``)
+     - ECO round 3 at 7.143 ns on the fourth closure layout, clock nets
+       along rev135's global routes, whole sign-off with ``-D rev=rev140``
+     - +0.202
+     - 0
+     - +0.042
+     - 0
+     - main rules: no marker
+     - 1.604
+     - eco-round-3
