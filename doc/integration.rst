@@ -365,8 +365,8 @@ Status and open items
 
 Neither revision is signed off. The rev135 figures come from its fourth
 closure layout (run ``closure-rev135-4``, whole sign-off run
-``irx_top-rev135``), the rev140 figures from its second ECO round, on that
-layout (run ``eco-round-2``, sign-off run ``irx_top-rev140``).
+``irx_top-rev135``), the rev140 figures from its third ECO round, on that
+layout (run ``eco-round-3``, sign-off run ``irx_top-rev140``).
 
 .. list-table::
    :header-rows: 1
@@ -376,25 +376,26 @@ layout (run ``eco-round-2``, sign-off run ``irx_top-rev140``).
      - rev140, at 7.143 ns
    * - setup, every corner and mode
      - met (+0.372 ns at slow_1p08V_125C)
-     - met (+0.147 ns at slow_1p08V_125C)
+     - met (+0.202 ns at slow_1p08V_125C)
    * - hold, every corner
      - met (+0.033 ns at fast_1p32V_m40C)
-     - met (+0.040 ns at fast_1p32V_m40C)
+     - met (+0.042 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
      - met
      - met
    * - slew and capacitance at slow_1p08V_125C
      - slew met; 22 pins over capacitance (worst 383 fF against 300 fF)
-     - 3 and 4 pins over their limits
+     - slew met; 4 hold delay cells over capacitance (worst 336 fF
+       against 300 fF)
    * - fanout
      - one clock leaf buffer at 9 loads against 8
      - the same leaf (the tree is rev135's)
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
      - 3.438 ns and 0.532 ns (limits 3.5 ns and 0.6 ns)
-     - 3.570 ns (over) and 0.515 ns
+     - 3.513 ns (over) and 0.540 ns; 0.604 ns at fast_1p32V_m40C (over)
    * - clock pins slower than 150 ps at typ_1p20V_25C
      - none (worst 142 ps)
-     - 2 (167 ps)
+     - 1 (153 ps)
    * - DRC, main rules
      - no marker
      - no marker
@@ -403,8 +404,10 @@ layout (run ``eco-round-2``, sign-off run ``irx_top-rev140``).
      - the same
    * - parasitics
      - every net extracted whole
-     - one tie-low net to SRAM BIST inputs extracted in two pieces (LVS
-       finds no open; cause not found)
+     - one tie-low net to SRAM BIST inputs extracted in pieces where the
+       router ends two Metal2 branches on the middle of another Metal2
+       wire; the project's geometric check finds the net whole and LVS no
+       open (a ``tool:`` row of the pending list)
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
      - pass; LVS clean
@@ -413,10 +416,10 @@ layout (run ``eco-round-2``, sign-off run ``irx_top-rev140``).
      - 0.59% on VDD, 0.52% on VSS
    * - power on the workload at typ
      - 72.0 mW
-     - 74.3 mW
+     - 74.4 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
-     - 1.13% of the cells (at most 4%); SRAMs, pads, grid and every clock
+     - 1.98% of the cells (at most 4%); SRAMs, pads, grid and every clock
        cell unchanged; one antenna diode on a clock net, against the rule
        that the tree stays in place
 
@@ -426,9 +429,10 @@ These were not run or not checked:
 * the comparison of the hand-off views with flat timing, which was made only
   on the first routed layout. ``make handoff REV=rev135`` built every view
   of the fourth closure layout (about 4 minutes); ``make handoff REV=rev140``
-  built the abstract, netlist, constraints and pad list and then stopped at
-  the slow timing view, whose check of the parasitics finds the one tie net
-  that the sign-off extraction gives in two pieces;
+  built the abstract, netlist, constraints and pad list of the third ECO
+  round's layout and then stopped at the slow timing view, whose check of
+  the parasitics finds the one tie net that the sign-off extraction gives
+  in pieces;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;

@@ -21,41 +21,40 @@ commit `bcc204d`, signed off in one whole run (`build/signoff/irx_top-rev135`,
 configuration of commit `157b11a`, `--record`, which wrote the rev135 rows of
 `runs/signoff.csv`: SIGNOFF FAIL, 26 checks passed; slack and clocks failed
 only on pending rows under which nothing failed any more, which were then
-removed; electrical open). The rev140 figures come from its second ECO
-round, on that layout (`runs/eco-round-2.rst`, flow of commit `157b11a`),
+removed; electrical open). The rev140 figures come from its third ECO
+round, on that layout (`runs/eco-round-3.rst`, flow of commit `70050c6`),
 and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140
---record`, configuration of commit `157b11a`: SIGNOFF FAIL, 25 checks
-passed; frozen and slack failed only on stale pending rows, parasitics
-failed, clocks and electrical open; the rows were rewritten after the run).
+--record`, configuration of commit `cac2061`: SIGNOFF OPEN, 27 checks
+passed; parasitics, clocks and electrical open).
 Neither revision is signed off, and release 1.0 is **not signed off**: every
 miss below stays open in `signoff/pending`, with its figure and cause.
 `make signoff` in one piece from a clean checkout has not been run.
 
-| Target | Required | rev135, fourth closure layout | rev140, ECO round 2 | Run |
+| Target | Required | rev135, fourth closure layout | rev140, ECO round 3 | Run |
 | --- | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`; the rev140 figure from its power check's workload run at 7.143 ns |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.372 ns at 7.407 ns | met, +0.147 ns at 7.143 ns | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.033 ns, fast) | met (worst +0.040 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.328 ns) | met (recovery +2.266 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.438 ns and 0.532 ns at slow (0.516 typ, 0.552 fast) | insertion 3.570 ns at slow: fails; skew 0.515 ns (0.521 typ, 0.542 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 142 ps) | 2 pins over, 167 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew met; 22 pins over capacitance at slow (3 typ, 1 fast); one clock leaf at 9 loads against 8 | 3 pins over slew, 4 over capacitance at slow (1 typ, 1 fast); the same clock leaf at 9 loads | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations; one tie net extracted in two pieces (sign-off parasitics fails) | ECO logs, sign-off antenna, routing, parasitics |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.372 ns at 7.407 ns | met, +0.202 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.033 ns, fast) | met (worst +0.042 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.328 ns) | met (recovery +2.223 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.438 ns and 0.532 ns at slow (0.516 typ, 0.552 fast) | insertion 3.513 ns at slow: fails; skew 0.540 ns at slow, 0.577 typ, 0.604 fast: fails | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 142 ps) | 1 pin over, 153 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew met; 22 pins over capacitance at slow (3 typ, 1 fast); one clock leaf at 9 loads against 8 | slew met; 4 hold delay cells over capacitance at slow (worst 336 fF); the same clock leaf at 9 loads | sign-off electrical |
+| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations; one tie net extracted in pieces (sign-off parasitics open, a `tool:` row; the own check `check_net_connect` finds it whole) | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
 | static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 995 of 87,687 (377 added, 325 resized, 293 moved, 1.13%): passes | `check_eco_cells` |
+| cells changed by the 140 MHz rounds | at most 4% | - | 1,734 of 87,687 (454 added, 918 resized, 362 moved, 1.98%): passes | `check_eco_cells` |
 | SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | fails on one antenna diode on a clock net; SRAMs, pads, grid and all 3,413 clock cells unchanged (sign-off frozen passes) | `check_eco_fixed` |
 | square core at 53% utilization | 53% +/- 3 | 53.5% | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.586 mm2 of standard cells | 63,761 logic cells, 1.595 mm2 | sign-off size |
-| power | reported | 72.0 mW on the workload at 135 MHz, typ | 74.3 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.586 mm2 of standard cells | 63,761 logic cells, 1.604 mm2 | sign-off size |
+| power | reported | 72.0 mW on the workload at 135 MHz, typ | 74.4 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -65,7 +64,8 @@ Closed:
   the RTL (the rtl check proves every register of the final netlist), the
   testbench with its coverage and mutation checks, which CI runs (15.5
   minutes on clean clones of commits `165974a` and `5c99822`, about 17.5
-  minutes on a clean clone of commit `4d52461`);
+  minutes on a clean clone of commit `4d52461`, 29 minutes on a clean clone
+  of commit `7a3ce8f` at low priority beside a whole sign-off run);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
@@ -83,12 +83,14 @@ Closed:
   antenna, parasitics, routing, corners, gate-level simulation, power and IR
   drop on the rev135 layout;
 * setup, hold and recovery of rev140 at 7.143 ns at every corner in both
-  modes, with 1.13% of the cells changed, and the sign-off's frozen check
-  on rev140 (logic, ports, pins, outline, clock tree, TopMetal1 and
-  TopMetal2 unchanged), after the 140 MHz round began to lock the tree's
-  buffers;
+  modes, with 1.98% of the cells changed, every slew limit of rev140, and
+  the sign-off's frozen check on rev140 (logic, ports, pins, outline, clock
+  tree, TopMetal1 and TopMetal2 unchanged), after the 140 MHz round began
+  to lock the tree's buffers and to route the clock nets along rev135's
+  global routes;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
-  and clock trees held), each failing on its bad cases, the 140 MHz sign-off
+  and clock trees held) and the geometric connectivity check of routed
+  nets, each failing on its bad cases, the 140 MHz sign-off
   configuration, the hand-off views (`make handoff`), the pad list and the
   integration guide.
 
@@ -98,24 +100,35 @@ Open, each in `signoff/pending` with its figure and cause:
   that the third round judged under its 240 fF bar and then routed again,
   since every round routes every net again; and the clock leaf
   `clktree_core_0_0_0_3_2_4` at 9 loads against 8, which the sink move
-  caused (`IRX_BALANCE_SWAP`, written for it, has not been run);
-* rev140: one tie net extracted in two pieces (sign-off parasitics; the
-  router reported no violation and LVS no open; cause not found), 2 clock
-  pins at 167 ps at typ and insertion 3.570 ns at slow (`check_clocks`), one
-  antenna diode on a clock net (`check_eco_fixed`), all three from the
-  clock nets that the round routes again with every other net; 3 slew and 4
-  capacitance pins at slow; and rev135's 9-load leaf, which the frozen tree
-  keeps;
-* a round that routes only the nets it touches, which would keep the clock
-  nets' routes and the extraction valid: the incremental route of
-  `flow/eco.tcl` stopped five times on DRT-1231 in a trial on the fourth
-  closure layout;
+  caused. A fourth round that gives the sink back and raises drivers over
+  200 fF was tried and not adopted (`runs/trial-rev135-round4.rst`): it
+  took insertion to 3.518 ns and skew to 0.624 ns;
+* rev140: insertion 3.513 ns at slow and skew 0.604 ns at fast
+  (`check_clocks`) and one clock pin at 153 ps at typ, from the clock nets
+  routed again beside new neighbours (30 ps of the latest sink's extra 88
+  ps on one trunk net's coupling); one antenna diode on a clock net
+  (`check_eco_fixed`), put there by the antenna repair before the clock
+  nets' old global routes are given back; 4 hold delay cells of the 135
+  MHz rounds over 300 fF at slow, which have no stronger size; and
+  rev135's 9-load leaf, which the frozen tree keeps. `ECO_DROP_CLOCK_DIODES`
+  and `ECO_CAP_ISOLATE` in `flow/eco.tcl` are written for the diode and the
+  hold cells and have not been run;
+* rev140, a `tool:` row: the sign-off's extraction gives one BIST tie net
+  (`u_sram_a3_s0/_3__17_tie`) in pieces where the detailed router ends two
+  Metal2 branches on the middle of another Metal2 wire; the project's own
+  check `make -f flow/Makefile check_net_connect` (`flow/check_net_connect.py`)
+  stands in and finds the net's wires and pins joined, LVS finds no open,
+  and the sign-off check stays open;
+* a round that keeps the clock nets' wires: with wires on some nets the
+  detailed router works incrementally and stopped on DRT-1231 at six
+  attempts in each of two trials (`runs/eco-round-3.rst`);
 * `make signoff` in one piece from a clean checkout, which has not been run:
   the layouts were built stage by stage with the flow's make targets, and
   by the stage times in the run records, the whole chain (synthesis to
-  rev135's three ECO rounds, rev140 and both sign-offs) would take about 7.5
-  hours on this machine at the runs' thread counts; it has not been timed
-  in one piece.
+  rev135's three ECO rounds, rev140's round of 83 minutes and both
+  sign-offs) would take about 8 hours on this machine at the runs' thread
+  counts, more than one working session; it has not been timed in one
+  piece.
 
 Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons and the flat-synthesis comparison);
@@ -158,7 +171,7 @@ committed.
 | `python3 tb/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
 | `make bench` | the testbench on the RTL, as CI runs it |
 | `make -f flow/Makefile place` | synthesis, floorplan, power grid and placement into `build/irx_top/` |
-| `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then two timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again), GDS with seal ring and the project's fill |
+| `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then three timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again), GDS with seal ring and the project's fill |
 | `make -f flow/Makefile balance` | sizes and delays the `core_clk` tree of a routed layout on its extraction (`flow/balance_clock.tcl`), for the ECO stage |
 | `IRX_FIT_ODB=... IRX_FIT_SPEF=... openroad -python -exit flow/fit_rc.py` | fits each routing layer's wire capacitance to a routed layout's extraction; the generator of the values in `flow/irx_top/set_rc.tcl` |
 | `make -f flow/Makefile eco CORE_PERIOD=7.143 ...` | a timing ECO round of rev140 on the rev135 database and its sign-off parasitics, into `build/irx_top_rev140/`; `make signoff` gives the settings of the round that was run |
@@ -167,6 +180,7 @@ committed.
 | `make xcheck`, `make scan_shift` | the four-state run of the RTL and the scan shift simulation of `build/irx_top/final.v` |
 | `make -f flow/Makefile check_clocks check_final_floorplan` | clock insertion and skew, and the floorplan, row and TopMetal2 checks of the final layout |
 | `make -f flow/Makefile check_eco_cells check_eco_fixed` | the share of cells an ECO round changed (at most 4%), and its SRAMs, pads, grid and clock trees against rev135 |
+| `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of the nets that the sign-off extraction splits on rev140 and fails unless each net is whole (`check_net_connect_bad` shows it failing) |
 | `make -f flow/Makefile power_sources` | rewrites `signoff/irx_top.power.toml`, the supply feed points beside the core supply pads, from the floorplan |
 | `make -f flow/Makefile pad_list` | regenerates the pad table in `doc/pads.rst` from a revision's database |
 | `.ci/run` | the CI test: sign-off lock, design, bench, coverage and mutants, the four-state check, the flow through placement, the placed-design checks, early sign-off, the floorplan checks and their bad cases, and the scan shift simulation of the placed netlist, side by side where they are independent |
