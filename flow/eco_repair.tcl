@@ -45,11 +45,13 @@ proc upsize_over_capacitance {{limit 0}} {
           break
         }
       }
-      # With ECO_CAP_ISOLATE, a driver with no stronger size (the hold
-      # delay cells sg13g2_dlygate4sd3_1 of earlier rounds) gets an
+      # With ECO_CAP_ISOLATE, a driver of size 1 with no stronger size (the
+      # hold delay cells sg13g2_dlygate4sd3_1 of earlier rounds) gets an
       # sg13g2_buf_4 beside it that drives its net. The third 140 MHz round
-      # left three of them at 330 to 336 fF against 300 fF at slow.
-      if {!$raised && [info exists ::env(ECO_CAP_ISOLATE)] && $::env(ECO_CAP_ISOLATE) == 1} {
+      # left three of them at 330 to 336 fF against 300 fF at slow. Larger
+      # cells at the top of their kind (sg13g2_sdfrbpq_2, 600 fF) keep their
+      # net: buffering every one of them over the bar added 1,963 buffers.
+      if {!$raised && $size == 1 && [info exists ::env(ECO_CAP_ISOLATE)] && $::env(ECO_CAP_ISOLATE) == 1} {
         set db_net [[$inst findITerm [lindex [split $pin /] end]] getNet]
         set net [get_nets -quiet -of_objects $pin_object]
         if {$net ne "" && $db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] ne "CLOCK"} {
