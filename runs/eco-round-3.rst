@@ -138,6 +138,11 @@ so coupling to the new neighbouring wires), the rest spread over the stages
 below it. Total clock wire: 321,310 um in rev135, 322,095 um in round 2,
 323,232 um here, where no trunk net grew by more than 82 um.
 
+``tests/own_checks.sh`` after the sign-off, with the rewritten pending
+rows: 13 checks passed (xcheck, scan_shift, clocks and floorplan on rev135,
+the ECO checks' bad cases, eco_cells, and ``net_connect_rev140`` with its
+bad case), 2 open (``eco_fixed``, ``clocks_rev140``), none failed.
+
 Sign-off
 --------
 
