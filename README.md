@@ -110,9 +110,13 @@ Open, each in `signoff/pending` with its figure and cause:
   (`check_eco_fixed`), put there by the antenna repair before the clock
   nets' old global routes are given back; 4 hold delay cells of the 135
   MHz rounds over 300 fF at slow, which have no stronger size; and
-  rev135's 9-load leaf, which the frozen tree keeps. `ECO_DROP_CLOCK_DIODES`
-  and `ECO_CAP_ISOLATE` in `flow/eco.tcl` are written for the diode and the
-  hold cells and have not been run;
+  rev135's 9-load leaf, which the frozen tree keeps. A fourth round with
+  `ECO_DROP_CLOCK_DIODES` and `ECO_CAP_ISOLATE`, written for the diode and
+  the hold cells, was run as a trial (`runs/trial-rev140-round4.rst`, not
+  in `make signoff` and not signed off whole): `check_eco_fixed` and
+  `check_clocks` in mode func pass (insertion 3.497 ns), and the sign-off's
+  timing checks leave only the 9-load leaf, one clock pin at 150.46 ps and
+  the split tie net open;
 * rev140, a `tool:` row: the sign-off's extraction gives one BIST tie net
   (`u_sram_a3_s0/_3__17_tie`) in pieces where the detailed router ends two
   Metal2 branches on the middle of another Metal2 wire; the project's own
