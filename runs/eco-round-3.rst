@@ -215,10 +215,11 @@ ns. Still open, each in ``signoff/pending``:
   rule with double spacing on the trunk nets would lower the coupling, not
   tried;
 * the diode on a clock net (``check_eco_fixed``): ``ECO_DROP_CLOCK_DIODES``
-  takes it off before the guides are given back, written after this round,
-  not run;
+  takes it off before the guides are given back, written after this round
+  and run since in a trial (``runs/trial-rev140-round4.rst``);
 * the 4 hold cells over 300 fF: ``ECO_CAP_ISOLATE`` buffers a driver over
-  the bar that has no stronger size, written after this round, not run;
+  the bar that has no stronger size, written after this round and run
+  since in the same trial;
 * the 9-load clock leaf, which only a new rev135 can change (see
   ``runs/trial-rev135-round4.rst``);
 * the tie net that the sign-off extraction splits (``tool:`` row).
