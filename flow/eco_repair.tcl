@@ -33,6 +33,28 @@ proc upsize_over_capacitance {{limit 0}} {
       set cell [get_cells -of_objects $pin_object]
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
+      # With ECO_CAP_ISOLATE_MACRO, an SRAM output over its limit (60 fF on
+      # A_DOUT) gets an sg13g2_buf_4 at the pin, which drives its net: the
+      # fifth closure layout routed u_sram_a0_s1 A_DOUT[23] to 70 fF, and an
+      # SRAM has no stronger size. The buffer is legalized into the channel
+      # beside the pin row.
+      if {[[$inst getMaster] isBlock]} {
+        if {[info exists ::env(ECO_CAP_ISOLATE_MACRO)] && $::env(ECO_CAP_ISOLATE_MACRO) == 1} {
+          set iterm [$inst findITerm [lindex [split $pin /] end]]
+          set db_net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+          set net [get_nets -quiet -of_objects $pin_object]
+          if {$net ne "" && $db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] ne "CLOCK"} {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+              -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+              -buffer_name cap_buffer_${pass}_$count -net_name cap_buffer_${pass}_${count}_net
+            incr count
+          }
+        }
+        continue
+      }
       if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
         continue
       }

@@ -210,3 +210,14 @@ worst over the corners.
      - not run
      - not measured
      - eco-round-5
+   * - ``5fa68a1``, rev135 (flow of this record's commit)
+     - trial of a fifth 135 MHz ECO round on the fifth closure layout that
+       routes only the 817 nets that it touches (38 cells): stopped in
+       detailed routing (DRT-1231 at five attempts), not adopted
+     - +0.364 (flow's extraction, start)
+     - 0
+     - +0.021 (flow's extraction, fast, start)
+     - not routed
+     - not run
+     - not measured
+     - trial-rev135-round5
