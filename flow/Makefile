@@ -494,6 +494,9 @@ ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_UPSIZE_OVER_CAP ?= 1
 ECO_CAP_ISOLATE_MACRO ?= 0
+ECO_CAP_ISOLATE_MACRO_BAR ?= 0
+ECO_CLOCK_DIODE_ROUTES ?= 0
+ECO_NO_DELAY_BUFFERS ?= 0
 ECO_WEAK_SLEW ?= 0
 ECO_BUFFER_SLEW ?= 0
 ECO_UPSIZE_CAP_LIMIT ?= 0
@@ -518,7 +521,7 @@ eco:
 	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_KEEP_CLOCK_ROUTES=$(ECO_KEEP_CLOCK_ROUTES) ECO_KEEP_CLOCK_GUIDES=$(ECO_KEEP_CLOCK_GUIDES) ECO_DROP_CLOCK_DIODES=$(ECO_DROP_CLOCK_DIODES) ECO_CAP_ISOLATE=$(ECO_CAP_ISOLATE) ECO_CAP_ISOLATE_TOP=$(ECO_CAP_ISOLATE_TOP) ECO_CLOCK_NDR=$(ECO_CLOCK_NDR) ECO_GRT_FULL_ROUNDS=$(ECO_GRT_FULL_ROUNDS) ECO_GRT_ALLOW_CONGESTION=$(ECO_GRT_ALLOW_CONGESTION) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)" \
-	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT) ECO_CAP_ISOLATE_MACRO=$(ECO_CAP_ISOLATE_MACRO)
+	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT) ECO_CAP_ISOLATE_MACRO=$(ECO_CAP_ISOLATE_MACRO) ECO_CAP_ISOLATE_MACRO_BAR=$(ECO_CAP_ISOLATE_MACRO_BAR) ECO_CLOCK_DIODE_ROUTES=$(ECO_CLOCK_DIODE_ROUTES) ECO_NO_DELAY_BUFFERS=$(ECO_NO_DELAY_BUFFERS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does

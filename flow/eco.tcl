@@ -485,6 +485,22 @@ source $::env(IRX_ROOT)/flow/eco_repair.tcl
 # Gate cloning, pin swaps and buffer removal are left out, because a round
 # changes no logic and removes no cell.
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
+# With ECO_NO_DELAY_BUFFERS, the hold delay cells are out of use until the
+# hold repair. The resizer buffers with the smallest buffer that it may use,
+# and with sg13g2_buf_1 and sg13g2_buf_2 out of use it took
+# sg13g2_dlygate4sd3_1 for the fanout repair (a 135 MHz trial round on the
+# fifth closure layout: fanout15952 at 450 fF against 300 fF, 2.8 to 2.9 ns
+# of slew at its loads).
+set delay_cells {}
+if {[info exists ::env(ECO_NO_DELAY_BUFFERS)] && $::env(ECO_NO_DELAY_BUFFERS) == 1} {
+  set delay_cells [get_lib_cells -quiet */sg13g2_dlygate*]
+  if {[llength $delay_cells] == 0} {
+    puts "eco: ERROR ECO_NO_DELAY_BUFFERS found no delay cell"
+    exit 1
+  }
+  set_dont_use $delay_cells
+  step "took [llength $delay_cells] delay cells out of use until the hold repair"
+}
 if {$::env(ECO_REPAIR_DESIGN) == 1} {
   # Repeaters on long nets (ECO_MAX_WIRE_LENGTH, um), where the kit's complex
   # gates have no stronger size: on the closure layout the integrator's read
@@ -545,6 +561,9 @@ proc unlock {locked} {
   }
 }
 
+if {[llength $delay_cells] > 0} {
+  unset_dont_use $delay_cells
+}
 set locked [lock_unchanged]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_args {*}$::env(ECO_HOLD_ARGS)
 unlock $locked
@@ -881,6 +900,60 @@ while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   repair_antennas_apart -allow_congestion
   route_in_detail $route_args
   step "antenna round $round"
+}
+# With ECO_CLOCK_DIODE_ROUTES (attempts), an antenna diode that the rounds
+# after detailed routing put on a clock or port net comes off again, and the
+# net loses its wires and is routed again among the routed nets, since the
+# frozen clock tree takes no new pin. The 140 MHz round 5 put ANTENNA_4251 on
+# clktree_core_1_1_0_1_5_4_net, whose register u_port_a3_s2 rdata[32] lies
+# 150 um from its leaf buffer, for Metal3 over the ratio (check_eco_fixed).
+# The router is called again in the session of its full route, as the
+# antenna rounds call it, so it routes only the nets without wires. After
+# each attempt the antennas are checked; while a net breaks the rule, the
+# repair runs again and the next attempt takes a new clock diode off again.
+proc new_clock_diodes {} {
+  set diodes {}
+  foreach net $::fixed_nets {
+    set name [$net getName]
+    if {![dict exists $::start_pins $name]} {
+      continue
+    }
+    set start [dict get $::start_pins $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && "[$inst getName]/[[$iterm getMTerm] getName]" ni $start} {
+        lappend diodes $inst
+      }
+    }
+  }
+  return $diodes
+}
+if {[info exists ::env(ECO_CLOCK_DIODE_ROUTES)] && $::env(ECO_CLOCK_DIODE_ROUTES) > 0} {
+  for {set attempt 1} {$attempt <= $::env(ECO_CLOCK_DIODE_ROUTES)} {incr attempt} {
+    set diodes [new_clock_diodes]
+    if {[llength $diodes] == 0} {
+      break
+    }
+    set names {}
+    foreach diode $diodes {
+      set net [[$diode findITerm A] getNet]
+      lappend names "[$diode getName] on [$net getName]"
+      [$diode findITerm A] disconnect
+      odb::dbInst_destroy $diode
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_in_detail $route_args
+    set violations [check_antennas]
+    step "clock diode attempt $attempt: took [join $names {, }] off and routed the nets again; [expr {$violations ? "nets over the antenna rule, repaired again" : "no antenna violation"}]"
+    if {$violations} {
+      repair_antennas_apart -allow_congestion
+      route_in_detail $route_args
+    }
+  }
+  set left [new_clock_diodes]
+  step "[llength $left] new antenna diodes on clock and port nets after the clock diode attempts"
 }
 check_antennas -report_file $out/antennas.rpt
 kept_routes_changed "the antenna rounds"

@@ -15,6 +15,9 @@
 # first round's extraction.
 proc upsize_over_capacitance {{limit 0}} {
   set total 0
+  if {[info exists ::env(ECO_CAP_ISOLATE_MACRO_BAR)] && $::env(ECO_CAP_ISOLATE_MACRO_BAR) > 0} {
+    incr total [isolate_macro_outputs $::env(ECO_CAP_ISOLATE_MACRO_BAR)]
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
     if {$limit > 0} {
       set_max_capacitance $limit [current_design]
@@ -101,6 +104,63 @@ proc upsize_over_capacitance {{limit 0}} {
     }
   }
   return $total
+}
+
+# With ECO_CAP_ISOLATE_MACRO_BAR (pF), each SRAM output whose net the
+# extraction puts over that bar at the slow corner gets an sg13g2_buf_4 at
+# the pin, which drives the net. The SRAM's limit is 60 fF on A_DOUT, and a
+# new route grew u_sram_a0_s1 A_DOUT[23] past it in the fifth closure layout;
+# a bar below the limit leaves a margin for the next route. The load is read
+# from report_net (total capacitance, the larger of its two figures).
+proc isolate_macro_outputs {bar} {
+  set count 0
+  set judged 0
+  set worst 0
+  set worst_pin ""
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set db_net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $db_net eq "NULL" || [$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin_object [get_pins -quiet $pin_name]
+      set net [get_nets -quiet -of_objects $pin_object]
+      if {$net eq ""} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -scene slow -digits 4 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance:\s*([0-9.eE+-]+)(?:\s*-\s*([0-9.eE+-]+))?} $text -> low high]} {
+        error "eco: no total capacitance in report_net of [get_full_name $net]"
+      }
+      set cap [expr {$high eq "" ? $low : max($low, $high)}]
+      incr judged
+      if {$cap > $worst} {
+        set worst $cap
+        set worst_pin $pin_name
+      }
+      if {$cap <= $bar} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name macro_buffer_$count -net_name macro_buffer_${count}_net
+      incr count
+    }
+  }
+  if {$judged == 0} {
+    error "eco: ECO_CAP_ISOLATE_MACRO_BAR found no SRAM output net"
+  }
+  puts "eco: $judged SRAM output nets judged against $::env(ECO_CAP_ISOLATE_MACRO_BAR) pF, the largest $worst at $worst_pin, $count buffered"
+  return $count
 }
 
 # Put an sg13g2_buf_4 beside each gate that has no stronger size in the kit

@@ -199,16 +199,16 @@ worst over the corners.
      - main rules: no marker
      - 1.606
      - closure-rev135-5
-   * - ``5fa68a1``, rev140 (flow of this record's commit)
-     - ECO round 5 at 7.143 ns on the fifth closure layout: stopped three
-       times in the antenna repair (diode names), fixed, checked through
-       global routing only
-     - not run
-     - not run
-     - not run
-     - 0 (global route)
-     - not run
-     - not measured
+   * - ``5fa68a1``, rev140 (flow ``1861d2a``)
+     - ECO round 5 at 7.143 ns on the fifth closure layout, whole sign-off
+       with ``-D rev=rev140`` (SIGNOFF FAIL: clocks for a stale pending row
+       alone, electrical open)
+     - +0.020
+     - 0
+     - +0.042
+     - 0
+     - main rules: no marker
+     - 1.615
      - eco-round-5
    * - ``5fa68a1``, rev135 (flow of this record's commit)
      - trial of a fifth 135 MHz ECO round on the fifth closure layout that
