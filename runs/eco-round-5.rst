@@ -204,7 +204,9 @@ record). The equivalence check (equiv) passed on this round's netlist.
 
 After the pending rows were updated, ``signoff run signoff/irx_top.toml -D
 rev=rev140 --only clocks --out build/signoff/r5-clocks`` was run to show
-the clock check alone: see the README for its result.
+the clock check alone (6 minutes): PASS, 16 of 16 items, worst clock-pin
+edge 144.07 ps at typ (``u_cordic`` ``g_stage[2]`` ``z_out[8]``) in both
+modes, 0 of 12,149 pins over.
 
 What is left
 ------------

@@ -21,43 +21,42 @@ commit `1fe9bd4` (clock trunk at double width and spacing), signed off in
 one whole run (`build/signoff/irx_top-rev135`, configuration of commit
 `1fe9bd4`, `--record`, which wrote the rev135 rows of `runs/signoff.csv`:
 SIGNOFF OPEN, 28 checks passed; electrical open). The rev140 figures come
-from its fourth ECO round on the fourth closure layout, the rev135 that
-came before (`runs/eco-round-4.rst`, flow of commit `d8c0cbb`, the
-`REV140_ECO` settings of commit `7cc742b`), and its sign-off run
-(`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration
-of commit `7cc742b`: SIGNOFF OPEN, 27 checks passed; parasitics, clocks and
-electrical open, each on one pending item). `make signoff` now runs the
-140 MHz round on the fifth closure layout, which is round 5
-(`runs/eco-round-5.rst`): it has not yet been run to the end.
-Neither revision is signed off, and release 1.0 is **not signed off**: every
-miss below stays open in `signoff/pending`, with its figure and cause.
-`make signoff` in one piece from a clean checkout has not been run.
+from its fifth ECO round on that same layout (`runs/eco-round-5.rst`, the
+`REV140_ECO` settings and flow of commit `1861d2a`, which `make signoff`
+runs), and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140
+--record`, configuration of commit `1861d2a`: SIGNOFF FAIL, 28 checks
+passed; clocks failed only because nothing failed under its pending row
+from round 4, and passed alone once the row was out (`--only clocks`,
+`build/signoff/r5-clocks`); electrical open). Neither revision is signed
+off, and release 1.0 is **not signed off**: every miss below stays open in
+`signoff/pending`, with its figure and cause. `make signoff` in one piece
+from a clean checkout has not been run.
 
-| Target | Required | rev135, fifth closure layout | rev140, ECO round 4 (on the fourth closure layout) | Run |
+| Target | Required | rev135, fifth closure layout | rev140, ECO round 5 (on the fifth closure layout) | Run |
 | --- | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`; the rev140 figure from its power check's workload run at 7.143 ns |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.364 ns at 7.407 ns | met, +0.167 ns at 7.143 ns | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.035 ns, fast) | met (worst +0.020 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.472 ns) | met (recovery +1.944 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.080 ns and 0.410 ns at slow (0.418 typ, 0.433 fast) | 3.497 ns and 0.574 ns at slow (0.549 typ, 0.584 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 140 ps) | 1 pin over, 150.46 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | fanout met; 4 pins over capacitance at slow (2 at typ; worst a new `sg13g2_buf_2` at 678 fF against 600 fF) and 4 over slew at slow (2.572 ns against 2.507 ns, the inputs that buffer drives) | slew and capacitance met; the same clock leaf at 9 loads | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations; one tie net extracted in pieces (sign-off parasitics open, a `tool:` row; the own check `check_net_connect` finds it whole) | ECO logs, sign-off antenna, routing, parasitics |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.364 ns at 7.407 ns | met, +0.020 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.035 ns, fast) | met (worst +0.042 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.472 ns) | met (recovery +2.026 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.080 ns and 0.410 ns at slow (0.418 typ, 0.433 fast) | 3.089 ns and 0.430 ns at slow (0.450 typ, 0.462 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 140 ps) | met (worst 144 ps) | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | fanout met; 4 pins over capacitance at slow (2 at typ; worst a new `sg13g2_buf_2` at 678 fF against 600 fF) and 4 over slew at slow (2.572 ns against 2.507 ns, the inputs that buffer drives) | fanout met; 3 pins over capacitance at slow (a new `sg13g2_buf_2` at 660 fF against 600 fF, a register output at 633 fF, an SRAM output at 71 fF against 64 fF) and 4 over slew at slow (up to 2.539 ns against 2.507 ns, inputs on that buffer's net) | sign-off electrical |
+| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations, every net whole in the extraction | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
-| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
+| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.51% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 1,715 of 87,687 (443 added, 918 resized, 354 moved, 1.96%): passes | `check_eco_cells` |
-| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes: SRAMs, pads, grid and all 3,413 clock cells unchanged (sign-off frozen passes) | `check_eco_fixed` |
+| cells changed by the 140 MHz rounds | at most 4% | - | 1,054 of 88,238 (371 added, 321 resized, 362 moved, 1.19%): passes | `check_eco_cells` |
+| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | fails: SRAMs, pads, grid and all 3,413 clock cells unchanged, but an antenna diode joined one clock leaf net (sign-off frozen, which does not count diodes, passes) | `check_eco_fixed` |
 | square core at 53% utilization | 53% +/- 3 | 54.3% | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.606 mm2 of standard cells | 63,761 logic cells, 1.604 mm2 | sign-off size |
-| power | reported | 71.6 mW on the workload at 135 MHz, typ | 74.4 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.606 mm2 of standard cells | 63,761 logic cells, 1.615 mm2 | sign-off size |
+| power | reported | 71.6 mW on the workload at 135 MHz, typ | 73.9 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -91,14 +90,12 @@ Closed:
   antenna, parasitics, routing, corners, gate-level simulation, power and IR
   drop on the rev135 layout;
 * setup, hold and recovery of rev140 at 7.143 ns at every corner in both
-  modes, with 1.96% of the cells changed, every slew and capacitance limit
-  of rev140, `core_clk` insertion (3.497 ns) and skew (0.584 ns at worst)
-  of rev140 in both modes, and the sign-off's frozen check on rev140
-  (logic, ports, pins, outline, clock tree, TopMetal1 and TopMetal2
-  unchanged), after the 140 MHz round began to lock the tree's buffers, to
-  route the clock nets along rev135's global routes, to take off a diode
-  that the repair puts on a clock net, and to buffer hold delay cells over
-  200 fF (round 4);
+  modes, with 1.19% of the cells changed, `core_clk` insertion (3.089 ns)
+  and skew (0.462 ns at worst) of rev140 in both modes, every clock pin
+  under 150 ps, every net whole in the extraction, and the sign-off's
+  frozen check on rev140 (logic, ports, pins, outline, clock tree,
+  TopMetal1 and TopMetal2 unchanged), in round 5 on the fifth closure
+  layout;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held) and the geometric connectivity check of routed
   nets, each failing on its bad cases, the 140 MHz sign-off
@@ -117,30 +114,25 @@ Open, each in `signoff/pending` with its figure and cause:
   longer, since every round routes every net again. Three rounds have
   attacked the capacitance pins (the third with a 240 fF bar: 22 left; a
   trial fourth with 200 fF: 4 left, `runs/trial-rev135-round4.rst`; the
-  fourth with 200 fF and buffers on top-size drivers: the 4 above);
-* rev140 round 4, on the fourth closure layout: one clock pin at 150.46 ps
-  at typ against 150 ps, from the clock nets routed again beside new
-  neighbours (round 3: 153 ps), and that layout's 9-load leaf, which the
-  frozen tree keeps. Insertion (3.497 ns) passes with 3 ps to spare;
-* rev140 on the fifth closure layout (round 5, what `make signoff` now
-  builds) has no layout: three starts stopped in OpenROAD's antenna repair
-  (signal 11 in `RepairAntennas::setDiodeLoc`), since OpenROAD names new
-  diodes from the first free number and the fifth closure layout has gaps
-  in its diode numbers (rev135's round took 3 diodes off). `flow/eco.tcl`
-  now fills the gaps with spacers for each repair, and the round ran
-  through global routing and its antenna repair with it
-  (`runs/eco-round-5.rst`); it has not been run to the end or signed off.
-  The rev140 database of the figures (round 4) starts from the fourth
-  closure layout, not from today's rev135;
-* rev140, a `tool:` row: the sign-off's extraction gives one BIST tie net
-  (`u_sram_a3_s0/_3__17_tie`) in pieces where the detailed router ends two
-  Metal2 branches on the middle of another Metal2 wire; the project's own
-  check `make -f flow/Makefile check_net_connect` (`flow/check_net_connect.py`)
-  stands in and finds the net's wires and pins joined, LVS finds no open,
-  and the sign-off check stays open;
-* a round that keeps the clock nets' wires: with wires on some nets the
-  detailed router works incrementally and stopped on DRT-1231 at six
-  attempts in each of two trials (`runs/eco-round-3.rst`);
+  fourth with 200 fF and buffers on top-size drivers: the 4 above), and a
+  touch-up round that routes only the 817 nets it touches stopped in the
+  detailed router (DRT-1231 at five attempts,
+  `runs/trial-rev135-round5.rst`);
+* rev140 round 5: 3 pins over capacitance and 4 over slew at slow, of the
+  same three kinds as rev135's (a new `sg13g2_buf_2` from the fanout
+  repair on the same port-select net, a register output and an SRAM output
+  on nets that came out longer than on the extraction the round repaired
+  on); and the own check `check_eco_fixed` fails, since the antenna repair
+  after detailed routing put a diode on one clock leaf net. Round 6, with
+  the fixes that the round's record names, is being tried;
+* the fanout repair of every ECO round counts antenna diodes as loads (the
+  flow's timer does, the sign-off does not), and so buffers nets that only
+  their diodes put over 8;
+* a round that keeps the clock nets' wires or routes only what it
+  touches: with wires on some nets the detailed router works incrementally
+  and stopped on DRT-1231 at six attempts in each of two trials
+  (`runs/eco-round-3.rst`), and at five attempts with 38 changed cells
+  (`runs/trial-rev135-round5.rst`);
 * `make signoff` in one piece from a clean checkout, which has not been run:
   the layouts were built stage by stage with the flow's make targets, and
   by the stage times in the run records, the whole chain (synthesis to
