@@ -47,10 +47,16 @@ checks:
 # leaves what overflow remains to the detailed router, as rev135's fourth
 # round needed with the clock trunk at double width and spacing, and a
 # driver of any size with no stronger size over 450 fF gets a buffer
-# (round 5).
+# (round 5). Round 6 raises every driver over 160 fF and buffers the
+# top-size ones over 360 fF and the SRAM outputs over 45 fF, adds no
+# sg13g2_buf_1 or sg13g2_buf_2 and no delay cell outside the hold repair
+# (round 5's fanout repair put an sg13g2_buf_2 on a die-wide net), and takes
+# a diode that the antenna rounds after detailed routing put on a clock net
+# off again and routes that net anew (round 5 left one).
 REV140_ECO := CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 \
-  ECO_WEAK_SLEW=0.75 ECO_BUFFER_SLEW=0.75 ECO_DONT_USE=sg13g2_buf_1 ECO_UPSIZE_CAP_LIMIT=0.2 ECO_SLEW_MARGIN=20 \
-  ECO_CAP_MARGIN=20 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 ECO_CAP_ISOLATE_TOP=0.45 \
+  ECO_WEAK_SLEW=0.75 ECO_BUFFER_SLEW=0.75 "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 \
+  ECO_UPSIZE_CAP_LIMIT=0.16 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 \
+  ECO_CAP_ISOLATE_TOP=0.36 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \
   ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
 signoff: gds
 	status=0; \

@@ -221,3 +221,24 @@ worst over the corners.
      - not run
      - not measured
      - trial-rev135-round5
+   * - ``5fa68a1``, rev135 (flow of this record's commit)
+     - trials of a fifth 135 MHz round that routes every net again, with
+       lower bars, no weak buffers and SRAM-output buffers: 2 pins left on
+       the flow's extraction, not signed off, not adopted
+     - +0.273 (flow's extraction)
+     - 0
+     - +0.179 (flow's extraction, slow)
+     - 0
+     - not run
+     - not measured
+     - trial-rev135-round5-full
+   * - ``5fa68a1``, rev140 (flow of this record's commit)
+     - ECO round 6 at 7.143 ns on the fifth closure layout, whole sign-off
+       with ``-D rev=rev140``: SIGNOFF PASS
+     - +0.086
+     - 0
+     - +0.042
+     - 0
+     - main rules: no marker
+     - 1.629
+     - eco-round-6
