@@ -6,9 +6,9 @@ The sixth timing ECO round that raises the 135 MHz revision to 140 MHz
 (``runs/closure-rev135-5.rst``, ``build/irx_top/final.odb``) with the
 parasitics of that layout's whole sign-off run
 (``build/signoff/irx_top-rev135/parasitics``), like round 5
-(``runs/eco-round-5.rst``), which it replaces. Flow of commit ``cc8de61``
-with the option ``ECO_NO_DELAY_BUFFERS`` added before the run (committed
-with this record), eight threads::
+(``runs/eco-round-5.rst``), which it replaces. Flow of commit ``2f342c4``
+(``flow/eco.tcl`` and ``flow/eco_repair.tcl`` unchanged since), eight
+threads::
 
   make -f flow/Makefile eco CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 \
     ECO_KEEP_CLOCK_GUIDES=1 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 \
