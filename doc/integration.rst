@@ -363,13 +363,13 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-Neither revision is signed off. The rev135 figures come from its fifth
-closure layout (run ``closure-rev135-5``, whole sign-off run
-``irx_top-rev135``), the rev140 figures from its fourth ECO round, on the
-fourth closure layout, the rev135 before it (run ``eco-round-4``, sign-off
-run ``irx_top-rev140``). The 140 MHz round on the fifth closure layout (run
-``eco-round-5``) has not been run to the end, so rev140 as delivered would
-be that round's layout, which has no figures yet.
+rev140 is signed off (SIGNOFF PASS, sign-off run ``irx_top-rev140``); rev135
+is not. The rev135 figures come from its fifth closure layout (run
+``closure-rev135-5``, whole sign-off run ``irx_top-rev135``: SIGNOFF OPEN,
+electrical), the rev140 figures from its sixth ECO round on that layout
+(run ``eco-round-6``). A rev135 that changes to close its electrical pins
+needs the 140 MHz round again on the new layout, and rev140 its sign-off
+again.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +379,10 @@ be that round's layout, which has no figures yet.
      - rev140, at 7.143 ns
    * - setup, every corner and mode
      - met (+0.364 ns at slow_1p08V_125C)
-     - met (+0.167 ns at slow_1p08V_125C)
+     - met (+0.086 ns at slow_1p08V_125C)
    * - hold, every corner
      - met (+0.035 ns at fast_1p32V_m40C)
-     - met (+0.020 ns at fast_1p32V_m40C)
+     - met (+0.042 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
      - met
      - met
@@ -393,14 +393,13 @@ be that round's layout, which has no figures yet.
      - met
    * - fanout
      - met
-     - one clock leaf buffer at 9 loads against 8, held from the fourth
-       closure layout's tree
+     - met
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
      - 3.080 ns and 0.410 ns (limits 3.5 ns and 0.6 ns)
-     - 3.497 ns and 0.574 ns; 0.584 ns at fast_1p32V_m40C
+     - 3.080 ns and 0.409 ns; 0.421 ns at fast_1p32V_m40C
    * - clock pins slower than 150 ps at typ_1p20V_25C
      - none (worst 140 ps)
-     - 1 (150.46 ps)
+     - none (worst 148.97 ps)
    * - DRC, main rules
      - no marker
      - no marker
@@ -409,34 +408,29 @@ be that round's layout, which has no figures yet.
      - the same
    * - parasitics
      - every net extracted whole
-     - one tie-low net to SRAM BIST inputs extracted in pieces where the
-       router ends two Metal2 branches on the middle of another Metal2
-       wire; the project's geometric check finds the net whole and LVS no
-       open (a ``tool:`` row of the pending list)
+     - every net extracted whole
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
      - pass; LVS clean
    * - static IR drop
      - 0.57% on VDD, 0.50% on VSS
-     - 0.59% on VDD, 0.52% on VSS
+     - 0.59% on VDD, 0.51% on VSS
    * - power on the workload at typ
      - 71.6 mW
-     - 74.4 mW
+     - 74.0 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
-     - 1.96% of the cells (at most 4%); SRAMs, pads, grid and every clock
-       cell unchanged
+     - 1.95% of the cells (at most 4%); SRAMs, pads, grid, every clock
+       cell and the clock nets' pins unchanged
 
 These were not run or not checked:
 
 * the kit's extra DRC rules and its stricter antenna deck on the final GDS;
 * the comparison of the hand-off views with flat timing, which was made only
   on the first routed layout. ``make handoff REV=rev135`` built every view
-  of the fifth closure layout (about 3 minutes); ``make handoff REV=rev140``
-  built the abstract, netlist, constraints and pad list of the third ECO
-  round's layout and then stopped at the slow timing view, whose check of
-  the parasitics finds the one tie net that the sign-off extraction gives
-  in pieces (not run on the fourth round's layout);
+  of the fifth closure layout (about 3 minutes), and ``make handoff
+  REV=rev140`` every view of the sixth ECO round's layout (about 3.5
+  minutes);
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;

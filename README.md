@@ -21,42 +21,42 @@ commit `1fe9bd4` (clock trunk at double width and spacing), signed off in
 one whole run (`build/signoff/irx_top-rev135`, configuration of commit
 `1fe9bd4`, `--record`, which wrote the rev135 rows of `runs/signoff.csv`:
 SIGNOFF OPEN, 28 checks passed; electrical open). The rev140 figures come
-from its fifth ECO round on that same layout (`runs/eco-round-5.rst`, the
-`REV140_ECO` settings and flow of commit `1861d2a`, which `make signoff`
-runs), and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140
---record`, configuration of commit `1861d2a`: SIGNOFF FAIL, 28 checks
-passed; clocks failed only because nothing failed under its pending row
-from round 4, and passed alone once the row was out (`--only clocks`,
-`build/signoff/r5-clocks`); electrical open). Neither revision is signed
-off, and release 1.0 is **not signed off**: every miss below stays open in
-`signoff/pending`, with its figure and cause. `make signoff` in one piece
-from a clean checkout has not been run.
+from its sixth ECO round on that same layout (`runs/eco-round-6.rst`, flow
+of commit `2f342c4` with the `REV140_ECO` settings of commit `e1258e3`,
+which `make signoff` runs), and its sign-off run
+(`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration
+and pending list of commit `e1258e3`): **SIGNOFF PASS irx_top-rev140**, 30
+checks passed, and all 15 own checks pass. rev135 is not signed off, so
+release 1.0 is **not signed off**: rev135's miss stays open in
+`signoff/pending`, with its figure and cause, and a rev135 that changes to
+close it needs the 140 MHz round again on the new layout. `make signoff` in
+one piece from a clean checkout has not been run.
 
-| Target | Required | rev135, fifth closure layout | rev140, ECO round 5 (on the fifth closure layout) | Run |
+| Target | Required | rev135, fifth closure layout | rev140, ECO round 6 (on the fifth closure layout) | Run |
 | --- | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`; the rev140 figure from its power check's workload run at 7.143 ns |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.364 ns at 7.407 ns | met, +0.020 ns at 7.143 ns | sign-off slack |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.364 ns at 7.407 ns | met, +0.086 ns at 7.143 ns | sign-off slack |
 | hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.035 ns, fast) | met (worst +0.042 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.472 ns) | met (recovery +2.026 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.080 ns and 0.410 ns at slow (0.418 typ, 0.433 fast) | 3.089 ns and 0.430 ns at slow (0.450 typ, 0.462 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 140 ps) | met (worst 144 ps) | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | fanout met; 4 pins over capacitance at slow (2 at typ; worst a new `sg13g2_buf_2` at 678 fF against 600 fF) and 4 over slew at slow (2.572 ns against 2.507 ns, the inputs that buffer drives) | fanout met; 3 pins over capacitance at slow (a new `sg13g2_buf_2` at 660 fF against 600 fF, a register output at 633 fF, an SRAM output at 71 fF against 64 fF) and 4 over slew at slow (up to 2.539 ns against 2.507 ns, inputs on that buffer's net) | sign-off electrical |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.472 ns) | met (recovery +2.201 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.080 ns and 0.410 ns at slow (0.418 typ, 0.433 fast) | 3.080 ns and 0.409 ns at slow (0.400 typ, 0.421 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 140 ps) | met (worst 148.97 ps) | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | fanout met; 4 pins over capacitance at slow (2 at typ; worst a new `sg13g2_buf_2` at 678 fF against 600 fF) and 4 over slew at slow (2.572 ns against 2.507 ns, the inputs that buffer drives) | met at every corner in both modes | sign-off electrical |
 | global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations, every net whole in the extraction | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
 | static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.51% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 1,054 of 88,238 (371 added, 321 resized, 362 moved, 1.19%): passes | `check_eco_cells` |
-| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | fails: SRAMs, pads, grid and all 3,413 clock cells unchanged, but an antenna diode joined one clock leaf net (sign-off frozen, which does not count diodes, passes) | `check_eco_fixed` |
+| cells changed by the 140 MHz rounds | at most 4% | - | 1,720 of 88,238 (508 added with 217 diodes, 867 resized, 345 moved, 1.95%; the sign-off's frozen count 2.33%): passes | `check_eco_cells` |
+| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes: SRAMs, pads, grid, all 3,413 clock cells and the clock nets' pins unchanged (sign-off frozen passes) | `check_eco_fixed` |
 | square core at 53% utilization | 53% +/- 3 | 54.3% | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.606 mm2 of standard cells | 63,761 logic cells, 1.615 mm2 | sign-off size |
-| power | reported | 71.6 mW on the workload at 135 MHz, typ | 73.9 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.606 mm2 of standard cells | 63,761 logic cells, 1.629 mm2 | sign-off size |
+| power | reported | 71.6 mW on the workload at 135 MHz, typ | 74.0 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -89,20 +89,20 @@ Closed:
 * LVS, DRC, equivalence, structure, crossings, grid, macros, placement,
   antenna, parasitics, routing, corners, gate-level simulation, power and IR
   drop on the rev135 layout;
-* setup, hold and recovery of rev140 at 7.143 ns at every corner in both
-  modes, with 1.19% of the cells changed, `core_clk` insertion (3.089 ns)
-  and skew (0.462 ns at worst) of rev140 in both modes, every clock pin
-  under 150 ps, every net whole in the extraction, and the sign-off's
-  frozen check on rev140 (logic, ports, pins, outline, clock tree,
-  TopMetal1 and TopMetal2 unchanged), in round 5 on the fifth closure
-  layout;
+* rev140, signed off whole (SIGNOFF PASS, round 6 on the fifth closure
+  layout): setup, hold, recovery and removal at 7.143 ns at every corner in
+  both modes, every slew, capacitance and fanout limit, every clock pin
+  under 150 ps, `core_clk` insertion (3.080 ns) and skew (0.421 ns at
+  worst), 1.95% of the cells changed, SRAMs, pads, grid and clock tree
+  held, after the round stopped adding weak buffers and delay cells outside
+  the hold repair, lowered its bars and buffered the SRAM outputs;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held) and the geometric connectivity check of routed
   nets, each failing on its bad cases, the 140 MHz sign-off
   configuration, the hand-off views (`make handoff`), the pad list and the
   integration guide.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open (rev135's miss in `signoff/pending` with its figure and cause):
 
 * rev135: 4 pins over capacitance at slow (2 at typ) and 4 over slew at
   slow. An `sg13g2_buf_2` that the fourth round's design repair put on the
@@ -117,14 +117,12 @@ Open, each in `signoff/pending` with its figure and cause:
   fourth with 200 fF and buffers on top-size drivers: the 4 above), and a
   touch-up round that routes only the 817 nets it touches stopped in the
   detailed router (DRT-1231 at five attempts,
-  `runs/trial-rev135-round5.rst`);
-* rev140 round 5: 3 pins over capacitance and 4 over slew at slow, of the
-  same three kinds as rev135's (a new `sg13g2_buf_2` from the fanout
-  repair on the same port-select net, a register output and an SRAM output
-  on nets that came out longer than on the extraction the round repaired
-  on); and the own check `check_eco_fixed` fails, since the antenna repair
-  after detailed routing put a diode on one clock leaf net. Round 6, with
-  the fixes that the round's record names, is being tried;
+  `runs/trial-rev135-round5.rst`), and a full fifth round with rev140
+  round 6's fixes left 2 pins on the flow's extraction (a register output
+  whose net the new route made 2.4 times as long, 690 fF against 600 fF;
+  `runs/trial-rev135-round5-full.rst`, not signed off, not adopted);
+* rev140's figures stand on the fifth closure layout: a rev135 that
+  changes to close its electrical pins needs the 140 MHz round again;
 * the fanout repair of every ECO round counts antenna diodes as loads (the
   flow's timer does, the sign-off does not), and so buffers nets that only
   their diodes put over 8;
