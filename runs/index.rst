@@ -223,11 +223,11 @@ worst over the corners.
      - trial-rev135-round5
    * - ``5fa68a1``, rev135 (flow of this record's commit)
      - trials of a fifth 135 MHz round that routes every net again, with
-       lower bars, no weak buffers and SRAM-output buffers: 2 pins left on
-       the flow's extraction, not signed off, not adopted
-     - +0.273 (flow's extraction)
+       lower bars, no weak buffers and SRAM-output buffers: 1 pin left on
+       the flow's extraction at best, not signed off, not adopted
+     - +0.447 (flow's extraction, third trial)
      - 0
-     - +0.179 (flow's extraction, slow)
+     - +0.183 (flow's extraction, slow)
      - 0
      - not run
      - not measured

@@ -1,15 +1,15 @@
 Trials of a fifth 135 MHz ECO round that routes every net again (not adopted)
 ==============================================================================
 
-Two runs of a fifth 135 MHz round on the fifth closure layout
+Three runs of a fifth 135 MHz round on the fifth closure layout
 (``runs/closure-rev135-5.rst``), each routing every net again as rounds 1
 to 4 do, with settings aimed at the causes of that layout's electrical
 pins: a new ``sg13g2_buf_2`` of the fanout repair on the die-wide
 port-select net (``fanout15700``, 678 fF against 600 fF), two register
 outputs and an SRAM output on nets that were under the bars on the
 previous extraction and came out longer on the new route. Both ran by hand
-into scratch folders (``build/trial135r5b``, ``build/trial135r5c``), six
-threads, beside other runs; neither is in the ``final.odb`` rule of
+into scratch folders (``build/trial135r5b``, ``build/trial135r5c``,
+``build/trial135r5d``), six or five threads, beside other runs; neither is in the ``final.odb`` rule of
 ``flow/Makefile``, and rev135 is still the fifth closure layout. They come
 after the touch-up round of ``runs/trial-rev135-round5.rst``.
 
@@ -43,7 +43,7 @@ cause named:
      - SRAM outputs (60 fF limit on ``A_DOUT``)
    * - ``ECO_NO_DELAY_BUFFERS``
      - not set
-     - second trial only
+     - second and third trials
      - see the first trial
 
 First trial (``trial135r5b``)
@@ -84,15 +84,36 @@ against 2.51 ns). The first trial's route had put the same output at 630 fF;
 on the fourth round's extraction it was under the 360 fF bar, so the new
 route nearly doubled it.
 
+Third trial (``trial135r5d``)
+-----------------------------
+
+The second trial's settings with the bar for top-size drivers at 250 fF
+(``ECO_CAP_ISOLATE_TOP=0.25``; ``rdata[50]`` had 288 fF on the fourth
+round's sign-off extraction) and ``ECO_CLOCK_DIODE_ROUTES=3``, five threads:
+2,038 cells changed before routing (749 ``sg13g2_buf_8`` and 274
+``sg13g2_buf_16`` added), detailed routing in 45 minutes, two antenna
+rounds, 78 minutes in all, then the GDS.
+
+On the flow's extraction at slow (not a sign-off figure; no sign-off run):
+setup +0.447 ns, hold +0.183 ns, and one pin over its limit, the register
+output ``u_port_a1_s2`` ``rdata[16]`` (``sg13g2_sdfrbpq_1``, 320 fF against
+300 fF), whose net had 124 fF on the fourth round's sign-off extraction,
+under the 160 fF bar: the new route made it 2.6 times as long.
+
 Verdict
 -------
 
-Not adopted in this session: it leaves 2 pins against the fifth closure
-layout's 8 on the flow's extraction, and replacing rev135 would also have
-needed rev140's round again on the new layout, which did not fit in the
-session beside the 140 MHz round 6. This is the fourth attempt at the class
-(third round, trial round 4, fourth round, these trials; the touch-up round
-is the fifth kind). What it shows: the fanout buffer and the SRAM outputs
-are fixed at their cause, and what is left is one register output whose
-net the new route makes twice as long as on the extraction before; a bar
-cannot be set for such a jump without buffering most top-size outputs.
+Not adopted in this session: the best of the three leaves 1 pin against
+the fifth closure layout's 8 on the flow's extraction, and replacing rev135
+would also need rev140's round again on the new layout, which did not fit
+in the session beside the 140 MHz round 6. These are the fourth kind of
+attempt at the class (third round, trial round 4, fourth round, these
+trials; the touch-up round is another kind). What they show: the fanout
+buffer and the SRAM outputs are fixed at their cause, and each full route
+leaves one or two register outputs whose nets come out 2.4 to 2.6 times as
+long as on the extraction before (``rdata[50]`` from 288 to 690 fF,
+``rdata[16]`` from 124 to 320 fF). A bar on the previous extraction cannot
+cover such a jump without raising or buffering nearly every register
+output. What the next attempt can act on is the jump itself: why these
+port read-data nets, with unchanged endpoints, route so much longer the
+next time (not looked into here).

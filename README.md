@@ -69,7 +69,8 @@ Closed:
   minutes on a clean clone of commit `4d52461`, 29 minutes on a clean clone
   of commit `7a3ce8f` at low priority beside a whole sign-off run, 22
   minutes on a clean clone of commit `27b6c0c` beside an ECO round, 15
-  minutes on a clean clone of commit `2c751b6` alone);
+  minutes on a clean clone of commit `2c751b6` alone, 12 minutes on a clean
+  clone of commit `1861d2a`);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
@@ -117,10 +118,12 @@ Open (rev135's miss in `signoff/pending` with its figure and cause):
   fourth with 200 fF and buffers on top-size drivers: the 4 above), and a
   touch-up round that routes only the 817 nets it touches stopped in the
   detailed router (DRT-1231 at five attempts,
-  `runs/trial-rev135-round5.rst`), and a full fifth round with rev140
-  round 6's fixes left 2 pins on the flow's extraction (a register output
-  whose net the new route made 2.4 times as long, 690 fF against 600 fF;
-  `runs/trial-rev135-round5-full.rst`, not signed off, not adopted);
+  `runs/trial-rev135-round5.rst`), and three trials of a full fifth round
+  with rev140 round 6's fixes left 1 to 2 pins on the flow's extraction,
+  each a register output whose net the new route made 2.4 to 2.6 times as
+  long as on the extraction before (at best `rdata[16]`, 320 fF against
+  300 fF; `runs/trial-rev135-round5-full.rst`, not signed off, not
+  adopted);
 * rev140's figures stand on the fifth closure layout: a rev135 that
   changes to close its electrical pins needs the 140 MHz round again;
 * the fanout repair of every ECO round counts antenna diodes as loads (the
