@@ -94,11 +94,26 @@ round's sign-off extraction) and ``ECO_CLOCK_DIODE_ROUTES=3``, five threads:
 ``sg13g2_buf_16`` added), detailed routing in 45 minutes, two antenna
 rounds, 78 minutes in all, then the GDS.
 
-On the flow's extraction at slow (not a sign-off figure; no sign-off run):
-setup +0.447 ns, hold +0.183 ns, and one pin over its limit, the register
-output ``u_port_a1_s2`` ``rdata[16]`` (``sg13g2_sdfrbpq_1``, 320 fF against
-300 fF), whose net had 124 fF on the fourth round's sign-off extraction,
-under the 160 fF bar: the new route made it 2.6 times as long.
+On the flow's extraction at slow: setup +0.447 ns, hold +0.183 ns, and one
+pin over its limit, the register output ``u_port_a1_s2`` ``rdata[16]``
+(``sg13g2_sdfrbpq_1``, 320 fF against 300 fF), whose net had 124 fF on the
+fourth round's sign-off extraction, under the 160 fF bar: the new route
+made it 2.6 times as long.
+
+The sign-off was run on this trial without replacing rev135's database: a
+``git worktree`` of commit ``cac4b6f`` outside the checkout, whose
+``build/irx_top`` links ``synth.v`` to rev135's and ``final.odb`` and
+``final.gds`` to the trial's, with rev135's electrical row taken out of its
+pending list, ``signoff run signoff/irx_top.toml --out
+/var/cache/irx_build/signoff/trial135r5d -j 14`` (no ``--record``, 42
+minutes). Outside the checkout the lock check had no locked limits to
+compare (N/A). Verdict: SIGNOFF FAIL, 27 passed; electrical **failed** on
+that one pin alone, 321.5 fF against 300 fF at slow in both modes; the
+record check failed too, as this run was not a recorded one; every other
+check passed (design, size, bench, placement, structure, antenna,
+crossings, grid, coverage, equiv, macros, parasitics, slack, corners,
+clocks, constrained, exceptions, sdc, power, routing, mutants, rtl, ir,
+gatesim, drc, lvs 23 of 23, goals).
 
 Verdict
 -------

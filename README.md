@@ -122,8 +122,9 @@ Open (rev135's miss in `signoff/pending` with its figure and cause):
   with rev140 round 6's fixes left 1 to 2 pins on the flow's extraction,
   each a register output whose net the new route made 2.4 to 2.6 times as
   long as on the extraction before (at best `rdata[16]`, 320 fF against
-  300 fF; `runs/trial-rev135-round5-full.rst`, not signed off, not
-  adopted);
+  300 fF, which a sign-off run of that trial outside the checkout also
+  finds, 321.5 fF, as its only electrical miss;
+  `runs/trial-rev135-round5-full.rst`, not adopted);
 * rev140's figures stand on the fifth closure layout: a rev135 that
   changes to close its electrical pins needs the 140 MHz round again;
 * the fanout repair of every ECO round counts antenna diodes as loads (the
