@@ -109,7 +109,9 @@ pending list, ``signoff run signoff/irx_top.toml --out
 minutes). Outside the checkout the lock check had no locked limits to
 compare (N/A). Verdict: SIGNOFF FAIL, 27 passed; electrical **failed** on
 that one pin alone, 321.5 fF against 300 fF at slow in both modes; the
-record check failed too, as this run was not a recorded one; every other
+record check failed too, since the trial's figures differ from rev135's
+recorded ones (standard-cell area 1.654 against 1.606 mm2, 5,678 excepted
+endpoints against 5,674); setup +0.447 ns and hold +0.047 ns; every other
 check passed (design, size, bench, placement, structure, antenna,
 crossings, grid, coverage, equiv, macros, parasitics, slack, corners,
 clocks, constrained, exceptions, sdc, power, routing, mutants, rtl, ir,
