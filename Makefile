@@ -52,8 +52,15 @@ checks:
 # sg13g2_buf_1 or sg13g2_buf_2 and no delay cell outside the hold repair
 # (round 5's fanout repair put an sg13g2_buf_2 on a die-wide net), and takes
 # a diode that the antenna rounds after detailed routing put on a clock net
-# off again and routes that net anew (round 5 left one).
-REV140_ECO := CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 \
+# off again and routes that net anew (round 5 left one). Round 7, on the
+# sixth closure layout, gives every net whose cells and pins are unchanged
+# its global route of rev135 back before detailed routing, so that the nets
+# that the round judged under its bars keep near their extraction: in the
+# 135 MHz trial round with that setting (runs/closure-rev135-6.rst), 351
+# of the 489 port read-data nets with the same pins and half perimeter kept
+# their routed length within 1% and 2 grew by more than half, against 119
+# of 483 and 11 in the trial round without it.
+REV140_ECO := CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_KEEP_SIGNAL_GUIDES=1 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 \
   ECO_WEAK_SLEW=0.75 ECO_BUFFER_SLEW=0.75 "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 \
   ECO_UPSIZE_CAP_LIMIT=0.16 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 \
   ECO_CAP_ISOLATE_TOP=0.36 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \

@@ -178,7 +178,7 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 	cp $(IRX_RESULTS)/6_final.odb $@
 
 # Repair the routed layout on its extracted parasitics, and balance its clock
-# tree on them: the timing ECO stage at the 135 MHz period, in four rounds,
+# tree on them: the timing ECO stage at the 135 MHz period, in six rounds,
 # each on the extraction of the one before and each routing every net again.
 # The second takes two repeaters out of the core_clk trunk, raises the tree
 # buffers on the latest sinks' paths and the drivers still over their
@@ -189,6 +189,20 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 # sink to a leaf under it with 7, raises drivers over 200 fF, buffers those
 # with no stronger size, routes the clock and port nets along their global
 # routes and the clock trunk at double width and spacing.
+# The fifth and sixth rounds, each at five threads (a round repeats exactly
+# at a fixed thread count), add no sg13g2_buf_1 or sg13g2_buf_2 (the fourth
+# round's fanout repair put one on the die-wide port-select net, 678 fF),
+# take the hold delay cells out of use until the hold repair, buffer the SRAM
+# outputs over 45 fF and the top-size drivers over 250 fF, and raise every
+# other driver over 160 fF (fifth) and then 120 fF (sixth): nets under the
+# bar on one extraction came out up to 2.6 times as long on the next full
+# route (u_port_a1_s2 rdata[16], 124 fF on the fourth round's extraction,
+# 321 fF against 300 fF after the fifth).
+IRX_ECO_135_LATE := CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
+  ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_BUFFER_SLEW=0.75 \
+  "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 \
+  ECO_CAP_ISOLATE=1 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \
+  ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
 final: $(IRX_BUILD)/final.odb
 $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl eco_repair.tcl extract.tcl balance_clock.tcl)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
@@ -236,9 +250,21 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_UPSIZE_CAP_LIMIT=0.2 ECO_BUFFER_SLEW=0.75 ECO_DONT_USE=sg13g2_buf_1 \
 	  ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 ECO_CAP_ISOLATE_TOP=0.45 \
 	  ECO_CLOCK_NDR=150 ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
-	cp $(IRX_BUILD)/eco4/final.v $(IRX_BUILD)/final.v
-	cp $(IRX_BUILD)/eco4/flow.gds $(IRX_BUILD)/flow.gds
-	cp $(IRX_BUILD)/eco4/final.odb $@
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
+	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco4/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco4_parasitics
+	rm -rf $(IRX_BUILD)/eco5
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=5 \
+	  ECO_IN=$(IRX_BUILD)/eco4/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco4_parasitics ECO_OUT=$(IRX_BUILD)/eco5 \
+	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.16 ECO_CAP_ISOLATE_TOP=0.25
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
+	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco5/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco5_parasitics
+	rm -rf $(IRX_BUILD)/eco6
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=5 \
+	  ECO_IN=$(IRX_BUILD)/eco5/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco5_parasitics ECO_OUT=$(IRX_BUILD)/eco6 \
+	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_CAP_ISOLATE_TOP=0.25
+	cp $(IRX_BUILD)/eco6/final.v $(IRX_BUILD)/final.v
+	cp $(IRX_BUILD)/eco6/flow.gds $(IRX_BUILD)/flow.gds
+	cp $(IRX_BUILD)/eco6/final.odb $@
 
 # Add the kit's seal ring, then the chip's own fill of Activ, GatPoly and Metal1
 # to TopMetal2 in the top cell. The kit's filler.py is not used: its Activ and
@@ -484,6 +510,7 @@ ECO_FULL_ROUTE ?= 0
 ECO_KEEP_GUIDES ?= 0
 ECO_KEEP_CLOCK_ROUTES ?= 0
 ECO_KEEP_CLOCK_GUIDES ?= 0
+ECO_KEEP_SIGNAL_GUIDES ?= 0
 ECO_DROP_CLOCK_DIODES ?= 0
 ECO_CAP_ISOLATE ?= 0
 ECO_CAP_ISOLATE_TOP ?= 0
@@ -519,7 +546,7 @@ eco:
 	  ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_LOCK_UNCHANGED=$(ECO_LOCK_UNCHANGED) \
 	  ECO_CLOCK_SCRIPT=$(ECO_CLOCK_SCRIPT) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
-	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_KEEP_CLOCK_ROUTES=$(ECO_KEEP_CLOCK_ROUTES) ECO_KEEP_CLOCK_GUIDES=$(ECO_KEEP_CLOCK_GUIDES) ECO_DROP_CLOCK_DIODES=$(ECO_DROP_CLOCK_DIODES) ECO_CAP_ISOLATE=$(ECO_CAP_ISOLATE) ECO_CAP_ISOLATE_TOP=$(ECO_CAP_ISOLATE_TOP) ECO_CLOCK_NDR=$(ECO_CLOCK_NDR) ECO_GRT_FULL_ROUNDS=$(ECO_GRT_FULL_ROUNDS) ECO_GRT_ALLOW_CONGESTION=$(ECO_GRT_ALLOW_CONGESTION) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_KEEP_CLOCK_ROUTES=$(ECO_KEEP_CLOCK_ROUTES) ECO_KEEP_CLOCK_GUIDES=$(ECO_KEEP_CLOCK_GUIDES) ECO_KEEP_SIGNAL_GUIDES=$(ECO_KEEP_SIGNAL_GUIDES) ECO_DROP_CLOCK_DIODES=$(ECO_DROP_CLOCK_DIODES) ECO_CAP_ISOLATE=$(ECO_CAP_ISOLATE) ECO_CAP_ISOLATE_TOP=$(ECO_CAP_ISOLATE_TOP) ECO_CLOCK_NDR=$(ECO_CLOCK_NDR) ECO_GRT_FULL_ROUNDS=$(ECO_GRT_FULL_ROUNDS) ECO_GRT_ALLOW_CONGESTION=$(ECO_GRT_ALLOW_CONGESTION) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)" \
 	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT) ECO_CAP_ISOLATE_MACRO=$(ECO_CAP_ISOLATE_MACRO) ECO_CAP_ISOLATE_MACRO_BAR=$(ECO_CAP_ISOLATE_MACRO_BAR) ECO_CLOCK_DIODE_ROUTES=$(ECO_CLOCK_DIODE_ROUTES) ECO_NO_DELAY_BUFFERS=$(ECO_NO_DELAY_BUFFERS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)

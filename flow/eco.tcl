@@ -182,21 +182,59 @@ foreach net [$block getNets] {
 # (ECO_KEEP_CLOCK_ROUTES) puts the detailed router in its incremental mode,
 # which stopped on DRT-1231 at pins of every kind, 1 to 103 an attempt, on
 # six attempts of each of two rounds.
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend guides [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
 set start_guides [dict create]
+set fixed_names [dict create]
+foreach net $fixed_nets {
+  dict set fixed_names [$net getName] 1
+}
 if {[info exists ::env(ECO_KEEP_CLOCK_GUIDES)] && $::env(ECO_KEEP_CLOCK_GUIDES) == 1} {
   foreach net $fixed_nets {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via_layer [$guide getViaLayer]
-      lappend guides [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
+    set guides [net_guides $net]
     if {[llength $guides] > 0} {
       dict set start_guides [$net getName] $guides
     }
   }
   step "kept the global routes of [dict size $start_guides] clock and port nets"
+}
+# With ECO_KEEP_SIGNAL_GUIDES, every other net keeps its start global route
+# too, given back before detailed routing to each net that no changed cell
+# is on and whose pins are the same. Each full route of the fifth closure
+# layout's rounds routed the untouched nets anew, and port read-data nets
+# under the round's bar came out 2.2 to 2.6 times as long as on the
+# extraction that the round had judged them on (u_port_a1_s2 rdata[16]:
+# 663 um routed, 124 fF, then 1,458 um and 321 fF against 300 fF, for a
+# half perimeter of 281 um). Along their old global routes the untouched
+# nets keep near the parasitics that the round judged; every wire still
+# comes off and the detailed router routes the whole layout, since its
+# incremental mode among kept wires stopped on DRT-1231.
+set keep_signal_guides [expr {[info exists ::env(ECO_KEEP_SIGNAL_GUIDES)] && $::env(ECO_KEEP_SIGNAL_GUIDES) == 1}]
+if {$keep_signal_guides} {
+  set signal_guides 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $start_guides [$net getName]]} {
+      continue
+    }
+    set guides [net_guides $net]
+    if {[llength $guides] > 0} {
+      dict set start_guides [$net getName] $guides
+      incr signal_guides
+    }
+  }
+  if {$signal_guides == 0} {
+    puts "eco: ERROR ECO_KEEP_SIGNAL_GUIDES found no global route in $::env(ECO_IN)"
+    exit 1
+  }
+  step "kept the global routes of $signal_guides other nets"
 }
 # With ECO_CLOCK_NDR (um), each clock net whose pins span at least that
 # half perimeter on the start layout and whose loads are clock buffers and
@@ -304,6 +342,10 @@ proc restore_guides {} {
       incr changed
       continue
     }
+    if {![dict exists $::fixed_names $name] && [dict exists $::touched $name]} {
+      incr changed
+      continue
+    }
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
@@ -317,7 +359,7 @@ proc restore_guides {} {
     }
     incr restored
   }
-  step "took $dropped antenna diodes off them and gave [dict size $::start_guides] clock and port nets' start global routes back to $restored of them ($changed with other pins now keep the new ones)"
+  step "took $dropped antenna diodes off them and gave [dict size $::start_guides] nets' start global routes back to $restored of them ($changed with other pins or changed cells now keep the new ones)"
 }
 
 # Take a repeater out of a net: its loads join its input net

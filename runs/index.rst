@@ -242,3 +242,15 @@ worst over the corners.
      - main rules: no marker
      - 1.629
      - eco-round-6
+   * - ``5fa68a1``, rev135 (flow of this record's commit)
+     - sixth closure layout: fifth and sixth 135 MHz ECO rounds (raise bars
+       160 and 120 fF, top-size bar 250 fF), whole sign-off: SIGNOFF OPEN on
+       the parasitics ``tool:`` row alone; trials with kept global routes
+       and a 120 fF bar from the fourth round not adopted
+     - +0.288
+     - 0
+     - +0.039
+     - 0
+     - main rules: no marker
+     - 1.735
+     - closure-rev135-6

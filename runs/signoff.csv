@@ -1,18 +1,18 @@
 name,figure,value
 irx_top-rev135,bench_pass_cycles,14392
-irx_top-rev135,cell_area_um2,1.60597e+06
+irx_top-rev135,cell_area_um2,1.73511e+06
 irx_top-rev135,core_area_um2,5.70713e+06
 irx_top-rev135,die_area_um2,1.0087e+07
-irx_top-rev135,excepted_endpoints,5674
+irx_top-rev135,excepted_endpoints,5678
 irx_top-rev135,exceptions,11
-irx_top-rev135,hold_slack_ns,0.034905
+irx_top-rev135,hold_slack_ns,0.038566
 irx_top-rev135,max_delays_ns,57.407
 irx_top-rev135,period_ns,7.407
-irx_top-rev135,power_mw,71.6039
-irx_top-rev135,setup_slack_ns,0.363754
+irx_top-rev135,power_mw,72.2518
+irx_top-rev135,setup_slack_ns,0.287548
 irx_top-rev135,synth_cells,69873
-irx_top-rev135,timed_endpoints,55242
-irx_top-rev135,wire_length_um,8.45354e+06
+irx_top-rev135,timed_endpoints,55244
+irx_top-rev135,wire_length_um,8.57092e+06
 irx_top-rev140,bench_pass_cycles,14392
 irx_top-rev140,cell_area_um2,1.62876e+06
 irx_top-rev140,cells_changed_pct,2.33137

@@ -13,38 +13,39 @@ sends a report with the amplitude of every range gate and the echo list on a
 
 ## Targets and results
 
-The rev135 figures come from the fifth closure layout of the 135 MHz
-revision (`runs/closure-rev135-5.rst`): the RTL of commit `5fa68a1` through
-the flow and three ECO rounds as in the fourth closure layout
-(`runs/closure-rev135-4.rst`), then the fourth ECO round of the flow of
-commit `1fe9bd4` (clock trunk at double width and spacing), signed off in
-one whole run (`build/signoff/irx_top-rev135`, configuration of commit
-`1fe9bd4`, `--record`, which wrote the rev135 rows of `runs/signoff.csv`:
-SIGNOFF OPEN, 28 checks passed; electrical open). The rev140 figures come
-from its sixth ECO round on that same layout (`runs/eco-round-6.rst`, flow
-of commit `2f342c4` with the `REV140_ECO` settings of commit `e1258e3`,
-which `make signoff` runs), and its sign-off run
-(`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration
-and pending list of commit `e1258e3`): **SIGNOFF PASS irx_top-rev140**, 30
-checks passed, and all 15 own checks pass. rev135 is not signed off, so
-release 1.0 is **not signed off**: rev135's miss stays open in
-`signoff/pending`, with its figure and cause, and a rev135 that changes to
-close it needs the 140 MHz round again on the new layout. `make signoff` in
-one piece from a clean checkout has not been run.
+The rev135 figures come from the sixth closure layout of the 135 MHz
+revision (`runs/closure-rev135-6.rst`): the RTL of commit `5fa68a1` through
+the flow and the four ECO rounds of the fifth closure layout
+(`runs/closure-rev135-5.rst`), then a fifth and a sixth round (the
+`final.odb` rule of `flow/Makefile`, settings `IRX_ECO_135_LATE`), signed
+off in one whole run (`build/signoff/irx_top-rev135`, configuration of the
+commit that adds that record, `--record`, which wrote the rev135 rows of
+`runs/signoff.csv`): **SIGNOFF OPEN irx_top-rev135**, 28 checks passed,
+open only on parasitics, a `tool:` row (the extraction gives one SRAM's
+BIST tie net in pieces; an own check of the net's geometry stands in). The
+own floorplan check of that layout is open on utilization (56.5% against
+53% within 3 points). The rev140 column gives its sixth ECO round, which
+ran on the fifth closure layout (`runs/eco-round-6.rst`, SIGNOFF PASS
+irx_top-rev140 in `build/signoff/irx_top-rev140` with the configuration of
+commit `e1258e3`); since rev135 is now the sixth closure layout, those
+figures no longer stand on the current rev135, and the 140 MHz round runs
+again on it (round 7, `runs/eco-round-7.rst`). Release 1.0 is **not
+signed off**. `make signoff` in one piece from a clean checkout has not
+been run.
 
-| Target | Required | rev135, fifth closure layout | rev140, ECO round 6 (on the fifth closure layout) | Run |
+| Target | Required | rev135, sixth closure layout | rev140, ECO round 6 (on the fifth closure layout) | Run |
 | --- | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`; the rev140 figure from its power check's workload run at 7.143 ns |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.364 ns at 7.407 ns | met, +0.086 ns at 7.143 ns | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.035 ns, fast) | met (worst +0.042 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.472 ns) | met (recovery +2.201 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.080 ns and 0.410 ns at slow (0.418 typ, 0.433 fast) | 3.080 ns and 0.409 ns at slow (0.400 typ, 0.421 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 140 ps) | met (worst 148.97 ps) | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | fanout met; 4 pins over capacitance at slow (2 at typ; worst a new `sg13g2_buf_2` at 678 fF against 600 fF) and 4 over slew at slow (2.572 ns against 2.507 ns, the inputs that buffer drives) | met at every corner in both modes | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations, every net whole in the extraction | ECO logs, sign-off antenna, routing, parasitics |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.288 ns at 7.407 ns | met, +0.086 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.039 ns, fast) | met (worst +0.042 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.473 ns) | met (recovery +2.201 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.109 ns and 0.415 ns at slow (0.413 typ, 0.435 fast) | 3.080 ns and 0.409 ns at slow (0.400 typ, 0.421 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 143.73 ps) | met (worst 148.97 ps) | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | met at every corner in both modes | sign-off electrical |
+| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations; one SRAM BIST tie net in pieces in the extraction (`tool:` row, own geometric check passes) | 0 router violations, 0 antenna violations, every net whole in the extraction | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
@@ -52,11 +53,11 @@ one piece from a clean checkout has not been run.
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
 | cells changed by the 140 MHz rounds | at most 4% | - | 1,720 of 88,238 (508 added with 217 diodes, 867 resized, 345 moved, 1.95%; the sign-off's frozen count 2.33%): passes | `check_eco_cells` |
 | SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes: SRAMs, pads, grid, all 3,413 clock cells and the clock nets' pins unchanged (sign-off frozen passes) | `check_eco_fixed` |
-| square core at 53% utilization | 53% +/- 3 | 54.3% | - | `check_final_floorplan` |
+| square core at 53% utilization | 53% +/- 3 | **56.5%, open** (ECO buffers; fifth closure layout 54.3%) | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.606 mm2 of standard cells | 63,761 logic cells, 1.629 mm2 | sign-off size |
-| power | reported | 71.6 mW on the workload at 135 MHz, typ | 74.0 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.735 mm2 of standard cells | 63,761 logic cells, 1.629 mm2 | sign-off size |
+| power | reported | 72.3 mW on the workload at 135 MHz, typ | 74.0 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -83,13 +84,18 @@ Closed:
   at typ, after the one far clock sink moved to a nearer leaf
   (`flow/balance_clock.tcl`); every fanout limit, after the fourth round
   gave that leaf's ninth sink to a leaf under it;
-* `core_clk` insertion (3.080 ns) and skew (0.433 ns at worst) of rev135 at
+* `core_clk` insertion (3.109 ns) and skew (0.435 ns at worst) of rev135 at
   every corner and in both modes, after the fourth round routed the clock
   trunk and branch nets at double width and spacing (fourth closure layout:
   3.438 ns and 0.552 ns);
+* every slew, capacitance and fanout limit of rev135 at every corner in
+  both modes (sixth closure layout), after the fifth and sixth rounds added
+  no weak buffers, buffered the SRAM outputs and the top-size drivers over
+  250 fF and raised every other driver over 160 and then 120 fF (fifth
+  closure layout: 4 pins over capacitance and 4 over slew at slow);
 * LVS, DRC, equivalence, structure, crossings, grid, macros, placement,
-  antenna, parasitics, routing, corners, gate-level simulation, power and IR
-  drop on the rev135 layout;
+  antenna, routing, corners, gate-level simulation, power and IR drop on
+  the rev135 layout;
 * rev140, signed off whole (SIGNOFF PASS, round 6 on the fifth closure
   layout): setup, hold, recovery and removal at 7.143 ns at every corner in
   both modes, every slew, capacitance and fanout limit, every clock pin
@@ -103,30 +109,27 @@ Closed:
   configuration, the hand-off views (`make handoff`), the pad list and the
   integration guide.
 
-Open (rev135's miss in `signoff/pending` with its figure and cause):
+Open (each in `signoff/pending` with its figure and cause):
 
-* rev135: 4 pins over capacitance at slow (2 at typ) and 4 over slew at
-  slow. An `sg13g2_buf_2` that the fourth round's design repair put on the
-  port-select net by placement estimates drives 3,303 um of routed wire
-  (678 fF against 600 fF; 2.572 ns of slew at four port-cell inputs against
-  2.507 ns); two register outputs (643 fF against 600 fF, 340 fF against
-  300 fF) and one SRAM data output (70 fF against 60 fF) are on nets that
-  were under the round's bars on the extraction before it and came out
-  longer, since every round routes every net again. Three rounds have
-  attacked the capacitance pins (the third with a 240 fF bar: 22 left; a
-  trial fourth with 200 fF: 4 left, `runs/trial-rev135-round4.rst`; the
-  fourth with 200 fF and buffers on top-size drivers: the 4 above), and a
-  touch-up round that routes only the 817 nets it touches stopped in the
-  detailed router (DRT-1231 at five attempts,
-  `runs/trial-rev135-round5.rst`), and three trials of a full fifth round
-  with rev140 round 6's fixes left 1 to 2 pins on the flow's extraction,
-  each a register output whose net the new route made 2.4 to 2.6 times as
-  long as on the extraction before (at best `rdata[16]`, 320 fF against
-  300 fF, which a sign-off run of that trial outside the checkout also
-  finds, 321.5 fF, as its only electrical miss;
-  `runs/trial-rev135-round5-full.rst`, not adopted);
-* rev140's figures stand on the fifth closure layout: a rev135 that
-  changes to close its electrical pins needs the 140 MHz round again;
+* rev135 parasitics (`tool:` row): the sign-off's extraction gives
+  `u_sram_a0_s0/_3__17_tie`, a tie-low to four BIST inputs of one SRAM, in
+  pieces, where the detailed router ends Metal2 branches on the middle of
+  another Metal2 wire (as on rev140's rounds 2 to 4); the own check
+  `net_connect_rev135` (`flow/check_net_connect.py`) finds the net whole
+  and fails on its bad case, and LVS finds no open;
+* rev135 utilization (own floorplan check): 56.5% of cells and macros on
+  the sixth closure layout against 53% within 3 points (fifth: 54.3%). The
+  rounds' raise lifts every driver over its bar by one size whatever its
+  own limit: the fifth and sixth rounds raised 2,094 `sg13g2_buf_8` (2.4 pF
+  at slow) to `sg13g2_buf_16` at 160 and 120 fF. A bar relative to each
+  pin's own limit has not been written or run;
+* rev140 on the sixth closure layout: round 6's SIGNOFF PASS stands on the
+  fifth closure layout; round 7 runs on the sixth (`runs/eco-round-7.rst`);
+* each full route of an ECO round lays out again the nets that it judged
+  under its bars: port read-data nets came out up to 2.6 times as long as
+  on the extraction before (`runs/closure-rev135-6.rst`); giving the
+  untouched nets their global routes back (`ECO_KEEP_SIGNAL_GUIDES`) kept
+  most of them within 1%, but the touched ones still move;
 * the fanout repair of every ECO round counts antenna diodes as loads (the
   flow's timer does, the sign-off does not), and so buffers nets that only
   their diodes put over 8;
@@ -138,9 +141,10 @@ Open (rev135's miss in `signoff/pending` with its figure and cause):
 * `make signoff` in one piece from a clean checkout, which has not been run:
   the layouts were built stage by stage with the flow's make targets, and
   by the stage times in the run records, the whole chain (synthesis to
-  rev135's four ECO rounds, rev140's round and both sign-offs) would take
-  about 9 hours on this machine at the runs' thread counts, more than one
-  working session; it has not been timed in one piece.
+  rev135's six ECO rounds at about 1 to 3 hours each, rev140's round and
+  both sign-offs) would take about 12 hours on this machine at the runs'
+  thread counts, more than one working session; it has not been timed in
+  one piece.
 
 Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons and the flat-synthesis comparison);
@@ -183,7 +187,7 @@ committed.
 | `python3 tb/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
 | `make bench` | the testbench on the RTL, as CI runs it |
 | `make -f flow/Makefile place` | synthesis, floorplan, power grid and placement into `build/irx_top/` |
-| `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then four timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again; the fourth routes the clock trunk at double width and spacing), GDS with seal ring and the project's fill |
+| `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then six timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again; the fourth routes the clock trunk at double width and spacing, the fifth and sixth run at five threads), GDS with seal ring and the project's fill |
 | `make -f flow/Makefile balance` | sizes and delays the `core_clk` tree of a routed layout on its extraction (`flow/balance_clock.tcl`), for the ECO stage |
 | `IRX_FIT_ODB=... IRX_FIT_SPEF=... openroad -python -exit flow/fit_rc.py` | fits each routing layer's wire capacitance to a routed layout's extraction; the generator of the values in `flow/irx_top/set_rc.tcl` |
 | `make -f flow/Makefile eco CORE_PERIOD=7.143 ...` | a timing ECO round of rev140 on the rev135 database and its sign-off parasitics, into `build/irx_top_rev140/`; `make signoff` gives the settings of the round that was run |
@@ -192,7 +196,7 @@ committed.
 | `make xcheck`, `make scan_shift` | the four-state run of the RTL and the scan shift simulation of `build/irx_top/final.v` |
 | `make -f flow/Makefile check_clocks check_final_floorplan` | clock insertion and skew, and the floorplan, row and TopMetal2 checks of the final layout |
 | `make -f flow/Makefile check_eco_cells check_eco_fixed` | the share of cells an ECO round changed (at most 4%), and its SRAMs, pads, grid and clock trees against rev135 |
-| `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of the nets that the sign-off extraction splits on rev140 and fails unless each net is whole (`check_net_connect_bad` shows it failing) |
+| `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of the nets that the sign-off extraction splits (the BIST tie nets; `IRX_NET_CONNECT_ODB` names the layout, rev140 by default) and fails unless each net is whole (`check_net_connect_bad` shows it failing) |
 | `make -f flow/Makefile power_sources` | rewrites `signoff/irx_top.power.toml`, the supply feed points beside the core supply pads, from the floorplan |
 | `make -f flow/Makefile pad_list` | regenerates the pad table in `doc/pads.rst` from a revision's database |
 | `.ci/run` | the CI test: sign-off lock, design, bench, coverage and mutants, the four-state check, the flow through placement, the placed-design checks, early sign-off, the floorplan checks and their bad cases, and the scan shift simulation of the placed netlist, side by side where they are independent |
