@@ -378,27 +378,25 @@ again.
      - rev135, at 7.407 ns
      - rev140, at 7.143 ns
    * - setup, every corner and mode
-     - met (+0.364 ns at slow_1p08V_125C)
+     - met (+0.288 ns at slow_1p08V_125C)
      - met (+0.086 ns at slow_1p08V_125C)
    * - hold, every corner
-     - met (+0.035 ns at fast_1p32V_m40C)
+     - met (+0.039 ns at fast_1p32V_m40C)
      - met (+0.042 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
      - met
      - met
    * - slew and capacitance at slow_1p08V_125C
-     - 4 pins over capacitance (worst 678 fF against 600 fF, a buffer on
-       the port-select net) and the 4 inputs on that net over slew (2.572
-       ns against 2.507 ns)
+     - met
      - met
    * - fanout
      - met
      - met
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
-     - 3.080 ns and 0.410 ns (limits 3.5 ns and 0.6 ns)
+     - 3.109 ns and 0.415 ns (limits 3.5 ns and 0.6 ns); 0.435 ns at fast_1p32V_m40C
      - 3.080 ns and 0.409 ns; 0.421 ns at fast_1p32V_m40C
    * - clock pins slower than 150 ps at typ_1p20V_25C
-     - none (worst 140 ps)
+     - none (worst 143.73 ps)
      - none (worst 148.97 ps)
    * - DRC, main rules
      - no marker
@@ -407,7 +405,9 @@ again.
      - signals and ports on Metal1 to Metal5; no antenna violation
      - the same
    * - parasitics
-     - every net extracted whole
+     - every net extracted whole but one SRAM's BIST tie-low net, which
+       the extraction gives in pieces; its wires and pins join (own check)
+       and LVS finds no open (an open item of the sign-off, of the tool)
      - every net extracted whole
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
@@ -416,7 +416,7 @@ again.
      - 0.57% on VDD, 0.50% on VSS
      - 0.59% on VDD, 0.51% on VSS
    * - power on the workload at typ
-     - 71.6 mW
+     - 72.3 mW
      - 74.0 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
