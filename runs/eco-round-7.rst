@@ -44,3 +44,36 @@ Cells against rev135 (``build/irx_top_rev140/eco_cells.tsv``): added 329
 (107 ``sg13g2_buf_8``, 76 ``sg13g2_buf_4``, 72 antenna diodes, 67
 ``sg13g2_buf_16`` and others), resized 390 (381 to ``sg13g2_buf_16``),
 moved 286.
+
+Sign-off
+--------
+
+``signoff run signoff/irx_top.toml -D rev=rev140 --out
+build/signoff/irx_top-rev140 --record -j 14`` (55 minutes, beside the own
+checks), which wrote the rev140 rows of ``runs/signoff.csv``, after a
+``--only parasitics`` run (``build/signoff/p140``) had found the split tie
+net and its ``tool:`` row was written. Verdict: **SIGNOFF OPEN
+irx_top-rev140**, 29 passed, open: parasitics; not applicable: rebuilt,
+levels, faults, record.
+
+* slack: setup +0.048 ns at slow (``u_detector`` ``scan_bins[12]`` to
+  ``u_sequencer`` ``pass_addr[20]``), hold +0.036 ns at fast (SRAM
+  ``A_DIN[1]`` of ``u_sram_a1_s0``), recovery +2.318 ns;
+* electrical: no pin over slew, capacitance or fanout at any corner in
+  either mode; clocks: worst clock pin 136.03 ps at typ;
+* frozen: logic, ports, pins, outline, clock tree, TopMetal1 and TopMetal2
+  unchanged; goals: period 7.143 ns, 0 cells removed, 1.35% of cells
+  changed (at most 4%), die 10,086,976 um2;
+* parasitics: open, ``u_sram_a0_s0/_3__17_tie`` in pieces, as on rev135
+  (``tool:`` row; own check ``net_connect_rev140`` passes);
+* power 74.56 mW on the workload at 7.143 ns, typ; IR drop 0.592% on VDD
+  and 0.516% on VSS; LVS clean (303,450 instances, 87,889 nets); no DRC
+  marker of the main deck; every other check passed.
+
+Own checks (``tests/own_checks.sh``, 39 minutes at low priority beside
+the sign-off): ``check_eco_cells`` 1,005 of 91,108 standard cells changed
+(1.10%); ``check_eco_fixed`` 16 SRAMs, 368 pads, 3,413 clock cells, the
+3,415 clock nets' pins and 146,562 supply shapes unchanged;
+``check_clocks`` on this layout: ``core_clk`` insertion 3.103 ns and skew
+0.428 ns at slow, 0.441 ns at fast. Every own check passed except the
+floorplan check of rev135 (open, utilization).

@@ -254,3 +254,14 @@ worst over the corners.
      - main rules: no marker
      - 1.735
      - closure-rev135-6
+   * - ``5fa68a1``, rev140 (flow of this record's commit)
+     - ECO round 7 at 7.143 ns on the sixth closure layout, untouched nets on
+       rev135's global routes, whole sign-off with ``-D rev=rev140``:
+       SIGNOFF OPEN on the parasitics ``tool:`` row alone
+     - +0.048
+     - 0
+     - +0.036
+     - 0
+     - main rules: no marker
+     - 1.751
+     - eco-round-7

@@ -24,40 +24,40 @@ commit that adds that record, `--record`, which wrote the rev135 rows of
 open only on parasitics, a `tool:` row (the extraction gives one SRAM's
 BIST tie net in pieces; an own check of the net's geometry stands in). The
 own floorplan check of that layout is open on utilization (56.5% against
-53% within 3 points). The rev140 column gives its sixth ECO round, which
-ran on the fifth closure layout (`runs/eco-round-6.rst`, SIGNOFF PASS
-irx_top-rev140 in `build/signoff/irx_top-rev140` with the configuration of
-commit `e1258e3`); since rev135 is now the sixth closure layout, those
-figures no longer stand on the current rev135, and the 140 MHz round runs
-again on it (round 7, `runs/eco-round-7.rst`). Release 1.0 is **not
+53% within 3 points). The rev140 figures come from its seventh ECO round, on the sixth closure
+layout (`runs/eco-round-7.rst`, the `REV140_ECO` settings of the top
+`Makefile`, which `make signoff` runs), and its sign-off run
+(`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`): **SIGNOFF OPEN irx_top-rev140**, 29 checks passed, open only on parasitics, the same `tool:` row as rev135's. The own checks (`tests/own_checks.sh`,
+`build/own/summary.txt`, run after both layouts were in place): 15 passed,
+floorplan open. Release 1.0 is **not
 signed off**. `make signoff` in one piece from a clean checkout has not
 been run.
 
-| Target | Required | rev135, sixth closure layout | rev140, ECO round 6 (on the fifth closure layout) | Run |
+| Target | Required | rev135, sixth closure layout | rev140, ECO round 7 (on the sixth closure layout) | Run |
 | --- | --- | --- | --- | --- |
-| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`; the rev140 figure from its power check's workload run at 7.143 ns |
+| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,392 (sign-off goal check) | bench run `workload`, sign-off goals |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.288 ns at 7.407 ns | met, +0.086 ns at 7.143 ns | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.039 ns, fast) | met (worst +0.042 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.473 ns) | met (recovery +2.201 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.109 ns and 0.415 ns at slow (0.413 typ, 0.435 fast) | 3.080 ns and 0.409 ns at slow (0.400 typ, 0.421 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 143.73 ps) | met (worst 148.97 ps) | sign-off clocks |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.288 ns at 7.407 ns | met, +0.048 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.039 ns, fast) | met (worst +0.036 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.473 ns) | met (recovery +2.318 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.109 ns and 0.415 ns at slow (0.413 typ, 0.435 fast) | 3.103 ns and 0.428 ns at slow (0.422 typ, 0.441 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 143.73 ps) | met (worst 136.03 ps) | sign-off clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | met at every corner in both modes | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations; one SRAM BIST tie net in pieces in the extraction (`tool:` row, own geometric check passes) | 0 router violations, 0 antenna violations, every net whole in the extraction | ECO logs, sign-off antenna, routing, parasitics |
+| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations; one SRAM BIST tie net in pieces in the extraction (`tool:` row, own geometric check passes) | 0 router violations, 0 antenna violations; the same BIST tie net in pieces (`tool:` row) | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
-| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.51% on VSS | sign-off ir |
+| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 1,720 of 88,238 (508 added with 217 diodes, 867 resized, 345 moved, 1.95%; the sign-off's frozen count 2.33%): passes | `check_eco_cells` |
+| cells changed by the 140 MHz rounds | at most 4% | - | 1,005 of 91,108 (329 added with 72 diodes, 390 resized, 286 moved, 1.10%; the sign-off's frozen count 1.35%): passes | `check_eco_cells` |
 | SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes: SRAMs, pads, grid, all 3,413 clock cells and the clock nets' pins unchanged (sign-off frozen passes) | `check_eco_fixed` |
 | square core at 53% utilization | 53% +/- 3 | **56.5%, open** (ECO buffers; fifth closure layout 54.3%) | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.735 mm2 of standard cells | 63,761 logic cells, 1.629 mm2 | sign-off size |
-| power | reported | 72.3 mW on the workload at 135 MHz, typ | 74.0 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.735 mm2 of standard cells | 63,761 logic cells, 1.751 mm2 | sign-off size |
+| power | reported | 72.3 mW on the workload at 135 MHz, typ | 74.6 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -123,8 +123,10 @@ Open (each in `signoff/pending` with its figure and cause):
   own limit: the fifth and sixth rounds raised 2,094 `sg13g2_buf_8` (2.4 pF
   at slow) to `sg13g2_buf_16` at 160 and 120 fF. A bar relative to each
   pin's own limit has not been written or run;
-* rev140 on the sixth closure layout: round 6's SIGNOFF PASS stands on the
-  fifth closure layout; round 7 runs on the sixth (`runs/eco-round-7.rst`);
+* rev140 parasitics (`tool:` row): the same BIST tie net in pieces on
+  round 7; `net_connect_rev140` finds it whole. Round 6's SIGNOFF PASS
+  (`runs/eco-round-6.rst`) stood on the fifth closure layout, which is no
+  longer rev135;
 * each full route of an ECO round lays out again the nets that it judged
   under its bars: port read-data nets came out up to 2.6 times as long as
   on the extraction before (`runs/closure-rev135-6.rst`); giving the
