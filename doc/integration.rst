@@ -363,13 +363,13 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-rev140 is signed off (SIGNOFF PASS, sign-off run ``irx_top-rev140``); rev135
-is not. The rev135 figures come from its fifth closure layout (run
-``closure-rev135-5``, whole sign-off run ``irx_top-rev135``: SIGNOFF OPEN,
-electrical), the rev140 figures from its sixth ECO round on that layout
-(run ``eco-round-6``). A rev135 that changes to close its electrical pins
-needs the 140 MHz round again on the new layout, and rev140 its sign-off
-again.
+Neither revision is signed off. Each sign-off run (``irx_top-rev135`` on
+the sixth closure layout, run ``closure-rev135-6``; ``irx_top-rev140`` on
+ECO round 7 on that layout, run ``eco-round-7``) ends SIGNOFF OPEN on one
+item alone: the extraction gives one SRAM's BIST tie-low net in pieces
+(an open item of the tool; the net's wires and pins join, and LVS finds no
+open). rev135's utilization is 56.5% of cells and macros against 53%
+within 3 points.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +379,10 @@ again.
      - rev140, at 7.143 ns
    * - setup, every corner and mode
      - met (+0.288 ns at slow_1p08V_125C)
-     - met (+0.086 ns at slow_1p08V_125C)
+     - met (+0.048 ns at slow_1p08V_125C)
    * - hold, every corner
      - met (+0.039 ns at fast_1p32V_m40C)
-     - met (+0.042 ns at fast_1p32V_m40C)
+     - met (+0.036 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
      - met
      - met
@@ -394,10 +394,10 @@ again.
      - met
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
      - 3.109 ns and 0.415 ns (limits 3.5 ns and 0.6 ns); 0.435 ns at fast_1p32V_m40C
-     - 3.080 ns and 0.409 ns; 0.421 ns at fast_1p32V_m40C
+     - 3.103 ns and 0.428 ns; 0.441 ns at fast_1p32V_m40C
    * - clock pins slower than 150 ps at typ_1p20V_25C
      - none (worst 143.73 ps)
-     - none (worst 148.97 ps)
+     - none (worst 136.03 ps)
    * - DRC, main rules
      - no marker
      - no marker
@@ -408,19 +408,19 @@ again.
      - every net extracted whole but one SRAM's BIST tie-low net, which
        the extraction gives in pieces; its wires and pins join (own check)
        and LVS finds no open (an open item of the sign-off, of the tool)
-     - every net extracted whole
+     - as rev135
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
      - pass; LVS clean
    * - static IR drop
      - 0.57% on VDD, 0.50% on VSS
-     - 0.59% on VDD, 0.51% on VSS
+     - 0.59% on VDD, 0.52% on VSS
    * - power on the workload at typ
      - 72.3 mW
-     - 74.0 mW
+     - 74.6 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
-     - 1.95% of the cells (at most 4%); SRAMs, pads, grid, every clock
+     - 1.10% of the cells (at most 4%); SRAMs, pads, grid, every clock
        cell and the clock nets' pins unchanged
 
 These were not run or not checked:
@@ -430,7 +430,7 @@ These were not run or not checked:
   on the first routed layout. ``make handoff REV=rev135`` built every view
   of the fifth closure layout (about 3 minutes), and ``make handoff
   REV=rev140`` every view of the sixth ECO round's layout (about 3.5
-  minutes);
+  minutes); neither has been run on the sixth closure layout or round 7;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;
