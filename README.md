@@ -96,13 +96,13 @@ Closed:
 * LVS, DRC, equivalence, structure, crossings, grid, macros, placement,
   antenna, routing, corners, gate-level simulation, power and IR drop on
   the rev135 layout;
-* rev140, signed off whole (SIGNOFF PASS, round 6 on the fifth closure
-  layout): setup, hold, recovery and removal at 7.143 ns at every corner in
-  both modes, every slew, capacitance and fanout limit, every clock pin
-  under 150 ps, `core_clk` insertion (3.080 ns) and skew (0.421 ns at
-  worst), 1.95% of the cells changed, SRAMs, pads, grid and clock tree
-  held, after the round stopped adding weak buffers and delay cells outside
-  the hold repair, lowered its bars and buffered the SRAM outputs;
+* rev140 (round 7 on the sixth closure layout), every item of its whole
+  sign-off but the parasitics `tool:` row: setup, hold, recovery and
+  removal at 7.143 ns at every corner in both modes, every slew,
+  capacitance and fanout limit, every clock pin under 150 ps, `core_clk`
+  insertion (3.103 ns) and skew (0.441 ns at worst), 1.35% of the cells
+  changed in the frozen check's count, SRAMs, pads, grid and clock tree
+  held;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held) and the geometric connectivity check of routed
   nets, each failing on its bad cases, the 140 MHz sign-off
