@@ -70,7 +70,11 @@ threads (about 2.5 to 3 hours each beside each other).
        others' global routes, then every net routed in detail along them
        (``ECO_FULL_ROUTE=0 ECO_KEEP_GUIDES=1``)
      - the incremental global route of 4,854 nets had not ended after 30
-       minutes (as on the first closure layout); stopped
+       minutes (as on the first closure layout). Stopping its shell left
+       its OpenROAD process running (found at the end of the session): it
+       was still in that global route after about 5 hours 50 minutes,
+       beside the other runs, whose times above it lengthened, and was
+       stopped then
    * - ``trial135r5h``, from ``eco4``
      - every untouched net given its start global route back before
        detailed routing (``ECO_KEEP_SIGNAL_GUIDES=1``, new in this record's
