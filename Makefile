@@ -59,10 +59,12 @@ checks:
 # 135 MHz trial round with that setting (runs/closure-rev135-6.rst), 351
 # of the 489 port read-data nets with the same pins and half perimeter kept
 # their routed length within 1% and 2 grew by more than half, against 119
-# of 483 and 11 in the trial round without it.
+# of 483 and 11 in the trial round without it. Round 8 judges each driver
+# against the same share of its own limit in the slow Liberty as 160 fF is of
+# a size-1 cell's 300 fF, as the sixth 135 MHz round does.
 REV140_ECO := CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_KEEP_SIGNAL_GUIDES=1 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 \
   ECO_WEAK_SLEW=0.75 ECO_BUFFER_SLEW=0.75 "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 \
-  ECO_UPSIZE_CAP_LIMIT=0.16 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 \
+  ECO_UPSIZE_CAP_LIMIT=0.16 ECO_UPSIZE_CAP_FRACTION=0.5333 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 \
   ECO_CAP_ISOLATE_TOP=0.36 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \
   ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
 signoff: gds

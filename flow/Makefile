@@ -197,7 +197,11 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 # other driver over 160 fF (fifth) and then 120 fF (sixth): nets under the
 # bar on one extraction came out up to 2.6 times as long on the next full
 # route (u_port_a1_s2 rdata[16], 124 fF on the fourth round's extraction,
-# 321 fF against 300 fF after the fifth).
+# 321 fF against 300 fF after the fifth). The sixth round judges each driver
+# against 0.4 of its own limit in the slow Liberty (120 fF for size 1, 960 fF
+# for sg13g2_buf_8), at twelve threads: with the one bar of 120 fF for every
+# driver it had raised 1,330 sg13g2_buf_8 to sg13g2_buf_16, and the layout
+# came to 56.5% utilization against 53% within 3 points.
 IRX_ECO_135_LATE := CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
   ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_BUFFER_SLEW=0.75 \
   "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 \
@@ -259,9 +263,9 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco5/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco5_parasitics
 	rm -rf $(IRX_BUILD)/eco6
-	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=5 \
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=12 \
 	  ECO_IN=$(IRX_BUILD)/eco5/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco5_parasitics ECO_OUT=$(IRX_BUILD)/eco6 \
-	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_CAP_ISOLATE_TOP=0.25
+	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_UPSIZE_CAP_FRACTION=0.4 ECO_CAP_ISOLATE_TOP=0.25
 	cp $(IRX_BUILD)/eco6/final.v $(IRX_BUILD)/final.v
 	cp $(IRX_BUILD)/eco6/flow.gds $(IRX_BUILD)/flow.gds
 	cp $(IRX_BUILD)/eco6/final.odb $@
@@ -527,6 +531,7 @@ ECO_NO_DELAY_BUFFERS ?= 0
 ECO_WEAK_SLEW ?= 0
 ECO_BUFFER_SLEW ?= 0
 ECO_UPSIZE_CAP_LIMIT ?= 0
+ECO_UPSIZE_CAP_FRACTION ?= 0
 ECO_DONT_USE ?=
 IRX_ECO_OUT := $(abspath $(ECO_OUT))
 IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
@@ -548,7 +553,7 @@ eco:
 	  ECO_GRT_ANTENNA_ROUNDS=$(ECO_GRT_ANTENNA_ROUNDS) ECO_STOP_AFTER_GRT=$(ECO_STOP_AFTER_GRT) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_KEEP_CLOCK_ROUTES=$(ECO_KEEP_CLOCK_ROUTES) ECO_KEEP_CLOCK_GUIDES=$(ECO_KEEP_CLOCK_GUIDES) ECO_KEEP_SIGNAL_GUIDES=$(ECO_KEEP_SIGNAL_GUIDES) ECO_DROP_CLOCK_DIODES=$(ECO_DROP_CLOCK_DIODES) ECO_CAP_ISOLATE=$(ECO_CAP_ISOLATE) ECO_CAP_ISOLATE_TOP=$(ECO_CAP_ISOLATE_TOP) ECO_CLOCK_NDR=$(ECO_CLOCK_NDR) ECO_GRT_FULL_ROUNDS=$(ECO_GRT_FULL_ROUNDS) ECO_GRT_ALLOW_CONGESTION=$(ECO_GRT_ALLOW_CONGESTION) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)" \
-	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT) ECO_CAP_ISOLATE_MACRO=$(ECO_CAP_ISOLATE_MACRO) ECO_CAP_ISOLATE_MACRO_BAR=$(ECO_CAP_ISOLATE_MACRO_BAR) ECO_CLOCK_DIODE_ROUTES=$(ECO_CLOCK_DIODE_ROUTES) ECO_NO_DELAY_BUFFERS=$(ECO_NO_DELAY_BUFFERS)
+	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT) ECO_UPSIZE_CAP_FRACTION=$(ECO_UPSIZE_CAP_FRACTION) ECO_CAP_ISOLATE_MACRO=$(ECO_CAP_ISOLATE_MACRO) ECO_CAP_ISOLATE_MACRO_BAR=$(ECO_CAP_ISOLATE_MACRO_BAR) ECO_CLOCK_DIODE_ROUTES=$(ECO_CLOCK_DIODE_ROUTES) ECO_NO_DELAY_BUFFERS=$(ECO_NO_DELAY_BUFFERS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does

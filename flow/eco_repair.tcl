@@ -13,8 +13,51 @@
 # the round routes every net again: on the third closure layout 94 pins were
 # over 300 fF after the second round had raised every driver over it on the
 # first round's extraction.
+#
+# With ECO_UPSIZE_CAP_FRACTION, a standard-cell driver counts as over the bar
+# only when its load passes that fraction of its own output pin's limit in
+# the slow Liberty (0.3 pF for size 1, doubling with each size up to 4.8 pF
+# for sg13g2_buf_16). Without it the bar is one figure for every driver, and
+# the fifth and sixth 135 MHz rounds of the sixth closure layout, at 160 and
+# 120 fF, raised 1,746 sg13g2_buf_8 (2.4 pF) to sg13g2_buf_16 and raised again
+# the sg13g2_buf_4 that the same round had put beside gates of no stronger
+# size, which with the rest took the utilization to 56.5% against 53% within
+# 3 points. The design limit of the report stays at the bar given, which
+# lists every candidate; the fraction then sorts them.
+proc liberty_cap_limits {} {
+  set limits [dict create]
+  foreach path $::env(SLOW_LIB_FILES) {
+    if {![string match *sg13g2_stdcell* [file tail $path]]} {
+      continue
+    }
+    set cell ""
+    set pin ""
+    foreach line [split [file_text $path] \n] {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        set cell $name
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        set pin $name
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      }
+    }
+  }
+  if {[dict size $limits] == 0} {
+    puts "eco: ERROR ECO_UPSIZE_CAP_FRACTION found no max_capacitance in $::env(SLOW_LIB_FILES)"
+    exit 1
+  }
+  return $limits
+}
+
 proc upsize_over_capacitance {{limit 0}} {
   set total 0
+  set fraction 0
+  if {[info exists ::env(ECO_UPSIZE_CAP_FRACTION)] && $::env(ECO_UPSIZE_CAP_FRACTION) > 0} {
+    set fraction $::env(ECO_UPSIZE_CAP_FRACTION)
+    set own_limits [liberty_cap_limits]
+    set below [dict create]
+  }
   if {[info exists ::env(ECO_CAP_ISOLATE_MACRO_BAR)] && $::env(ECO_CAP_ISOLATE_MACRO_BAR) > 0} {
     incr total [isolate_macro_outputs $::env(ECO_CAP_ISOLATE_MACRO_BAR)]
   }
@@ -61,6 +104,17 @@ proc upsize_over_capacitance {{limit 0}} {
       if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
         continue
       }
+      if {$fraction > 0} {
+        set key $master/[lindex [split $pin /] end]
+        if {![dict exists $own_limits $key]} {
+          puts "eco: ERROR no max_capacitance for $key in the slow Liberty"
+          exit 1
+        }
+        if {$cap <= $fraction * [dict get $own_limits $key]} {
+          dict set below $pin 1
+          continue
+        }
+      }
       set raised 0
       foreach next {2 4 8 16} {
         if {$next > $size && [get_lib_cells -quiet */${base}_$next] ne "" && "${base}_$next" ni $::env(DONT_USE_CELLS)} {
@@ -102,6 +156,9 @@ proc upsize_over_capacitance {{limit 0}} {
     if {$count == 0} {
       break
     }
+  }
+  if {$fraction > 0} {
+    puts "eco: [dict size $below] drivers over the bar of $limit pF left as they were, under $fraction of their own limit"
   }
   return $total
 }

@@ -71,7 +71,8 @@ Closed:
   of commit `7a3ce8f` at low priority beside a whole sign-off run, 22
   minutes on a clean clone of commit `27b6c0c` beside an ECO round, 15
   minutes on a clean clone of commit `2c751b6` alone, 12 minutes on a clean
-  clone of commit `1861d2a`, 11 minutes on a clean clone of commit `0665a48`);
+  clone of commit `1861d2a`, 11 minutes on a clean clone of commit `0665a48`, 12 minutes
+  on a clean clone of commit `5f30d89`);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
