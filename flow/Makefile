@@ -201,7 +201,11 @@ $(IRX_BUILD)/finished.odb: $(IRX_BUILD)/routed.odb
 # against 0.4 of its own limit in the slow Liberty (120 fF for size 1, 960 fF
 # for sg13g2_buf_8), at twelve threads: with the one bar of 120 fF for every
 # driver it had raised 1,330 sg13g2_buf_8 to sg13g2_buf_16, and the layout
-# came to 56.5% utilization against 53% within 3 points.
+# came to 56.5% utilization against 53% within 3 points. The seventh round
+# moves the clock sinks over 0.22 ns of slew at slow to a nearer leaf,
+# gated trees included (one cordic register hung 775 um from its leaf, at
+# 151.75 ps at typ against 150 ps), with the sixth round's settings, and
+# gives every untouched net its global route back (ECO_KEEP_SIGNAL_GUIDES).
 IRX_ECO_135_LATE := CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
   ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_BUFFER_SLEW=0.75 \
   "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 \
@@ -266,9 +270,19 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=12 \
 	  ECO_IN=$(IRX_BUILD)/eco5/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco5_parasitics ECO_OUT=$(IRX_BUILD)/eco6 \
 	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_UPSIZE_CAP_FRACTION=0.4 ECO_CAP_ISOLATE_TOP=0.25
-	cp $(IRX_BUILD)/eco6/final.v $(IRX_BUILD)/final.v
-	cp $(IRX_BUILD)/eco6/flow.gds $(IRX_BUILD)/flow.gds
-	cp $(IRX_BUILD)/eco6/final.odb $@
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
+	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco6/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco6_parasitics
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
+	  IRX_BALANCE_ODB=$(IRX_BUILD)/eco6/final.odb IRX_BALANCE_SPEF=$(IRX_BUILD)/eco6_parasitics/slow_1p08V_125C.spef \
+	  IRX_BALANCE_OUT=$(IRX_BUILD)/clock_changes5.tcl IRX_BALANCE_MOVE_SLEW=0.22 IRX_BALANCE_SINKS_ONLY=1 IRX_BALANCE_MOVE_GATED=1
+	rm -rf $(IRX_BUILD)/eco7
+	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=12 \
+	  ECO_IN=$(IRX_BUILD)/eco6/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco6_parasitics ECO_OUT=$(IRX_BUILD)/eco7 \
+	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_UPSIZE_CAP_FRACTION=0.4 ECO_CAP_ISOLATE_TOP=0.25 \
+	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes5.tcl ECO_KEEP_SIGNAL_GUIDES=1
+	cp $(IRX_BUILD)/eco7/final.v $(IRX_BUILD)/final.v
+	cp $(IRX_BUILD)/eco7/flow.gds $(IRX_BUILD)/flow.gds
+	cp $(IRX_BUILD)/eco7/final.odb $@
 
 # Add the kit's seal ring, then the chip's own fill of Activ, GatPoly and Metal1
 # to TopMetal2 in the top cell. The kit's filler.py is not used: its Activ and
@@ -656,7 +670,7 @@ balance:
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/balance_clock.tcl RUN_LOG_NAME_STEM=balance_clock \
 	  IRX_BALANCE_ODB=$(abspath $(IRX_BALANCE_ODB)) IRX_BALANCE_SPEF=$(abspath $(IRX_BALANCE_SPEF)) \
 	  IRX_BALANCE_OUT=$(abspath $(IRX_BALANCE_OUT)) IRX_BALANCE_TRUNK_DROP="$(IRX_BALANCE_TRUNK_DROP)" IRX_BALANCE_LATEST_PATH=$(IRX_BALANCE_LATEST_PATH) \
-	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) IRX_BALANCE_SWAP=$(IRX_BALANCE_SWAP) IRX_BALANCE_FANOUT_REPAIR=$(IRX_BALANCE_FANOUT_REPAIR) \
+	  IRX_BALANCE_MOVE_SLEW=$(IRX_BALANCE_MOVE_SLEW) IRX_BALANCE_SINKS_ONLY=$(IRX_BALANCE_SINKS_ONLY) IRX_BALANCE_MOVE_WINDOW=$(IRX_BALANCE_MOVE_WINDOW) IRX_BALANCE_SWAP=$(IRX_BALANCE_SWAP) IRX_BALANCE_MOVE_GATED=$(IRX_BALANCE_MOVE_GATED) IRX_BALANCE_FANOUT_REPAIR=$(IRX_BALANCE_FANOUT_REPAIR) \
 	  SIGNOFF_MODE=func CORE_PERIOD=7.407
 
 # Extract a routed layout's parasitics for the ECO round, at the slow, typical

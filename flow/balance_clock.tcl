@@ -16,6 +16,8 @@
 #   IRX_BALANCE_MOVE_SLEW  clock-pin slew at the slow corner, ns, above which
 #                         a sink moves to a nearer leaf buffer of the same
 #                         ungated tree (0: no move)
+#   IRX_BALANCE_MOVE_GATED  1: a sink of a gated tree moves too, to a nearer
+#                         leaf buffer under the same clock gate
 #   IRX_BALANCE_SINKS_ONLY  1: only such moves, no resizing and no delay
 #                         buffers
 #   IRX_BALANCE_FANOUT_REPAIR  1: leaf buffers over the fanout limit give
@@ -58,7 +60,7 @@ step "read $::env(IRX_BALANCE_ODB) with its slow-corner parasitics, mode $::env(
 # through the clock gates, and the buffers in order from the root down.
 # Antenna diodes on the tree's nets are no sinks.
 set top_down {}
-proc walk {net depth {gated 0}} {
+proc walk {net depth {gated 0} {gate ""}} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
@@ -69,11 +71,12 @@ proc walk {net depth {gated 0}} {
     if {[string match clktree_* [$inst getName]]} {
       lappend ::top_down [list $depth $inst]
       set ::gated([$inst getName]) $gated
-      set below [walk [[$inst findITerm X] getNet] [expr {$depth + 1}] $gated]
+      set ::gate_of([$inst getName]) $gate
+      set below [walk [[$inst findITerm X] getNet] [expr {$depth + 1}] $gated $gate]
       set ::subtree([$inst getName]) $below
       lappend pins {*}$below
     } elseif {$master eq "sg13g2_slgcp_1"} {
-      lappend pins {*}[walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] 1]
+      lappend pins {*}[walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] 1 [$inst getName]]
     } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
@@ -191,12 +194,23 @@ proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# With IRX_BALANCE_MOVE_GATED=1 a sink of a gated tree may move to a leaf
+# under its own clock gate: on the seventh closure layout's first sixth
+# round, u_core/u_phase/u_cordic/g_stage[2].u_stage/z_out[8] hung about
+# 770 um from its leaf clktree_gate1_1_0_0_0_2, whose five other sinks lie
+# together, and its clock pin took 151.75 ps at the typical corner against
+# 150 ps, while leaves of the same gate with four loads stand 44 to 64 um
+# from it. A gated sink moves only to a leaf under the fanout limit.
+set move_gated 0
+if {[info exists ::env(IRX_BALANCE_MOVE_GATED)]} {
+  set move_gated $::env(IRX_BALANCE_MOVE_GATED)
+}
 if {$move_slew > 0} {
   set leaves {}
   set all_leaves {}
   foreach inst $buffers {
     set name [$inst getName]
-    if {$gated($name) || [string match clktree_core_trunk_* $name]} {
+    if {($gated($name) && $move_gated != 1) || [string match clktree_core_trunk_* $name]} {
       continue
     }
     set direct 0
@@ -225,10 +239,11 @@ if {$move_slew > 0} {
       continue
     }
     set leaf [driver_buffer $pin]
-    if {$leaf eq "" || $gated([$leaf getName])} {
+    if {$leaf eq "" || ($gated([$leaf getName]) && $move_gated != 1)} {
       step [format "sink %s at %.3f ns of slew has no ungated leaf buffer, left" $pin $slew]
       continue
     }
+    set gate $gate_of([$leaf getName])
     set sink [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
     lassign [inst_centre $sink] sx sy
     lassign [inst_centre $leaf] lx ly
@@ -237,7 +252,13 @@ if {$move_slew > 0} {
     set best ""
     set best_distance [expr {$distance / 2}]
     foreach other $leaves {
-      if {$other eq $leaf} {
+      if {$other eq $leaf || $gate_of([$other getName]) ne $gate} {
+        continue
+      }
+      # A gated sink goes only to a leaf with room under the fanout limit:
+      # giving a sink back (IRX_BALANCE_SWAP) would leave that one as far
+      # from the first leaf as the sink was
+      if {$gate ne "" && $leaf_loads([$other getName]) >= $max_fanout} {
         continue
       }
       set other_arrival [get_property [get_pins [$other getName]/X] arrival_max_rise]
@@ -255,6 +276,9 @@ if {$move_slew > 0} {
       # Name the nearest leaf buffers of the ungated tree, whatever their times
       set near {}
       foreach other $all_leaves {
+        if {$gate_of([$other getName]) ne $gate} {
+          continue
+        }
         lassign [inst_centre $other] ox oy
         lappend near [list [$other getName] [expr {abs($sx - $ox) + abs($sy - $oy)}]]
       }
