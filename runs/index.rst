@@ -265,3 +265,16 @@ worst over the corners.
      - main rules: no marker
      - 1.751
      - eco-round-7
+   * - ``5fa68a1``, rev135 (flow of this record's commit)
+     - seventh closure layout: the sixth 135 MHz round again with the raise
+       bar at 0.4 of each driver's own limit, a seventh round that moves
+       one far clock sink of a gated tree to a nearer leaf, whole sign-off:
+       SIGNOFF OPEN on the parasitics ``tool:`` row alone (two nets);
+       utilization 55.3%
+     - +0.294
+     - 0
+     - +0.042
+     - 0
+     - main rules: no marker
+     - 1.668
+     - closure-rev135-7

@@ -1,18 +1,18 @@
 name,figure,value
 irx_top-rev135,bench_pass_cycles,14392
-irx_top-rev135,cell_area_um2,1.73511e+06
+irx_top-rev135,cell_area_um2,1.66791e+06
 irx_top-rev135,core_area_um2,5.70713e+06
 irx_top-rev135,die_area_um2,1.0087e+07
 irx_top-rev135,excepted_endpoints,5678
 irx_top-rev135,exceptions,11
-irx_top-rev135,hold_slack_ns,0.038566
+irx_top-rev135,hold_slack_ns,0.042232
 irx_top-rev135,max_delays_ns,57.407
 irx_top-rev135,period_ns,7.407
-irx_top-rev135,power_mw,72.2518
-irx_top-rev135,setup_slack_ns,0.287548
+irx_top-rev135,power_mw,71.9813
+irx_top-rev135,setup_slack_ns,0.293498
 irx_top-rev135,synth_cells,69873
 irx_top-rev135,timed_endpoints,55244
-irx_top-rev135,wire_length_um,8.57092e+06
+irx_top-rev135,wire_length_um,8.54498e+06
 irx_top-rev140,bench_pass_cycles,14392
 irx_top-rev140,cell_area_um2,1.7508e+06
 irx_top-rev140,cells_changed_pct,1.34956
