@@ -436,10 +436,18 @@ $(IRX_HANDOFF)/model/extracted.spef: $(IRX_HANDOFF)/irx_top.odb $(IRX_ROOT)/flow
 	$(call irx_handoff_step,IRX_HANDOFF_ODB=$< IRX_HANDOFF_SPEF=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/extract.tcl)
 endif
 
+# The nets that the sign-off's extraction of each revision gives in pieces
+# while their wires and pins join (the parasitics tool: rows of
+# signoff/pending, held by the own checks net_connect_rev135 and
+# net_connect_rev140): their drivers may be partly annotated in the views
+IRX_SPLIT_NETS_rev135 := u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie net14377
+IRX_SPLIT_NETS_rev140 := u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie
+HANDOFF_SPLIT_NETS ?= $(IRX_SPLIT_NETS_$(REV))
+
 # Write each corner's timing view in a session of its own
 $(IRX_HANDOFF)/lib/irx_top_%.lib: $(IRX_HANDOFF)/irx_top.odb $(IRX_HANDOFF)/spef/irx_top_%.spef \
   $(IRX_HANDOFF)/model/irx_top_func_model.sdc $(IRX_ROOT)/flow/handoff/model.tcl
-	$(call irx_handoff_step,IRX_HANDOFF_CORNER=$* IRX_HANDOFF_LIBS="$(IRX_LIBS_$*)" IRX_HANDOFF_ODB=$< \
+	$(call irx_handoff_step,IRX_HANDOFF_CORNER=$* IRX_HANDOFF_LIBS="$(IRX_LIBS_$*)" IRX_HANDOFF_ODB=$< IRX_HANDOFF_SPLIT_NETS="$(HANDOFF_SPLIT_NETS)" \
 	  IRX_HANDOFF_SDC=$(IRX_HANDOFF)/model/irx_top_func_model.sdc IRX_HANDOFF_SPEF=$(IRX_HANDOFF)/spef/irx_top_$*.spef \
 	  IRX_HANDOFF_OUT=$@ $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/model.tcl)
 
@@ -457,11 +465,16 @@ IRX_SPEF_BAD_thinned := awk '/^\*D_NET/ {count++; skip = (count % 100 == 0)} !sk
 IRX_SPEF_BAD_renamed := sed -e 's/^\*2 core_clk_core$$/*2 irx_no_such_net/'
 IRX_EXPECT_thinned := handoff: FAIL the SPEF does not fit the database
 IRX_EXPECT_renamed := handoff: FAIL the SPEF names
-handoff_spef_bad: $(addprefix handoff_spef_bad_,thinned renamed)
+# unlisted: the SPEF as it is, with the revision's split nets not listed, so
+# that their partly annotated drivers must fail (rev135 has two)
+IRX_SPEF_BAD_unlisted := cat
+IRX_EXPECT_unlisted := handoff: FAIL the SPEF does not fit the database
+handoff_spef_bad: $(addprefix handoff_spef_bad_,thinned renamed $(if $(HANDOFF_SPLIT_NETS),unlisted))
 handoff_spef_bad_%: $(IRX_HANDOFF)/irx_top.odb $(IRX_HANDOFF)/spef/irx_top_typ_1p20V_25C.spef $(IRX_HANDOFF)/model/irx_top_func_model.sdc
 	@mkdir -p $(IRX_HANDOFF)/bad
 	$(IRX_SPEF_BAD_$*) $(IRX_HANDOFF)/spef/irx_top_typ_1p20V_25C.spef > $(IRX_HANDOFF)/bad/$*.spef
 	@if IRX_HANDOFF_CORNER=typ_1p20V_25C IRX_HANDOFF_LIBS="$(IRX_LIBS_typ_1p20V_25C)" IRX_HANDOFF_ODB=$(IRX_HANDOFF)/irx_top.odb \
+	  IRX_HANDOFF_SPLIT_NETS="$(if $(filter unlisted,$*),,$(HANDOFF_SPLIT_NETS))" \
 	  IRX_HANDOFF_SDC=$(IRX_HANDOFF)/model/irx_top_func_model.sdc IRX_HANDOFF_SPEF=$(IRX_HANDOFF)/bad/$*.spef \
 	  IRX_HANDOFF_OUT=$(IRX_HANDOFF)/bad/$*.lib $(IRX_OPENROAD) $(IRX_ROOT)/flow/handoff/model.tcl > $(IRX_HANDOFF)/bad/$*.log 2>&1; then \
 	  echo "handoff_spef_bad: the check passed the $* SPEF"; exit 1; \

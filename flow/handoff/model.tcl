@@ -33,6 +33,7 @@ set section ""
 set unannotated 0
 set partial 0
 set strays {}
+set partial_drivers {}
 foreach line [split $report "\n"] {
   if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
     set section none
@@ -50,6 +51,13 @@ foreach line [split $report "\n"] {
       continue
     }
     lappend strays $name
+  } elseif {[string trim $line] ne "" && $section eq "partial"} {
+    # The report lists each driver with its loads that lack parasitics
+    set name [string trim $line]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      lappend partial_drivers $name
+    }
   } elseif {[string trim $line] ne "" && $section eq ""} {
     puts "handoff: FAIL unread line of the annotation report: $line"
     exit 1
@@ -59,7 +67,28 @@ if {$section ne "partial"} {
   puts "handoff: FAIL the annotation report has no count of partly annotated drivers"
   exit 1
 }
-puts "handoff: $corner parasitics: $unannotated drivers without parasitics, [llength $strays] of them off the port nets, $partial partly annotated"
+# A partly annotated driver is let pass only on a net of IRX_HANDOFF_SPLIT_NETS,
+# the nets that the sign-off's extraction is known to give in pieces while
+# their wires and pins join (the parasitics tool: rows of signoff/pending,
+# each with its own geometric check); every other one fails
+set split_nets [expr {[info exists ::env(IRX_HANDOFF_SPLIT_NETS)] ? $::env(IRX_HANDOFF_SPLIT_NETS) : ""}]
+set accepted 0
+foreach name $partial_drivers {
+  set iterm [$block findITerm $name]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net ne "NULL" && [string map {\\ ""} [$net getName]] in $split_nets} {
+    puts "handoff: $corner partly annotated driver $name on [$net getName], a net of IRX_HANDOFF_SPLIT_NETS"
+    incr accepted
+  } else {
+    puts "handoff: $corner partly annotated driver $name, on no net of IRX_HANDOFF_SPLIT_NETS"
+  }
+}
+if {[llength $partial_drivers] != $partial} {
+  puts "handoff: FAIL the annotation report counts $partial partly annotated drivers and lists [llength $partial_drivers]"
+  exit 1
+}
+set partial [expr {$partial - $accepted}]
+puts "handoff: $corner parasitics: $unannotated drivers without parasitics, [llength $strays] of them off the port nets, $partial partly annotated off IRX_HANDOFF_SPLIT_NETS ($accepted on them)"
 if {[llength $strays] > 0 || $partial > 0} {
   puts "handoff: FAIL the SPEF does not fit the database, first drivers without parasitics: [lrange $strays 0 4]"
   exit 1

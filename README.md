@@ -13,25 +13,21 @@ sends a report with the amplitude of every range gate and the echo list on a
 
 ## Targets and results
 
-The rev135 figures come from the sixth closure layout of the 135 MHz
-revision (`runs/closure-rev135-6.rst`): the RTL of commit `5fa68a1` through
-the flow and the four ECO rounds of the fifth closure layout
-(`runs/closure-rev135-5.rst`), then a fifth and a sixth round (the
-`final.odb` rule of `flow/Makefile`, settings `IRX_ECO_135_LATE`), signed
-off in one whole run (`build/signoff/irx_top-rev135`, configuration of the
-commit that adds that record, `--record`, which wrote the rev135 rows of
-`runs/signoff.csv`): **SIGNOFF OPEN irx_top-rev135**, 28 checks passed,
-open only on parasitics, a `tool:` row (the extraction gives one SRAM's
-BIST tie net in pieces; an own check of the net's geometry stands in). The
-own floorplan check of that layout is open on utilization (56.5% against
-53% within 3 points). The rev140 figures come from its seventh ECO round, on the sixth closure
-layout (`runs/eco-round-7.rst`, the `REV140_ECO` settings of the top
-`Makefile`, which `make signoff` runs), and its sign-off run
-(`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`): **SIGNOFF OPEN irx_top-rev140**, 29 checks passed, open only on parasitics, the same `tool:` row as rev135's. The own checks (`tests/own_checks.sh`,
-`build/own/summary.txt`, run after both layouts were in place): 15 passed,
-floorplan open. Release 1.0 is **not
-signed off**. `make signoff` in one piece from a clean checkout has not
-been run.
+The rev135 figures come from the seventh closure layout of the 135 MHz
+revision (`runs/closure-rev135-7.rst`): the RTL of commit `5fa68a1` through
+the flow, the four ECO rounds of the fifth closure layout
+(`runs/closure-rev135-5.rst`) and the fifth round of the sixth
+(`runs/closure-rev135-6.rst`), then a sixth round with the raise bar
+relative to each driver's own limit and a seventh that moves one far clock
+sink (the `final.odb` rule of `flow/Makefile`, settings
+`IRX_ECO_135_LATE`), signed off in one whole run
+(`build/signoff/irx_top-rev135`, configuration of commit `c6811ba`,
+`--record`, which wrote the rev135 rows of `runs/signoff.csv`): **SIGNOFF
+OPEN irx_top-rev135**, 28 checks passed, open only on parasitics, a `tool:`
+row (the extraction gives two nets in pieces, the BIST tie net of one SRAM
+and `net14377`; an own check of the nets' geometry stands in). REV140_TEXT
+Release 1.0 is **not signed off**. `make signoff` in one piece from a clean
+checkout has not been run.
 
 | Target | Required | rev135, sixth closure layout | rev140, ECO round 7 (on the sixth closure layout) | Run |
 | --- | --- | --- | --- | --- |
