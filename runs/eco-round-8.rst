@@ -35,6 +35,55 @@ raised, setup repaired with a margin of 0.15 ns and hold with 0.1 ns (slow
 routed globally; the antenna repair on the global routes, then 86,857 of
 86,901 nets got their start global routes back (the 44 others have
 changed cells or pins) and 139 diodes that the repair had put on them came
-off again.
+off again. Detailed routing ended at 0 violations in 44 minutes, two
+antenna rounds after it at 0 antenna violations; 82 minutes in all beside
+the rev135 sign-off, then the GDS (fill 420 s on three threads).
 
-RESULTS
+Cells against rev135 (``build/irx_top_rev140/eco_cells.tsv``): added 108
+(70 antenna diodes, 34 ``sg13g2_buf_4``, 4 delay cells), resized 4,
+moved 321.
+
+The sign-off's extraction (``signoff run signoff/irx_top.toml -D
+rev=rev140 --only parasitics --out build/signoff/p140``) gave the BIST tie
+net in pieces as before, and ``net14377``, which the round routed again,
+whole; the rev140 ``tool:`` row names the tie net alone.
+
+Sign-off
+--------
+
+``signoff run signoff/irx_top.toml -D rev=rev140 --out
+build/signoff/irx_top-rev140 --record -j 12`` (64 minutes, beside the own
+checks and the hand-off views), which wrote the rev140 rows of
+``runs/signoff.csv``, after the ``--only parasitics`` run above and the
+``tool:`` row written from it. Verdict: **SIGNOFF OPEN irx_top-rev140**,
+29 passed, open: parasitics; not applicable: rebuilt, levels, faults,
+record.
+
+* slack: setup +0.205 ns at slow (``g_corr[1].u_correlator`` ``phase[0]``
+  to ``pair_q[0][8]``), hold +0.039 ns at fast (SRAM ``A_DIN[1]`` of
+  ``u_sram_a1_s0``), recovery +2.140 ns at slow, removal +0.375 ns at fast;
+* electrical: no pin over slew, capacitance or fanout at any corner in
+  either mode; clocks: worst clock pin 130.78 ps at typ;
+* frozen: logic, ports, pins, outline, clock tree, TopMetal1 and TopMetal2
+  unchanged; goals: period 7.143 ns, 0 cells removed, 0.32% of cells
+  changed (at most 4%), die 10,086,976 um2;
+* parasitics: open, ``u_sram_a0_s0/_3__17_tie`` in pieces, as on rev135
+  (``tool:`` row; own check ``net_connect_rev140`` passes);
+* power 74.22 mW on the workload at 7.143 ns, typ; IR drop 0.590% on VDD
+  and 0.515% on VSS; LVS clean (307,886 instances, 86,995 nets); no DRC
+  marker of the main deck; every other check passed.
+
+Own checks (``tests/own_checks.sh``, about 40 minutes at low priority
+beside the sign-off): every one of the 16 passed. ``check_eco_cells`` 433
+of 90,469 standard cells changed (0.48%: 108 added, 4 resized, 321
+moved); ``check_eco_fixed`` 16 SRAMs, 368 pads, 3,413 clock cells, the
+3,415 clock nets' pins and 146,562 supply shapes unchanged;
+``check_clocks`` on this layout: ``core_clk`` insertion 3.073 ns and skew
+0.405 ns at slow, 0.388 ns at typ, 0.409 ns at fast.
+
+``make handoff REV=rev140`` built every view (the tie net listed as the
+revision's split net). The hand-off session's own report of the worst
+internal setup slack at slow is -0.027 ns (rev135: +0.152 ns), about
+0.23 ns under the sign-off's +0.205 ns, as on rev135 (0.14 ns); the
+difference between the two timings was not traced, and the views time
+the ports only.

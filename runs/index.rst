@@ -278,3 +278,14 @@ worst over the corners.
      - main rules: no marker
      - 1.668
      - closure-rev135-7
+   * - ``5fa68a1``, rev140 (flow of this record's commit)
+     - ECO round 8 at 7.143 ns on the seventh closure layout, raise bar
+       relative to each driver's own limit, whole sign-off with ``-D
+       rev=rev140``: SIGNOFF OPEN on the parasitics ``tool:`` row alone
+     - +0.205
+     - 0
+     - +0.039
+     - 0
+     - main rules: no marker
+     - 1.669
+     - eco-round-8

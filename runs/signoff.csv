@@ -14,17 +14,17 @@ irx_top-rev135,synth_cells,69873
 irx_top-rev135,timed_endpoints,55244
 irx_top-rev135,wire_length_um,8.54498e+06
 irx_top-rev140,bench_pass_cycles,14392
-irx_top-rev140,cell_area_um2,1.7508e+06
-irx_top-rev140,cells_changed_pct,1.34956
+irx_top-rev140,cell_area_um2,1.66887e+06
+irx_top-rev140,cells_changed_pct,0.323482
 irx_top-rev140,core_area_um2,5.70713e+06
 irx_top-rev140,die_area_um2,1.0087e+07
 irx_top-rev140,excepted_endpoints,5678
 irx_top-rev140,exceptions,11
-irx_top-rev140,hold_slack_ns,0.036226
+irx_top-rev140,hold_slack_ns,0.039475
 irx_top-rev140,max_delays_ns,57.143
 irx_top-rev140,period_ns,7.143
-irx_top-rev140,power_mw,74.5588
-irx_top-rev140,setup_slack_ns,0.047904
+irx_top-rev140,power_mw,74.2237
+irx_top-rev140,setup_slack_ns,0.204814
 irx_top-rev140,synth_cells,69873
 irx_top-rev140,timed_endpoints,55244
-irx_top-rev140,wire_length_um,8.6098e+06
+irx_top-rev140,wire_length_um,8.55568e+06
