@@ -365,12 +365,12 @@ Status and open items
 ---------------------
 
 Neither revision is signed off. Each sign-off run (``irx_top-rev135`` on
-the sixth closure layout, run ``closure-rev135-6``; ``irx_top-rev140`` on
-ECO round 7 on that layout, run ``eco-round-7``) ends SIGNOFF OPEN on one
+the seventh closure layout, run ``closure-rev135-7``; ``irx_top-rev140`` on
+ECO round 8 on that layout, run ``eco-round-8``) ends SIGNOFF OPEN on one
 item alone: the extraction gives one SRAM's BIST tie-low net in pieces
 (an open item of the tool; the net's wires and pins join, and LVS finds no
-open). rev135's utilization is 56.5% of cells and macros against 53%
-within 3 points.
+open). On rev135 the extraction also gives a second net, ``net14377``, in
+pieces; its wires and pins join as well. rev135's utilization is 55.3%.
 
 .. list-table::
    :header-rows: 1
@@ -379,11 +379,11 @@ within 3 points.
      - rev135, at 7.407 ns
      - rev140, at 7.143 ns
    * - setup, every corner and mode
-     - met (+0.288 ns at slow_1p08V_125C)
-     - met (+0.048 ns at slow_1p08V_125C)
+     - met (+0.294 ns at slow_1p08V_125C)
+     - met (+0.205 ns at slow_1p08V_125C)
    * - hold, every corner
+     - met (+0.042 ns at fast_1p32V_m40C)
      - met (+0.039 ns at fast_1p32V_m40C)
-     - met (+0.036 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
      - met
      - met
@@ -394,11 +394,11 @@ within 3 points.
      - met
      - met
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
-     - 3.109 ns and 0.415 ns (limits 3.5 ns and 0.6 ns); 0.435 ns at fast_1p32V_m40C
-     - 3.103 ns and 0.428 ns; 0.441 ns at fast_1p32V_m40C
+     - 3.074 ns and 0.401 ns (limits 3.5 ns and 0.6 ns); 0.406 ns at fast_1p32V_m40C
+     - 3.073 ns and 0.405 ns; 0.409 ns at fast_1p32V_m40C
    * - clock pins slower than 150 ps at typ_1p20V_25C
-     - none (worst 143.73 ps)
-     - none (worst 136.03 ps)
+     - none (worst 142.78 ps)
+     - none (worst 130.78 ps)
    * - DRC, main rules
      - no marker
      - no marker
@@ -417,21 +417,20 @@ within 3 points.
      - 0.57% on VDD, 0.50% on VSS
      - 0.59% on VDD, 0.52% on VSS
    * - power on the workload at typ
-     - 72.3 mW
-     - 74.6 mW
+     - 72.0 mW
+     - 74.2 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
-     - 1.10% of the cells (at most 4%); SRAMs, pads, grid, every clock
+     - 0.48% of the cells (at most 4%); SRAMs, pads, grid, every clock
        cell and the clock nets' pins unchanged
 
 These were not run or not checked:
 
 * the kit's extra DRC rules and its stricter antenna deck on the final GDS;
-* the comparison of the hand-off views with flat timing, which was made only
-  on the first routed layout. ``make handoff REV=rev135`` built every view
-  of the fifth closure layout (about 3 minutes), and ``make handoff
-  REV=rev140`` every view of the sixth ECO round's layout (about 3.5
-  minutes); neither has been run on the sixth closure layout or round 7;
+* ``make handoff`` and ``handoff_compare`` were run on both revisions'
+  final layouts (seventh closure layout and round 8); the hand-off
+  session's own worst internal setup slack at slow differs from the
+  sign-off's (rev140 -0.027 ns against +0.205 ns), which was not traced;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;

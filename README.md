@@ -25,35 +25,35 @@ sink (the `final.odb` rule of `flow/Makefile`, settings
 `--record`, which wrote the rev135 rows of `runs/signoff.csv`): **SIGNOFF
 OPEN irx_top-rev135**, 28 checks passed, open only on parasitics, a `tool:`
 row (the extraction gives two nets in pieces, the BIST tie net of one SRAM
-and `net14377`; an own check of the nets' geometry stands in). REV140_TEXT
+and `net14377`; an own check of the nets' geometry stands in). The rev140 figures come from its eighth ECO round, on the seventh closure layout (`runs/eco-round-8.rst`, the `REV140_ECO` settings of the top `Makefile`, which `make signoff` runs), and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration of commit `242a27a` with the rev140 pending row of the commit after it): **SIGNOFF OPEN irx_top-rev140**, 29 checks passed, open only on parasitics, the BIST tie net's `tool:` row. The own checks (`tests/own_checks.sh`, `build/own/summary.txt`, run after both layouts were in place): all 16 passed.
 Release 1.0 is **not signed off**. `make signoff` in one piece from a clean
 checkout has not been run.
 
-| Target | Required | rev135, sixth closure layout | rev140, ECO round 7 (on the sixth closure layout) | Run |
+| Target | Required | rev135, seventh closure layout | rev140, ECO round 8 (on the seventh closure layout) | Run |
 | --- | --- | --- | --- | --- |
 | Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,392 (sign-off goal check) | bench run `workload`, sign-off goals |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.288 ns at 7.407 ns | met, +0.048 ns at 7.143 ns | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.039 ns, fast) | met (worst +0.036 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.473 ns) | met (recovery +2.318 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.109 ns and 0.415 ns at slow (0.413 typ, 0.435 fast) | 3.103 ns and 0.428 ns at slow (0.422 typ, 0.441 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 143.73 ps) | met (worst 136.03 ps) | sign-off clocks |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.294 ns at 7.407 ns | met, +0.205 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.042 ns, fast) | met (worst +0.039 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.343 ns, removal +0.370 ns) | met (recovery +2.140 ns, removal +0.375 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.074 ns and 0.401 ns at slow (0.383 typ, 0.406 fast) | 3.073 ns and 0.405 ns at slow (0.388 typ, 0.409 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 142.78 ps) | met (worst 130.78 ps) | sign-off clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | met at every corner in both modes | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations; one SRAM BIST tie net in pieces in the extraction (`tool:` row, own geometric check passes) | 0 router violations, 0 antenna violations; the same BIST tie net in pieces (`tool:` row) | ECO logs, sign-off antenna, routing, parasitics |
+| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations; two nets in pieces in the extraction, one SRAM's BIST tie net and `net14377` (`tool:` row, own geometric check passes) | 0 router violations, 0 antenna violations; the BIST tie net in pieces (`tool:` row) | ECO logs, sign-off antenna, routing, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
 | static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 1,005 of 91,108 (329 added with 72 diodes, 390 resized, 286 moved, 1.10%; the sign-off's frozen count 1.35%): passes | `check_eco_cells` |
+| cells changed by the 140 MHz rounds | at most 4% | - | 433 of 90,469 (108 added with 70 diodes, 4 resized, 321 moved, 0.48%; the sign-off's frozen count 0.32%): passes | `check_eco_cells` |
 | SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes: SRAMs, pads, grid, all 3,413 clock cells and the clock nets' pins unchanged (sign-off frozen passes) | `check_eco_fixed` |
-| square core at 53% utilization | 53% +/- 3 | **56.5%, open** (ECO buffers; fifth closure layout 54.3%) | - | `check_final_floorplan` |
+| square core at 53% utilization | 53% +/- 3 | 55.3%, passes (sixth closure layout 56.5%) | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
 | no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.735 mm2 of standard cells | 63,761 logic cells, 1.751 mm2 | sign-off size |
-| power | reported | 72.3 mW on the workload at 135 MHz, typ | 74.6 mW on the workload at 140 MHz, typ | sign-off power |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.668 mm2 of standard cells | 63,761 logic cells, 1.669 mm2 | sign-off size |
+| power | reported | 72.0 mW on the workload at 135 MHz, typ | 74.2 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -78,28 +78,34 @@ Closed:
   modes, after the third ECO round raised the core reset tree's slow
   `sg13g2_buf_1` fanout buffers and the drivers over 240 fF on the second
   round's extraction (`flow/eco_repair.tcl`); every clock pin under 150 ps
-  at typ, after the one far clock sink moved to a nearer leaf
-  (`flow/balance_clock.tcl`); every fanout limit, after the fourth round
-  gave that leaf's ninth sink to a leaf under it;
-* `core_clk` insertion (3.109 ns) and skew (0.435 ns at worst) of rev135 at
+  at typ, after far clock sinks moved to nearer leaves
+  (`flow/balance_clock.tcl`; the seventh round moved one of a gated tree,
+  151.75 ps before); every fanout limit, after the fourth round gave that
+  leaf's ninth sink to a leaf under it;
+* `core_clk` insertion (3.074 ns) and skew (0.406 ns at worst) of rev135 at
   every corner and in both modes, after the fourth round routed the clock
   trunk and branch nets at double width and spacing (fourth closure layout:
   3.438 ns and 0.552 ns);
 * every slew, capacitance and fanout limit of rev135 at every corner in
-  both modes (sixth closure layout), after the fifth and sixth rounds added
-  no weak buffers, buffered the SRAM outputs and the top-size drivers over
-  250 fF and raised every other driver over 160 and then 120 fF (fifth
-  closure layout: 4 pins over capacitance and 4 over slew at slow);
+  both modes, after the fifth to seventh rounds added no weak buffers,
+  buffered the SRAM outputs and the top-size drivers over 250 fF and
+  raised the other drivers over 160 and then 120 fF (fifth closure layout:
+  4 pins over capacitance and 4 over slew at slow);
+* rev135's utilization, 55.3% of cells and macros (`check_final_floorplan`
+  passes), after the sixth and seventh rounds judged each driver against
+  0.4 of its own Liberty limit (`ECO_UPSIZE_CAP_FRACTION`; sixth closure
+  layout, one bar for every driver: 56.5%);
 * LVS, DRC, equivalence, structure, crossings, grid, macros, placement,
   antenna, routing, corners, gate-level simulation, power and IR drop on
   the rev135 layout;
-* rev140 (round 7 on the sixth closure layout), every item of its whole
+* rev140 (round 8 on the seventh closure layout), every item of its whole
   sign-off but the parasitics `tool:` row: setup, hold, recovery and
   removal at 7.143 ns at every corner in both modes, every slew,
   capacitance and fanout limit, every clock pin under 150 ps, `core_clk`
-  insertion (3.103 ns) and skew (0.441 ns at worst), 1.35% of the cells
-  changed in the frozen check's count, SRAMs, pads, grid and clock tree
-  held;
+  insertion (3.073 ns) and skew (0.409 ns at worst), 0.32% of the cells
+  changed in the frozen check's count (0.48% in `check_eco_cells`), SRAMs,
+  pads, grid and clock tree held;
+* every own check (16 of 16) on both layouts;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held) and the geometric connectivity check of routed
   nets, each failing on its bad cases, the 140 MHz sign-off
@@ -108,22 +114,23 @@ Closed:
 
 Open (each in `signoff/pending` with its figure and cause):
 
-* rev135 parasitics (`tool:` row): the sign-off's extraction gives
-  `u_sram_a0_s0/_3__17_tie`, a tie-low to four BIST inputs of one SRAM, in
-  pieces, where the detailed router ends Metal2 branches on the middle of
-  another Metal2 wire (as on rev140's rounds 2 to 4); the own check
-  `net_connect_rev135` (`flow/check_net_connect.py`) finds the net whole
-  and fails on its bad case, and LVS finds no open;
-* rev135 utilization (own floorplan check): 56.5% of cells and macros on
-  the sixth closure layout against 53% within 3 points (fifth: 54.3%). The
-  rounds' raise lifts every driver over its bar by one size whatever its
-  own limit: the fifth and sixth rounds raised 2,094 `sg13g2_buf_8` (2.4 pF
-  at slow) to `sg13g2_buf_16` at 160 and 120 fF. A bar relative to each
-  pin's own limit has not been written or run;
-* rev140 parasitics (`tool:` row): the same BIST tie net in pieces on
-  round 7; `net_connect_rev140` finds it whole. Round 6's SIGNOFF PASS
-  (`runs/eco-round-6.rst`) stood on the fifth closure layout, which is no
-  longer rev135;
+* rev135 parasitics (`tool:` row): the sign-off's extraction gives two
+  nets of the seventh closure layout in pieces, `u_sram_a0_s0/_3__17_tie`,
+  a tie-low to four BIST inputs of one SRAM (as on the sixth closure layout
+  and rev140's rounds 2 to 4), and `net14377`, from a fanout buffer to one
+  inverter in each of two ports, where the detailed router ends Metal2
+  branches on the middle of another Metal2 wire; the own check
+  `net_connect_rev135` (`flow/check_net_connect.py`) finds both nets whole
+  and fails on its bad case, and LVS finds no open. The hand-off timing
+  views let those two nets' drivers be partly annotated and fail on any
+  other (`handoff_spef_bad`, case `unlisted`);
+* rev140 parasitics (`tool:` row): the BIST tie net in pieces on round 8
+  (`net14377`, routed again, is whole); `net_connect_rev140` finds it
+  whole;
+* the hand-off session's own report of the worst internal setup slack at
+  slow differs from the sign-off's (rev140: -0.027 ns against +0.205 ns;
+  rev135: +0.152 against +0.294 ns); the cause was not traced, and the
+  views time the ports only (`runs/eco-round-8.rst`);
 * each full route of an ECO round lays out again the nets that it judged
   under its bars: port read-data nets came out up to 2.6 times as long as
   on the extraction before (`runs/closure-rev135-6.rst`); giving the
@@ -140,7 +147,7 @@ Open (each in `signoff/pending` with its figure and cause):
 * `make signoff` in one piece from a clean checkout, which has not been run:
   the layouts were built stage by stage with the flow's make targets, and
   by the stage times in the run records, the whole chain (synthesis to
-  rev135's six ECO rounds at about 1 to 3 hours each, rev140's round and
+  rev135's seven ECO rounds at about 1 to 3 hours each, rev140's round and
   both sign-offs) would take about 12 hours on this machine at the runs'
   thread counts, more than one working session; it has not been timed in
   one piece.
