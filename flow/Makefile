@@ -211,18 +211,24 @@ IRX_ECO_135_LATE := CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 E
   "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 \
   ECO_CAP_ISOLATE=1 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \
   ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
+# Each round ends in a stamp in its own folder, so that a build stopped in a
+# later round starts again there; the commands and their order are those of
+# the one rule that these rules replace (commit b221087).
+IRX_ECO_SCRIPTS := $(addprefix $(IRX_ROOT)/flow/,eco.tcl eco_repair.tcl extract.tcl balance_clock.tcl)
 final: $(IRX_BUILD)/final.odb
-$(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,eco.tcl eco_repair.tcl extract.tcl balance_clock.tcl)
+$(IRX_BUILD)/eco/round.done: $(IRX_BUILD)/finished.odb $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
-	  IRX_EXTRACT_ODB=$< IRX_EXTRACT_DIR=$(IRX_BUILD)/parasitics
+	  IRX_EXTRACT_ODB=$(IRX_BUILD)/finished.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
-	  IRX_BALANCE_ODB=$< IRX_BALANCE_SPEF=$(IRX_BUILD)/parasitics/slow_1p08V_125C.spef \
+	  IRX_BALANCE_ODB=$(IRX_BUILD)/finished.odb IRX_BALANCE_SPEF=$(IRX_BUILD)/parasitics/slow_1p08V_125C.spef \
 	  IRX_BALANCE_OUT=$(IRX_BUILD)/clock_changes.tcl
 	rm -rf $(IRX_BUILD)/eco
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) \
-	  ECO_IN=$< ECO_SPEF_DIR=$(IRX_BUILD)/parasitics ECO_OUT=$(IRX_BUILD)/eco \
+	  ECO_IN=$(IRX_BUILD)/finished.odb ECO_SPEF_DIR=$(IRX_BUILD)/parasitics ECO_OUT=$(IRX_BUILD)/eco \
 	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=0 \
 	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_UPSIZE_OVER_CAP=0
+	touch $@
+$(IRX_BUILD)/eco2/round.done: $(IRX_BUILD)/eco/round.done $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco_parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
@@ -234,6 +240,8 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	  ECO_IN=$(IRX_BUILD)/eco/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco_parasitics ECO_OUT=$(IRX_BUILD)/eco2 \
 	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
 	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes2.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75
+	touch $@
+$(IRX_BUILD)/eco3/round.done: $(IRX_BUILD)/eco2/round.done $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco2/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco2_parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
@@ -245,6 +253,8 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	  CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_BALANCE_CLOCK=0 ECO_LOCK_UNCHANGED=1 \
 	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes3.tcl ECO_MAX_WIRE_LENGTH=800 ECO_FULL_ROUTE=1 ECO_WEAK_SLEW=0.75 \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_UPSIZE_CAP_LIMIT=0.24 ECO_BUFFER_SLEW=0.75 ECO_DONT_USE=sg13g2_buf_1
+	touch $@
+$(IRX_BUILD)/eco4/round.done: $(IRX_BUILD)/eco3/round.done $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco3/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco3_parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
@@ -258,18 +268,24 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_UPSIZE_CAP_LIMIT=0.2 ECO_BUFFER_SLEW=0.75 ECO_DONT_USE=sg13g2_buf_1 \
 	  ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 ECO_CAP_ISOLATE_TOP=0.45 \
 	  ECO_CLOCK_NDR=150 ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
+	touch $@
+$(IRX_BUILD)/eco5/round.done: $(IRX_BUILD)/eco4/round.done $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco4/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco4_parasitics
 	rm -rf $(IRX_BUILD)/eco5
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=5 \
 	  ECO_IN=$(IRX_BUILD)/eco4/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco4_parasitics ECO_OUT=$(IRX_BUILD)/eco5 \
 	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.16 ECO_CAP_ISOLATE_TOP=0.25
+	touch $@
+$(IRX_BUILD)/eco6/round.done: $(IRX_BUILD)/eco5/round.done $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco5/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco5_parasitics
 	rm -rf $(IRX_BUILD)/eco6
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco IRX_BUILD=$(IRX_BUILD) NUM_CORES=12 \
 	  ECO_IN=$(IRX_BUILD)/eco5/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco5_parasitics ECO_OUT=$(IRX_BUILD)/eco6 \
 	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_UPSIZE_CAP_FRACTION=0.4 ECO_CAP_ISOLATE_TOP=0.25
+	touch $@
+$(IRX_BUILD)/eco7/round.done: $(IRX_BUILD)/eco6/round.done $(IRX_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco6/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco6_parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
@@ -280,6 +296,8 @@ $(IRX_BUILD)/final.odb: $(IRX_BUILD)/finished.odb $(addprefix $(IRX_ROOT)/flow/,
 	  ECO_IN=$(IRX_BUILD)/eco6/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco6_parasitics ECO_OUT=$(IRX_BUILD)/eco7 \
 	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_UPSIZE_CAP_FRACTION=0.4 ECO_CAP_ISOLATE_TOP=0.25 \
 	  ECO_CLOCK_SCRIPT=$(IRX_BUILD)/clock_changes5.tcl ECO_KEEP_SIGNAL_GUIDES=1
+	touch $@
+$(IRX_BUILD)/final.odb: $(IRX_BUILD)/eco7/round.done
 	cp $(IRX_BUILD)/eco7/final.v $(IRX_BUILD)/final.v
 	cp $(IRX_BUILD)/eco7/flow.gds $(IRX_BUILD)/flow.gds
 	cp $(IRX_BUILD)/eco7/final.odb $@
