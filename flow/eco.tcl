@@ -465,14 +465,27 @@ if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
 # round, and set them PLACED again before the database is written. Only
 # dont_touch, 18 of them moved by up to 7.56 um in the 140 MHz round on the
 # third closure layout, with the antenna diodes' legalization.
+# With ECO_LOCK_UNCHANGED, a tree buffer that the clock script resized is
+# left free like every other resized cell: locked at its larger size among
+# locked neighbours, it overlapped them and the legalization stopped
+# (DPL-0033 in the second 135 MHz round of a clean build, commit b66e1ea:
+# clktree_core_0_0_0_0_5_3 and clktree_core_1_1_0_2, raised from
+# sg13g2_buf_4 to sg13g2_buf_16). Without ECO_LOCK_UNCHANGED the neighbours
+# move aside and the buffer stays locked, as before.
 set clock_locked {}
+set clock_resized 0
 foreach inst $fixed_insts {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$::env(ECO_LOCK_UNCHANGED) == 1 && [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr clock_resized
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend clock_locked $inst
   }
 }
-step "locked [llength $clock_locked] clock tree buffers in place"
+step "locked [llength $clock_locked] clock tree buffers in place, left $clock_resized resized ones free"
 
 
 # Estimate every net from its placement first and read the extracted
