@@ -113,37 +113,72 @@ somewhat better in the views than in flat timing. Each output has only one
 clock-to-output arc, the latest, so hold at the outputs reads far better in
 the views than it is. Judge hold at the result bus and the ``rst_n`` bound
 from flat timing. ``make -f flow/Makefile handoff_compare`` times the ports
-both ways and lists the slacks in ``compare.txt``. On rev135's seventh
-closure layout (sign-off parasitics; the first routed layout gave nearly
-the same figures) the views read better by at most:
+both ways and lists the slacks in ``compare.txt``. On the two final
+layouts (rev135's seventh closure layout and rev140's round 8, sign-off
+parasitics, views rebuilt on 2026-12-28 with the libraries below) the
+views read better by at most:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Check
-     - View better than flat by
+     - rev135
+     - rev140
      - Corner
    * - ``smp_data``, ``smp_tag``
      - setup, hold
-     - 0.105 ns, 0.056 ns
+     - 0.106 ns, 0.055 ns
+     - 0.105 ns, 0.055 ns
      - slow_1p08V_125C
    * - ``scan_in``
      - setup, hold
-     - 0.203 ns, 0.144 ns
+     - 0.204 ns, 0.143 ns
+     - 0.205 ns, 0.143 ns
      - slow_1p08V_125C
    * - ``rst_n``
      - one core period
-     - 1.412 ns
+     - 1.424 ns
+     - 1.422 ns
      - slow_1p08V_125C
    * - ``res_data``, ``res_valid``, ``res_frame``
      - setup
      - 0.000 ns
+     - 0.000 ns
      - every corner
    * - ``res_data``, ``res_valid``, ``res_frame``
      - hold
-     - 1.258 ns
+     - 1.200 ns
+     - 1.180 ns
      - slow_1p08V_125C
+
+The views are written with the standard-cell and SRAM Liberty that the
+layout was built and signed off with, the ORFS platform's copies
+(standard cells at the library's revision 0.1.3); only the pad cells'
+Liberty is read from the kit. The kit's own standard-cell Liberty is a
+later revision (0.1.4), and with it the hand-off session's flat worst
+setup slack at slow read -0.027 ns on rev140 against the sign-off's
++0.205 ns. With the platform's, the flat worst setup slack at slow and hold
+slack at fast equal the sign-off's within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - rev135 setup, hold
+     - rev140 setup, hold
+   * - slow_1p08V_125C
+     - +0.293 ns, +0.171 ns
+     - +0.205 ns, +0.162 ns
+   * - typ_1p20V_25C
+     - +3.044 ns, +0.088 ns
+     - +2.882 ns, +0.083 ns
+   * - fast_1p32V_m40C
+     - +3.137 ns, +0.042 ns
+     - +3.027 ns, +0.039 ns
+
+(The sign-off runs of the two layouts gave setup +0.294 and +0.205 ns at
+slow and hold +0.042 and +0.039 ns at fast.)
 
 The abstract shows the die with every layer from Metal1 to TopMetal2
 blocked and every pin on its TopMetal2 bond pads. The ``VDD`` and ``VSS``
@@ -428,9 +463,8 @@ These were not run or not checked:
 
 * the kit's extra DRC rules and its stricter antenna deck on the final GDS;
 * ``make handoff`` and ``handoff_compare`` were run on both revisions'
-  final layouts (seventh closure layout and round 8); the hand-off
-  session's own worst internal setup slack at slow differs from the
-  sign-off's (rev140 -0.027 ns against +0.205 ns), which was not traced;
+  final layouts (seventh closure layout and round 8); the views were not
+  read by any tool other than OpenROAD and OpenSTA;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;

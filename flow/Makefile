@@ -384,14 +384,19 @@ IRX_HANDOFF_VIEWS := irx_top.odb irx_top.gds irx_top.lef irx_top.v irx_top_func.
 IRX_OPENROAD = openroad -no_splash -no_init -threads $(or $(NUM_CORES),1) -exit
 IRX_STA = sta -no_splash -no_init -threads $(or $(NUM_CORES),1) -exit
 
-# Kit libraries of each corner
+# Libraries of each corner: the standard cells and the SRAM as the flow's
+# platform gives them, which the sign-off times the layout with (the kit's own
+# standard-cell Liberty is a later revision, 0.1.4 against 0.1.3, and gave the
+# rev140 views' flat setup slack at slow as -0.027 ns against the sign-off's
+# +0.205 ns), and the kit's pad cells
 IRX_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IRX_SRAM_LIB := $(IRX_KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
-IRX_LIBS_slow_1p08V_125C := $(IRX_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+IRX_PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+IRX_SRAM_LIB := $(IRX_PLATFORM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist
+IRX_LIBS_slow_1p08V_125C := $(IRX_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(IRX_KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(IRX_SRAM_LIB)_slow_1p08V_125C.lib
-IRX_LIBS_typ_1p20V_25C := $(IRX_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+IRX_LIBS_typ_1p20V_25C := $(IRX_PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(IRX_KIT_LIB)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IRX_SRAM_LIB)_typ_1p20V_25C.lib
-IRX_LIBS_fast_1p32V_m40C := $(IRX_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+IRX_LIBS_fast_1p32V_m40C := $(IRX_PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(IRX_KIT_LIB)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(IRX_SRAM_LIB)_fast_1p32V_m55C.lib
 
 # Run one hand-off step into its log and time it

@@ -87,3 +87,13 @@ internal setup slack at slow is -0.027 ns (rev135: +0.152 ns), about
 0.23 ns under the sign-off's +0.205 ns, as on rev135 (0.14 ns); the
 difference between the two timings was not traced, and the views time
 the ports only.
+
+Later note (2026-12-28): the difference was traced to the libraries. The
+hand-off sessions read the kit's standard-cell Liberty (revision 0.1.4),
+while the flow and the sign-off time with the ORFS platform's copy
+(revision 0.1.3). A session on this layout with the platform's Liberty and
+the sign-off SPEF gave +0.2048 ns of setup at slow, against -0.0275 ns
+with the kit's. The hand-off rules now read the platform's standard-cell
+and SRAM Liberty; the views built again with ``make handoff REV=rev140``
+report flat worst slack +0.205 ns (setup, slow) and +0.039 ns (hold,
+fast), equal to the sign-off's, and rev135's +0.293 and +0.042 ns.

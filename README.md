@@ -68,7 +68,8 @@ Closed:
   minutes on a clean clone of commit `27b6c0c` beside an ECO round, 15
   minutes on a clean clone of commit `2c751b6` alone, 12 minutes on a clean
   clone of commit `1861d2a`, 11 minutes on a clean clone of commit `0665a48`, 12 minutes
-  on a clean clone of commit `5f30d89`);
+  on a clean clone of commit `5f30d89`, 15 minutes on a clean clone of
+  commit `b221087`);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
@@ -110,7 +111,12 @@ Closed:
   and clock trees held) and the geometric connectivity check of routed
   nets, each failing on its bad cases, the 140 MHz sign-off
   configuration, the hand-off views (`make handoff`), the pad list and the
-  integration guide.
+  integration guide; the hand-off views read the flow platform's
+  standard-cell and SRAM Liberty, as the sign-off does, and their sessions'
+  flat worst setup slack at slow and hold at fast equal the sign-off's
+  within 1 ps (rev140 +0.205 and +0.039 ns, rev135 +0.293 and +0.042 ns;
+  with the kit's later standard-cell Liberty they had read -0.027 ns of
+  setup on rev140; Bubaque-IRX integration, section Hand-off views).
 
 Open (each in `signoff/pending` with its figure and cause):
 
@@ -127,10 +133,6 @@ Open (each in `signoff/pending` with its figure and cause):
 * rev140 parasitics (`tool:` row): the BIST tie net in pieces on round 8
   (`net14377`, routed again, is whole); `net_connect_rev140` finds it
   whole;
-* the hand-off session's own report of the worst internal setup slack at
-  slow differs from the sign-off's (rev140: -0.027 ns against +0.205 ns;
-  rev135: +0.152 against +0.294 ns); the cause was not traced, and the
-  views time the ports only (`runs/eco-round-8.rst`);
 * each full route of an ECO round lays out again the nets that it judged
   under its bars: port read-data nets came out up to 2.6 times as long as
   on the extraction before (`runs/closure-rev135-6.rst`); giving the
@@ -193,7 +195,7 @@ committed.
 | `python3 tb/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
 | `make bench` | the testbench on the RTL, as CI runs it |
 | `make -f flow/Makefile place` | synthesis, floorplan, power grid and placement into `build/irx_top/` |
-| `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then six timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again; the fourth routes the clock trunk at double width and spacing, the fifth and sixth run at five threads), GDS with seal ring and the project's fill |
+| `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then seven timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again; the fourth routes the clock trunk at double width and spacing; the first four run at eight threads, the fifth at five, the sixth and seventh at twelve), each ending in a stamp (`build/irx_top/ecoN/round.done`) so that a stopped build starts again at the round it was in, GDS with seal ring and the project's fill |
 | `make -f flow/Makefile balance` | sizes and delays the `core_clk` tree of a routed layout on its extraction (`flow/balance_clock.tcl`), for the ECO stage |
 | `IRX_FIT_ODB=... IRX_FIT_SPEF=... openroad -python -exit flow/fit_rc.py` | fits each routing layer's wire capacitance to a routed layout's extraction; the generator of the values in `flow/irx_top/set_rc.tcl` |
 | `make -f flow/Makefile eco CORE_PERIOD=7.143 ...` | a timing ECO round of rev140 on the rev135 database and its sign-off parasitics, into `build/irx_top_rev140/`; `make signoff` gives the settings of the round that was run |
