@@ -211,6 +211,10 @@ IRX_ECO_135_LATE := CORE_PERIOD=7.407 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 E
   "ECO_DONT_USE=sg13g2_buf_1 sg13g2_buf_2" ECO_NO_DELAY_BUFFERS=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_DROP_CLOCK_DIODES=1 \
   ECO_CAP_ISOLATE=1 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \
   ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
+# Every round then fills its layout again in a session of its own
+# (flow/eco_refill.tcl), which fails on any row site left empty; only the
+# seventh round's stamp depends on that script, since each round takes the
+# fill of the one before out first.
 # Each round ends in a stamp in its own folder, so that a build stopped in a
 # later round starts again there; the commands and their order are those of
 # the one rule that these rules replace (commit b221087).
@@ -285,7 +289,7 @@ $(IRX_BUILD)/eco6/round.done: $(IRX_BUILD)/eco5/round.done $(IRX_ECO_SCRIPTS)
 	  ECO_IN=$(IRX_BUILD)/eco5/final.odb ECO_SPEF_DIR=$(IRX_BUILD)/eco5_parasitics ECO_OUT=$(IRX_BUILD)/eco6 \
 	  $(IRX_ECO_135_LATE) ECO_UPSIZE_CAP_LIMIT=0.12 ECO_UPSIZE_CAP_FRACTION=0.4 ECO_CAP_ISOLATE_TOP=0.25
 	touch $@
-$(IRX_BUILD)/eco7/round.done: $(IRX_BUILD)/eco6/round.done $(IRX_ECO_SCRIPTS)
+$(IRX_BUILD)/eco7/round.done: $(IRX_BUILD)/eco6/round.done $(IRX_ECO_SCRIPTS) $(IRX_ROOT)/flow/eco_refill.tcl
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile extract IRX_BUILD=$(IRX_BUILD) NUM_CORES=4 \
 	  IRX_EXTRACT_ODB=$(IRX_BUILD)/eco6/final.odb IRX_EXTRACT_DIR=$(IRX_BUILD)/eco6_parasitics
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile balance IRX_BUILD=$(IRX_BUILD) \
@@ -325,6 +329,17 @@ IRX_FINAL_ODB := $(or $(IRX_CHECK_ODB),$(IRX_BUILD)/final.odb)
 check_final_floorplan: $(IRX_FINAL_ODB)
 	$(IRX_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_floorplan \
 	  IRX_CHECK_ODB=$< IRX_CHECK_STAGE=final
+
+# Hold every row site of the final layout to a cell (fill included), and
+# show the check failing on the same layout with 20 fill cells taken out
+.PHONY: check_row_fill check_row_fill_bad
+IRX_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(IRX_CONFIG))
+check_row_fill: $(IRX_FINAL_ODB)
+	FILL_CELLS="$(IRX_FILL_CELLS)" IRX_REFILL_CHECK_ONLY=1 IRX_REFILL_ODB=$< $(IRX_OPENROAD) $(IRX_ROOT)/flow/eco_refill.tcl
+check_row_fill_bad: $(IRX_FINAL_ODB)
+	@if FILL_CELLS="$(IRX_FILL_CELLS)" IRX_REFILL_CHECK_ONLY=1 IRX_REFILL_REMOVE=20 IRX_REFILL_ODB=$< $(IRX_OPENROAD) $(IRX_ROOT)/flow/eco_refill.tcl; then \
+	  echo "check_row_fill_bad: the check passed a layout with 20 fill cells taken out"; exit 1; fi
+	@echo "check_row_fill_bad: the check failed on the spoilt layout, as it must"
 
 # Show the TopMetal2 spacing check failing on the final layout
 check_tm2_bad: $(IRX_FINAL_ODB)
@@ -604,6 +619,7 @@ eco:
 	  ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_KEEP_CLOCK_ROUTES=$(ECO_KEEP_CLOCK_ROUTES) ECO_KEEP_CLOCK_GUIDES=$(ECO_KEEP_CLOCK_GUIDES) ECO_KEEP_SIGNAL_GUIDES=$(ECO_KEEP_SIGNAL_GUIDES) ECO_DROP_CLOCK_DIODES=$(ECO_DROP_CLOCK_DIODES) ECO_CAP_ISOLATE=$(ECO_CAP_ISOLATE) ECO_CAP_ISOLATE_TOP=$(ECO_CAP_ISOLATE_TOP) ECO_CLOCK_NDR=$(ECO_CLOCK_NDR) ECO_GRT_FULL_ROUNDS=$(ECO_GRT_FULL_ROUNDS) ECO_GRT_ALLOW_CONGESTION=$(ECO_GRT_ALLOW_CONGESTION) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_UPSIZE_OVER_CAP=$(ECO_UPSIZE_OVER_CAP) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_DONT_USE="$(ECO_DONT_USE)" \
 	  ECO_UPSIZE_CAP_LIMIT=$(ECO_UPSIZE_CAP_LIMIT) ECO_UPSIZE_CAP_FRACTION=$(ECO_UPSIZE_CAP_FRACTION) ECO_CAP_ISOLATE_MACRO=$(ECO_CAP_ISOLATE_MACRO) ECO_CAP_ISOLATE_MACRO_BAR=$(ECO_CAP_ISOLATE_MACRO_BAR) ECO_CLOCK_DIODE_ROUTES=$(ECO_CLOCK_DIODE_ROUTES) ECO_NO_DELAY_BUFFERS=$(ECO_NO_DELAY_BUFFERS)
+	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco_refill.tcl RUN_LOG_NAME_STEM=eco_refill ECO_OUT=$(IRX_ECO_OUT)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does

@@ -25,6 +25,9 @@ checks=(
   "net_connect_rev135:make --no-print-directory -f flow/Makefile check_net_connect IRX_NET_CONNECT_ODB=build/irx_top/final.odb IRX_NET_CONNECT_NETS=\"u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie net14377\""
   "net_connect_rev140:make --no-print-directory -f flow/Makefile check_net_connect"
   "net_connect_bad:make --no-print-directory -f flow/Makefile check_net_connect_bad"
+  "row_fill:make --no-print-directory -f flow/Makefile check_row_fill"
+  "row_fill_rev140:make --no-print-directory -f flow/Makefile check_row_fill IRX_CHECK_ODB=build/irx_top_rev140/final.odb"
+  "row_fill_bad:make --no-print-directory -f flow/Makefile check_row_fill_bad"
 )
 
 # Run every check, then sum up
