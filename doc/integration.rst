@@ -461,7 +461,11 @@ pieces; its wires and pins join as well. rev135's utilization is 55.3%.
 
 These were not run or not checked:
 
-* the kit's extra DRC rules and its stricter antenna deck on the final GDS;
+* the kit's extra DRC rules on rev140's GDS; on rev135's they found one
+  marker (pSD.k, a lone fill cell in a corner of the core that the last
+  ECO round left unfilled, open), and the kit's stricter antenna deck found
+  one register input at a ratio of 201.2 against 200 on rev135 and nothing
+  on rev140;
 * ``make handoff`` and ``handoff_compare`` were run on both revisions'
   final layouts (seventh closure layout and round 8); the views were not
   read by any tool other than OpenROAD and OpenSTA;

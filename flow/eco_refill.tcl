@@ -4,7 +4,7 @@
 # The fill that flow/eco.tcl places at the end of its long session leaves
 # sites empty: the seventh 135 MHz round left 57 sites of the core's bottom
 # row and a triangle of 151 um of row in the bottom-left corner of the core
-# empty (fifth and sixth rounds 7.2 um, rev140's round 8 351 um), where the
+# empty (the sixth round 7.2 um, rev140's round 8 351 um), where the
 # fresh flow's layout was full. A single sg13g2_fill_1 at the end of that
 # bottom row then broke pSD.k (pSD area under 0.25 um2) in the kit's extra
 # DRC rules. Read again in a new session, filler_placement filled all of it

@@ -25,9 +25,16 @@ sink (the `final.odb` rule of `flow/Makefile`, settings
 `--record`, which wrote the rev135 rows of `runs/signoff.csv`): **SIGNOFF
 OPEN irx_top-rev135**, 28 checks passed, open only on parasitics, a `tool:`
 row (the extraction gives two nets in pieces, the BIST tie net of one SRAM
-and `net14377`; an own check of the nets' geometry stands in). The rev140 figures come from its eighth ECO round, on the seventh closure layout (`runs/eco-round-8.rst`, the `REV140_ECO` settings of the top `Makefile`, which `make signoff` runs), and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration of commit `242a27a` with the rev140 pending row of the commit after it): **SIGNOFF OPEN irx_top-rev140**, 29 checks passed, open only on parasitics, the BIST tie net's `tool:` row. The own checks (`tests/own_checks.sh`, `build/own/summary.txt`, run after both layouts were in place): all 16 passed.
-Release 1.0 is **not signed off**. `make signoff` in one piece from a clean
-checkout has not been run.
+and `net14377`; an own check of the nets' geometry stands in). The rev140 figures come from its eighth ECO round, on the seventh closure layout (`runs/eco-round-8.rst`, the `REV140_ECO` settings of the top `Makefile`, which `make signoff` runs), and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration of commit `242a27a` with the rev140 pending row of the commit after it): **SIGNOFF OPEN irx_top-rev140**, 29 checks passed, open only on parasitics, the BIST tie net's `tool:` row. The own checks (`tests/own_checks.sh`, `build/own/summary.txt`, run after both layouts were in place): all 16 passed. Three own checks came later (`row_fill`, `row_fill_rev140`, `row_fill_bad`, run by hand on 2026-12-28, not yet through `tests/own_checks.sh`): the bad case fails as it must, and both layouts fail, with 315 and 732 empty row sites (`runs/extra-rules-1.rst`).
+Release 1.0 is **not signed off**. The layouts of record were built round by
+round, each ECO round with the scripts of its day, and the committed scripts
+do not give them again: the first clean build (`runs/clean-build-1.rst`),
+the first run of the whole chain at one commit, gave the same databases as
+the working build up to the flow's final one and its first ECO round's
+extraction and clock changes, and a different layout from the first ECO
+round on; it stopped in the second round on an overlap that the later lock
+of the clock buffers caused (fixed in commit `701736a`), and has not yet
+ended.
 
 | Target | Required | rev135, seventh closure layout | rev140, ECO round 8 (on the seventh closure layout) | Run |
 | --- | --- | --- | --- | --- |
@@ -106,7 +113,7 @@ Closed:
   insertion (3.073 ns) and skew (0.409 ns at worst), 0.32% of the cells
   changed in the frozen check's count (0.48% in `check_eco_cells`), SRAMs,
   pads, grid and clock tree held;
-* every own check (16 of 16) on both layouts;
+* every own check of the 16 run through `tests/own_checks.sh` on both layouts;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held) and the geometric connectivity check of routed
   nets, each failing on its bad cases, the 140 MHz sign-off
@@ -146,13 +153,21 @@ Open (each in `signoff/pending` with its figure and cause):
   and stopped on DRT-1231 at six attempts in each of two trials
   (`runs/eco-round-3.rst`), and at five attempts with 38 changed cells
   (`runs/trial-rev135-round5.rst`);
-* `make signoff` in one piece from a clean checkout, which has not been run:
-  the layouts were built stage by stage with the flow's make targets, and
-  by the stage times in the run records, the whole chain (synthesis to
-  rev135's seven ECO rounds at about 1 to 3 hours each, rev140's round and
-  both sign-offs) would take about 12 hours on this machine at the runs'
-  thread counts, more than one working session; it has not been timed in
-  one piece.
+* the fill of both layouts of record: the seventh 135 MHz round left 315
+  row sites empty in the core's bottom-left corner and round 8 left 732,
+  and the lone fill cell at the end of the bottom row breaks pSD.k (one
+  marker) in the kit's extra DRC rules, which the sign-off's drc leaves out
+  at this size; every round now fills again in a session of its own
+  (`flow/eco_refill.tcl`, commit `be389ff`), and the own checks `row_fill`
+  and `row_fill_rev140` fail on these two layouts (`runs/extra-rules-1.rst`);
+* `make signoff` in one piece from a clean checkout: the first clean build
+  (`runs/clean-build-1.rst`) ran synthesis to the first ECO round in about 3
+  hours at commit `b66e1ea` and stopped in the second round (DPL-0033,
+  fixed); from commit `701736a` it went on with the second round at about
+  50 minutes a round. The whole chain (seven rounds, rev140's round and both
+  sign-offs) takes longer than one working session, and a stopped build
+  starts again at the round it was in; its layouts, not those of record,
+  will be the release's.
 
 Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons and the flat-synthesis comparison);
@@ -167,8 +182,9 @@ interface specification, section Direction); two drawn mutants survive (a
 synchroniser stage without reset and a formatter guard), and
 `doc/testbench.rst` gives the argument for each; the `core_stop` bench run
 stops `core_clk` for 200 ns, which the specification neither allows nor
-forbids; the kit's extra DRC rules and its stricter antenna deck have not
-been run on these layouts.
+forbids; the kit's stricter antenna deck finds one pair of gates of one
+register on rev135 at a ratio of 201.2 against 200 (rev140: none), and the
+kit's extra DRC rules were run on rev135 only (`runs/extra-rules-1.rst`).
 
 ## Documents
 
@@ -204,6 +220,7 @@ committed.
 | `make xcheck`, `make scan_shift` | the four-state run of the RTL and the scan shift simulation of `build/irx_top/final.v` |
 | `make -f flow/Makefile check_clocks check_final_floorplan` | clock insertion and skew, and the floorplan, row and TopMetal2 checks of the final layout |
 | `make -f flow/Makefile check_eco_cells check_eco_fixed` | the share of cells an ECO round changed (at most 4%), and its SRAMs, pads, grid and clock trees against rev135 |
+| `make -f flow/Makefile check_row_fill` | fails on any row site of the final layout (or `IRX_CHECK_ODB`) that no cell covers; `check_row_fill_bad` shows it failing on the layout with 20 fill cells taken out |
 | `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of the nets that the sign-off extraction splits (the BIST tie nets; `IRX_NET_CONNECT_ODB` names the layout, rev140 by default) and fails unless each net is whole (`check_net_connect_bad` shows it failing) |
 | `make -f flow/Makefile power_sources` | rewrites `signoff/irx_top.power.toml`, the supply feed points beside the core supply pads, from the floorplan |
 | `make -f flow/Makefile pad_list` | regenerates the pad table in `doc/pads.rst` from a revision's database |
