@@ -140,6 +140,9 @@ Open (each in `signoff/pending` with its figure and cause):
 * rev140 parasitics (`tool:` row): the BIST tie net in pieces on round 8
   (`net14377`, routed again, is whole); `net_connect_rev140` finds it
   whole;
+  both `tool:` rows were run again with signoff 1.6d on 2026-12-28
+  (`--only parasitics`, `build/signoff/p135_s13` and `p140_s13`), with the
+  same nets in pieces;
 * each full route of an ECO round lays out again the nets that it judged
   under its bars: port read-data nets came out up to 2.6 times as long as
   on the extraction before (`runs/closure-rev135-6.rst`); giving the
