@@ -75,4 +75,12 @@ made before the fix, it fails (315 and 732 sites), and both are open in
 The refilled copy of the seventh round's layout (``eco_refill.tcl`` in the
 ORFS run, 11 s; GDS streamed, sealed and filled by ``make -f flow/Makefile
 eco_gds``, 5 min) was run through the same extra rules
-(``build/signoff/drc_extra135r``, ``-j 6``): see below.
+(``build/signoff/drc_extra135r``, ``-j 6``, a copy of the rev135
+configuration with ``[files]`` naming the refilled database and GDS):
+**PASS**, 3 of 3 items passed, in 5,188 s; the pSD.k item is gone::
+
+  PASS  drc          3 of 3 items passed, 5188 s
+
+That copy is not a layout of record: making it one takes a whole sign-off
+run of it, which was not run. The clean build carries the refill from its
+fifth 135 MHz round on.

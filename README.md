@@ -76,7 +76,8 @@ Closed:
   minutes on a clean clone of commit `2c751b6` alone, 12 minutes on a clean
   clone of commit `1861d2a`, 11 minutes on a clean clone of commit `0665a48`, 12 minutes
   on a clean clone of commit `5f30d89`, 15 minutes on a clean clone of
-  commit `b221087`);
+  commit `b221087`, 16 minutes on a clean clone of commit `ecc0513` beside
+  an ECO round and a drc run);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
@@ -163,6 +164,8 @@ Open (each in `signoff/pending` with its figure and cause):
   at this size; every round now fills again in a session of its own
   (`flow/eco_refill.tcl`, commit `be389ff`), and the own checks `row_fill`
   and `row_fill_rev140` fail on these two layouts (`runs/extra-rules-1.rst`);
+  a refilled copy of rev135's layout passes the drc check with the extra
+  rules (`build/signoff/drc_extra135r`), but was not signed off whole;
 * `make signoff` in one piece from a clean checkout: the first clean build
   (`runs/clean-build-1.rst`) ran synthesis to the first ECO round in about 3
   hours at commit `b66e1ea` and stopped in the second round (DPL-0033,
