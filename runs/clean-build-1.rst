@@ -80,4 +80,53 @@ Part 2: commit ``701736a`` and later
 
 The clone pulled to ``701736a``, ``make signoff RECORD=--record`` started
 again at 14:49:35 from the second round. The second round's legalization
-then passed ("legalized with 82302 unchanged cells locked").
+then passed ("legalized with 82302 unchanged cells locked"). At 17:26,
+during the fourth round, the clone was pulled to ``be389ff`` and at 17:41
+to ``e969aba`` (the refill after each round, ``flow/eco_refill.tcl``); the
+make already running kept its own rules, and its sub-makes read the new
+``eco`` rule from the fifth round on.
+
+Each round's figures at the start, on the extraction of the round before
+(the round's own ``before`` line, the flow's extraction, not the
+sign-off's), and the cells that the round changed (``eco_cells.tsv``,
+antenna diodes and fill included in added and moved):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Ended
+     - Setup at slow (endpoints)
+     - Hold at fast (endpoints)
+     - Cells added, resized, moved
+   * - 2 (8 threads)
+     - 15:42:55
+     - -1.012 ns (10)
+     - -0.019 ns (6)
+     - 1,257, 196, 994 (2 removed)
+   * - 3 (8 threads)
+     - 16:38:47
+     - -0.233 ns (4)
+     - -0.078 ns (1)
+     - 513, 1,143, 573
+   * - 4 (8 threads)
+     - 17:52
+     - +0.284 ns
+     - -0.003 ns (4)
+     - 599, 942, 490
+   * - 5 (5 threads)
+     - 19:28:29
+     - +0.340 ns
+     - +0.019 ns
+     - 1,544, 871, 409
+
+The fifth round starts from the fourth's layout at +0.340 ns of setup and
++0.019 ns of hold, where the working build's fifth round started at +0.364
+and +0.021 ns. Its refill found no empty row site ("refill: 0 empty row
+sites before, 0 after"), nor were there any on the second to fourth
+rounds' layouts (``check_row_fill``). The rounds took 53, 56, 73 and 96
+minutes, extraction and clock balancing included.
+
+The build was stopped in the sixth round when the working session ended;
+the next one starts at the sixth round with ``make signoff
+RECORD=--record`` in the same clone.

@@ -289,3 +289,15 @@ worst over the corners.
      - main rules: no marker
      - 1.669
      - eco-round-8
+   * - ``701736a`` to ``e969aba`` (first clean build)
+     - ``make signoff`` on a clean clone: synthesis to the fifth 135 MHz
+       ECO round, stopped in the sixth; slack from the fifth round's
+       start on the flow's extraction of the fourth round's layout, not a
+       sign-off run
+     - +0.340
+     - 0
+     - +0.019
+     - 0
+     - not run
+     - not measured
+     - clean-build-1

@@ -169,8 +169,8 @@ Open (each in `signoff/pending` with its figure and cause):
 * `make signoff` in one piece from a clean checkout: the first clean build
   (`runs/clean-build-1.rst`) ran synthesis to the first ECO round in about 3
   hours at commit `b66e1ea` and stopped in the second round (DPL-0033,
-  fixed); from commit `701736a` it went on with the second round at about
-  50 minutes a round. The whole chain (seven rounds, rev140's round and both
+  fixed); from commit `701736a` on it ran the second to fifth rounds in 53
+  to 96 minutes each and was stopped in the sixth. The whole chain (seven rounds, rev140's round and both
   sign-offs) takes longer than one working session, and a stopped build
   starts again at the round it was in; its layouts, not those of record,
   will be the release's.
