@@ -681,29 +681,52 @@ check_eco_bad_%:
 	fi
 
 # Geometric connectivity of routed nets (flow/check_net_connect.py): the
-# own check that stands in for the sign-off's parasitics check on the BIST tie
-# nets that its extraction gives in pieces on rev140 (signoff/pending), and
-# its bad case, the tie cell moved off its wire
+# own check that stands in for the sign-off's parasitics check on the nets
+# that its extraction gives in pieces (signoff/pending). The nets are those
+# that the parasitics check of the sign-off report IRX_NET_CONNECT_REPORT,
+# made on the same database, names (IRX_NET_CONNECT_NETS names them instead).
+# Its bad cases: the tie cell moved off its wire, a report whose items don't
+# parse, and a report of another database.
 IRX_NET_CONNECT_ODB ?= $(IRX_ROOT)/build/irx_top_rev140/final.odb
-IRX_NET_CONNECT_NETS ?= u_core/u_pass/u_cube/u_sram_a3_s0/_3__17_tie u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie
+IRX_NET_CONNECT_REPORT ?= $(IRX_ROOT)/build/signoff/irx_top-rev140/report.json
+IRX_NET_CONNECT_NETS ?=
+IRX_NET_CONNECT_BAD := $(IRX_ROOT)/build/own/net_connect_bad
 .PHONY: check_net_connect check_net_connect_bad
 check_net_connect:
-	IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) IRX_NETS="$(IRX_NET_CONNECT_NETS)" \
+	IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) \
+	  $(if $(strip $(IRX_NET_CONNECT_NETS)),IRX_NETS="$(IRX_NET_CONNECT_NETS)",IRX_NETS_FROM=$(abspath $(IRX_NET_CONNECT_REPORT))) \
 	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py
 check_net_connect_bad:
-	@mkdir -p $(IRX_ROOT)/build/own
+	@mkdir -p $(IRX_NET_CONNECT_BAD)
 	@if IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) IRX_NETS="u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie" \
 	  IRX_CHECK_CASE=$(IRX_ROOT)/tests/cases/net_tie_moved.py \
-	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py > $(IRX_ROOT)/build/own/net_connect_bad.out 2>&1; then \
-	  cat $(IRX_ROOT)/build/own/net_connect_bad.out; echo "check_net_connect_bad: the check passed a tie cell off its wire"; exit 1; \
+	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py > $(IRX_NET_CONNECT_BAD)/moved.out 2>&1; then \
+	  cat $(IRX_NET_CONNECT_BAD)/moved.out; echo "check_net_connect_bad: the check passed a tie cell off its wire"; exit 1; \
 	fi
-	@cat $(IRX_ROOT)/build/own/net_connect_bad.out
-	@if grep '^FAIL' $(IRX_ROOT)/build/own/net_connect_bad.out | grep -qF -- '2 groups' && \
-	  grep '^FAIL' $(IRX_ROOT)/build/own/net_connect_bad.out | grep -qF -- '; u_core/u_pass/u_cube/u_sram_a0_s0/_3__17/L_LO'; then \
+	@cat $(IRX_NET_CONNECT_BAD)/moved.out
+	@if grep '^FAIL' $(IRX_NET_CONNECT_BAD)/moved.out | grep -qF -- '2 groups' && \
+	  grep '^FAIL' $(IRX_NET_CONNECT_BAD)/moved.out | grep -qF -- '; u_core/u_pass/u_cube/u_sram_a0_s0/_3__17/L_LO'; then \
 	  echo "check_net_connect_bad: the check failed on the tie cell off its wire as it must"; \
 	else \
 	  echo "check_net_connect_bad: the check failed but not on the tie cell alone"; exit 1; \
 	fi
+	python3 $(IRX_ROOT)/tests/cases/parasitics_garbled.py $(abspath $(IRX_NET_CONNECT_REPORT)) $(IRX_NET_CONNECT_BAD)/garbled.json
+	@if IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) IRX_NETS_FROM=$(IRX_NET_CONNECT_BAD)/garbled.json \
+	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py > $(IRX_NET_CONNECT_BAD)/garbled.out 2>&1; then \
+	  cat $(IRX_NET_CONNECT_BAD)/garbled.out; echo "check_net_connect_bad: the check passed a report whose items don't parse"; exit 1; \
+	fi
+	@cat $(IRX_NET_CONNECT_BAD)/garbled.out
+	@grep -qF 'FAIL unparsed parasitics item' $(IRX_NET_CONNECT_BAD)/garbled.out || \
+	  { echo "check_net_connect_bad: the check failed on the garbled report, but not on its items"; exit 1; }
+	@echo "check_net_connect_bad: the check failed on the garbled report as it must"
+	@if IRX_CHECK_ODB=$(abspath $(IRX_NET_CONNECT_ODB)) IRX_NETS_FROM=$(IRX_ROOT)/build/signoff/irx_top-rev135/report.json \
+	  $(IRX_OPENROAD) -python $(IRX_ROOT)/flow/check_net_connect.py > $(IRX_NET_CONNECT_BAD)/other.out 2>&1; then \
+	  cat $(IRX_NET_CONNECT_BAD)/other.out; echo "check_net_connect_bad: the check took rev135's report for the database $(IRX_NET_CONNECT_ODB)"; exit 1; \
+	fi
+	@cat $(IRX_NET_CONNECT_BAD)/other.out
+	@grep -qF 'was not made on the database' $(IRX_NET_CONNECT_BAD)/other.out || \
+	  { echo "check_net_connect_bad: the check failed on rev135's report, but not on its database"; exit 1; }
+	@echo "check_net_connect_bad: the check failed on rev135's report for rev140's database as it must"
 
 # Size the core_clk tree's buffers of a routed layout on its extracted
 # slow-corner parasitics, and write the sizes for the ECO round

@@ -10,12 +10,20 @@
 # and the extraction leaves one branch unjoined.
 #
 #   IRX_CHECK_ODB  the routed database
-#   IRX_NETS       the nets to check
+#   IRX_NETS       the nets to check, or
+#   IRX_NETS_FROM  the report.json of a sign-off run: the nets that its
+#                  parasitics check names as having no or partial parasitics
+#                  at any corner (none to check when that check passed; a
+#                  missing report or check, or an item text that does not
+#                  parse, fails)
 #   IRX_CHECK_CASE a Python file run on the loaded database first, to spoil
 #                  it for a bad case (tests/cases)
 #
 # Run with: openroad -python -exit flow/check_net_connect.py
+import hashlib
+import json
 import os
+import re
 import sys
 
 import odb
@@ -26,8 +34,59 @@ def fail(message):
     sys.exit(1)
 
 
+SPLIT_TEXT = re.compile(r"^\d+ of \d+ loaded nets have no or partial parasitics \(unrouted or open\?\): (.+)$")
+
+
+def nets_from_report(path, odb_path):
+    """The nets that a sign-off run's parasitics check says are in pieces"""
+    if not os.path.exists(path):
+        fail("no sign-off report '%s'" % path)
+    try:
+        report = json.load(open(path))
+        check = report["checks"]["parasitics"]
+        inputs = report["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        fail("no parasitics check or inputs in '%s' (%s)" % (path, error))
+    digest = hashlib.sha256()
+    with open(odb_path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    if digest.hexdigest() not in inputs.values():
+        fail("the sign-off report '%s' was not made on the database '%s'" % (path, odb_path))
+    status = check.get("status")
+    if status == "pass":
+        return []
+    found = []
+    items = check.get("items") or []
+    if not items:
+        fail("parasitics check is '%s' in '%s' with no items" % (status, path))
+    for item in items:
+        if item.get("status") == "pass":
+            continue
+        match = SPLIT_TEXT.match(item.get("text", ""))
+        if not match:
+            fail("unparsed parasitics item '%s': %s" % (item.get("name"), item.get("text")))
+        for name in match.group(1).split(", "):
+            if name and name not in found:
+                found.append(name)
+    if not found:
+        fail("parasitics check is '%s' in '%s' but names no net" % (status, path))
+    return found
+
+
 odb_path = os.environ.get("IRX_CHECK_ODB", "")
-names = os.environ.get("IRX_NETS", "").split()
+report = os.environ.get("IRX_NETS_FROM", "")
+if not odb_path or not os.path.exists(odb_path):
+    fail("no database '%s'" % odb_path)
+if report:
+    names = nets_from_report(report, odb_path)
+    if not names:
+        print("check_net_connect: passed, no net to check: the parasitics check "
+              "of %s passed at every corner" % report)
+        sys.exit(0)
+    print("check_net_connect: nets from %s: %s" % (report, " ".join(names)))
+else:
+    names = os.environ.get("IRX_NETS", "").split()
 if not odb_path or not os.path.exists(odb_path):
     fail("no database '%s'" % odb_path)
 if not names:

@@ -22,7 +22,7 @@ checks=(
   "eco_fixed:make --no-print-directory -f flow/Makefile check_eco_fixed"
   "eco_bad:make --no-print-directory -f flow/Makefile check_eco_bads"
   "clocks_rev140:make --no-print-directory -f flow/Makefile check_clocks IRX_CHECK_ODB=build/irx_top_rev140/final.odb"
-  "net_connect_rev135:make --no-print-directory -f flow/Makefile check_net_connect IRX_NET_CONNECT_ODB=build/irx_top/final.odb IRX_NET_CONNECT_NETS=\"u_core/u_pass/u_cube/u_sram_a0_s0/_3__17_tie net14377\""
+  "net_connect_rev135:make --no-print-directory -f flow/Makefile check_net_connect IRX_NET_CONNECT_ODB=build/irx_top/final.odb IRX_NET_CONNECT_REPORT=build/signoff/irx_top-rev135/report.json"
   "net_connect_rev140:make --no-print-directory -f flow/Makefile check_net_connect"
   "net_connect_bad:make --no-print-directory -f flow/Makefile check_net_connect_bad"
   "row_fill:make --no-print-directory -f flow/Makefile check_row_fill"
