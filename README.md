@@ -227,7 +227,7 @@ committed.
 | `make -f flow/Makefile check_clocks check_final_floorplan` | clock insertion and skew, and the floorplan, row and TopMetal2 checks of the final layout |
 | `make -f flow/Makefile check_eco_cells check_eco_fixed` | the share of cells an ECO round changed (at most 4%), and its SRAMs, pads, grid and clock trees against rev135 |
 | `make -f flow/Makefile check_row_fill` | fails on any row site of the final layout (or `IRX_CHECK_ODB`) that no cell covers; `check_row_fill_bad` shows it failing on the layout with 20 fill cells taken out |
-| `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of the nets that the sign-off extraction splits (the BIST tie nets; `IRX_NET_CONNECT_ODB` names the layout, rev140 by default) and fails unless each net is whole (`check_net_connect_bad` shows it failing) |
+| `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of each net that the parasitics check of a sign-off report names as in pieces (`IRX_NET_CONNECT_REPORT`, which must have been made on the layout `IRX_NET_CONNECT_ODB`; rev140's by default) and fails unless each net is whole; with no net named there (the parasitics check passed) it has nothing to judge and says so (`check_net_connect_bad` shows it failing on a tie cell off its wire, on a report whose items don't parse and on rev135's report for rev140's layout) |
 | `make -f flow/Makefile power_sources` | rewrites `signoff/irx_top.power.toml`, the supply feed points beside the core supply pads, from the floorplan |
 | `make -f flow/Makefile pad_list` | regenerates the pad table in `doc/pads.rst` from a revision's database |
 | `.ci/run` | the CI test: sign-off lock, design, bench, coverage and mutants, the four-state check, the flow through placement, the placed-design checks, early sign-off, the floorplan checks and their bad cases, and the scan shift simulation of the placed netlist, side by side where they are independent |
