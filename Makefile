@@ -34,8 +34,12 @@ checks:
 	$(FLOW) check_placed check_floorplan check_floorplan_bads
 
 # Build both revisions and sign each off whole, then run the project's own
-# checks: rev135 to GDS, its sign-off, whose parasitics the timing ECO of
-# rev140 starts from, then rev140 and its sign-off.
+# checks: rev135 to GDS; the sign-off's extraction of rev135 alone
+# (build/signoff/irx_top-rev135-spef), whose parasitics the timing ECO of
+# rev140 starts from; rev135's whole sign-off at 7 cores beside that round
+# (8 threads); then rev140's sign-off. Once both are done, the SPEF of each
+# corner that the round read must equal the one of rev135's whole sign-off
+# but for its *DATE line, or the run fails.
 # RECORD=--record writes the runs' figures to runs/signoff.csv.
 # The 140 MHz round: every net routed again, the clock and port nets along
 # rev135's global routes, setup repaired with a margin of 0.15 ns and
@@ -67,10 +71,30 @@ REV140_ECO := CORE_PERIOD=7.143 ECO_FULL_ROUTE=1 ECO_KEEP_CLOCK_GUIDES=1 ECO_KEE
   ECO_UPSIZE_CAP_LIMIT=0.16 ECO_UPSIZE_CAP_FRACTION=0.5333 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_DROP_CLOCK_DIODES=1 ECO_CAP_ISOLATE=1 \
   ECO_CAP_ISOLATE_TOP=0.36 ECO_CAP_ISOLATE_MACRO=1 ECO_CAP_ISOLATE_MACRO_BAR=0.045 ECO_CLOCK_DIODE_ROUTES=3 \
   ECO_GRT_FULL_ROUNDS=60 ECO_GRT_ALLOW_CONGESTION=1
+IRX_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+IRX_REV135_SPEF := build/signoff/irx_top-rev135-spef/parasitics
 signoff: gds
-	status=0; \
-	signoff run signoff/irx_top.toml --out build/signoff/irx_top-rev135 $(RECORD) || status=1; \
-	$(FLOW) eco $(REV140_ECO) || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	echo "signoff: rev135's extraction alone, build/signoff/irx_top-rev135-spef"; \
+	signoff run signoff/irx_top.toml --only parasitics --out build/signoff/irx_top-rev135-spef || status=1; \
+	for corner in $(IRX_SIGNOFF_CORNERS); do \
+	  test -s $(IRX_REV135_SPEF)/$$corner.spef || { echo "signoff: FAIL no SPEF $(IRX_REV135_SPEF)/$$corner.spef"; status=1; }; \
+	done; \
+	echo "signoff: rev135's sign-off (7 cores, log build/signoff/irx_top-rev135.log) beside rev140's timing ECO"; \
+	signoff run signoff/irx_top.toml -j 7 --out build/signoff/irx_top-rev135 $(RECORD) > build/signoff/irx_top-rev135.log 2>&1 & rev135=$$!; \
+	$(FLOW) eco $(REV140_ECO) ECO_SPEF_DIR=$(IRX_REV135_SPEF) || status=1; \
+	wait $$rev135 || status=1; \
+	cat build/signoff/irx_top-rev135.log; \
+	for corner in $(IRX_SIGNOFF_CORNERS); do \
+	  sed 3d $(IRX_REV135_SPEF)/$$corner.spef > build/signoff/eco_input.spef; \
+	  sed 3d build/signoff/irx_top-rev135/parasitics/$$corner.spef > build/signoff/signoff.spef; \
+	  if cmp -s build/signoff/eco_input.spef build/signoff/signoff.spef; then \
+	    echo "signoff: $$corner SPEF of the ECO's input equals rev135's sign-off extraction"; \
+	  else \
+	    echo "signoff: FAIL $$corner SPEF of the ECO's input differs from rev135's sign-off extraction"; status=1; \
+	  fi; \
+	done; \
+	rm -f build/signoff/eco_input.spef build/signoff/signoff.spef; \
 	signoff run signoff/irx_top.toml -D rev=rev140 --out build/signoff/irx_top-rev140 $(RECORD) || status=1; \
 	tests/own_checks.sh || status=1; \
 	exit $$status
