@@ -130,3 +130,29 @@ minutes, extraction and clock balancing included.
 The build was stopped in the sixth round when the working session ended;
 the next one starts at the sixth round with ``make signoff
 RECORD=--record`` in the same clone.
+
+Part 3: commit ``78fd4c0``
+--------------------------
+
+The clone pulled to ``78fd4c0`` (records only since ``e969aba``), ``make
+signoff RECORD=--record`` started again at 19:46:15 and ran the sixth
+round from its extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Ended
+     - Setup at slow (endpoints)
+     - Hold at fast (endpoints)
+     - Cells added, resized, moved
+   * - 6 (12 threads)
+     - 20:37:48
+     - +0.423 ns
+     - +0.024 ns
+     - 527, 217, 284
+   * - 7 (12 threads)
+     - ROUND7_END
+     - +0.347 ns
+     - +0.023 ns
+     - ROUND7_CELLS
