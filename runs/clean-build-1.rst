@@ -152,7 +152,31 @@ round from its extraction.
      - +0.024 ns
      - 527, 217, 284
    * - 7 (12 threads)
-     - ROUND7_END
+     - 21:43:29
      - +0.347 ns
      - +0.023 ns
-     - ROUND7_CELLS
+     - 265, 53, 356
+
+The seventh round's refill (``flow/eco_refill.tcl``) found 357 empty row
+sites and filled them ("refill: 357 empty row sites before, 0 after"),
+as the working build's seventh round had left 315 unfilled before the
+refill existed. ``final.odb`` was written at 21:43:29 and ``final.gds``
+(seal ring and fill) at 21:48:50.
+
+The sign-off's parasitics check alone on this ``final.odb`` (``signoff
+run signoff/irx_top.toml --only parasitics``, 139 s) found every one of
+86,884 loaded nets whole at all three corners, where the layout of record
+had two nets in pieces; it noted that nothing failed under the pending
+row ``irx_top-rev135:parasitics``, and that row was removed (commit
+``afeab28``).
+
+The make was stopped at 21:48:56, as rev135's sign-off started, so that
+the rest would run under the recipe of commit ``eec95a4``: rev135's whole
+sign-off at 7 cores beside rev140's timing ECO at 8 threads, the ECO
+reading a separate run of the sign-off's extraction of rev135.
+
+Part 4: commit ``afeab28``
+--------------------------
+
+The clone pulled to ``afeab28``, ``make signoff RECORD=--record``
+started again at 21:49:26; every stamp up to ``final.gds`` was in place.
