@@ -622,6 +622,14 @@ eco:
 	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco_refill.tcl RUN_LOG_NAME_STEM=eco_refill ECO_OUT=$(IRX_ECO_OUT)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
+# The last antenna repair of a round on its routed database, in a session of
+# its own (flow/eco_antenna.tcl): nets still over the rule are routed again
+# with the global router's jumpers; fails unless none is left. No build runs
+# it: its one trial failed (flow/eco_antenna.tcl says how)
+.PHONY: eco_antenna
+eco_antenna:
+	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna ECO_OUT=$(IRX_ECO_OUT)
+
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does
 eco_gds:
 	rm -f $(IRX_ECO_RESULTS)/6_final.gds $(IRX_ECO_RESULTS)/6_1_merged.gds

@@ -180,3 +180,122 @@ Part 4: commit ``afeab28``
 
 The clone pulled to ``afeab28``, ``make signoff RECORD=--record``
 started again at 21:49:26; every stamp up to ``final.gds`` was in place.
+
+rev135's extraction alone (``build/signoff/irx_top-rev135-spef``): every
+net whole at all three corners, 136 s.
+
+rev135's whole sign-off (``signoff run signoff/irx_top.toml -j 7 --out
+build/signoff/irx_top-rev135 --record``), 21:51:43 to 22:46:14 beside rev140's
+round: **SIGNOFF PASS irx_top-rev135**, 28 checks passed, none open, not
+applicable: lock (no locked folder beside the clone), frozen, rebuilt,
+levels, faults, record (14 figures written to ``runs/signoff.csv``).
+Its figures (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean build
+     - Seventh closure layout (layout of record before)
+   * - setup, slow, func
+     - +0.415 ns (``scan_bins[12]`` to ``pass_addr[115]``)
+     - +0.294 ns
+   * - hold, worst (fast, SRAM ``A_DIN[1]`` of a1_s0)
+     - +0.044 ns
+     - +0.042 ns
+   * - recovery, removal (worst corner)
+     - +2.190 ns (slow), +0.380 ns (fast)
+     - +2.343 ns, +0.370 ns
+   * - clock slew at the pins (typ)
+     - 114.88 ps
+     - 142.78 ps
+   * - core_clk arrival (slow), sign-off's skew figure
+     - 2.998 ns, 0.425 ns
+     - -
+   * - electrical (slew, capacitance, fanout)
+     - 0 pins over at every corner in both modes
+     - same
+   * - parasitics
+     - every one of 86,884 loaded nets whole
+     - two nets in pieces (``tool:`` row)
+   * - antenna, routing, drc (main rules), lvs
+     - 0 nets, 0 violations, no marker, 23 of 23
+     - same
+   * - IR drop VDD, VSS
+     - 0.571%, 0.498%
+     - 0.57%, 0.50%
+   * - power (workload, typ, 135 MHz)
+     - 71.89 mW
+     - 71.98 mW
+   * - cells (buffers and ties aside), cell area, utilization
+     - 63,761, 1.6674 mm2, 55.34%
+     - 63,761, 1.668 mm2, 55.3%
+   * - wire length
+     - 8.514 m
+     - 8.545 m
+
+The layout picture ``runs/irx_top_routed.png`` is of this layout
+(``make -f flow/Makefile final_picture`` in the clone).
+
+rev140's timing ECO round (``make -f flow/Makefile eco`` with the
+``REV140_ECO`` settings, 8 threads), 21:51:43 to 23:09:36 for the round
+and refill, ``final.gds`` at 23:14:28: it started at +0.151 ns of setup at
+slow and +0.044 ns of hold at fast on rev135's sign-off extraction at
+7.143 ns, and added 117 cells (83 of them antenna diodes), resized 5 and
+moved 273; its refill filled 717 empty row sites. Each corner's SPEF that
+it read equals the one of rev135's whole sign-off but for the date line
+(the recipe's comparison, three lines in the log).
+
+Its three antenna rounds after detailed routing each found one net over
+the rule, ``u_core/u_pass/pass_addr[81]``, and each put one more diode
+beside the sink; the round went on, since its script does not fail on a
+net left over the rule.
+
+rev140's whole sign-off (``signoff run signoff/irx_top.toml -D
+rev=rev140 --out build/signoff/irx_top-rev140 --record``), 23:14 to
+23:56:37: **SIGNOFF FAIL irx_top-rev140**, 28 checks passed, failed:
+antenna::
+
+  fail nets: 1 nets break an antenna rule: u_core/u_pass/pass_addr[81] on
+  Metal3 at u_core/u_pass/u_cube/u_port_a2_s2/_393_/B (ratio 469.65, at
+  most 200.00)
+
+The net runs from the sequencer (826, 1206 um) to a port's nand2 (796,
+987 um). The four diodes on it stand 10 to 20 um from the nand2 pin, and
+the antenna report gives the diodes' protection from Metal4 up (required
+ratio 161,232 there) and none on Metal3: the detailed router joined them
+to the net above the Metal3 run whose area breaks the rule. The parasitics
+check passed (every one of 86,918 loaded nets whole), and noted that
+nothing failed under the pending row ``irx_top-rev140:parasitics``, which
+was then removed. Other figures of the run: setup +0.083 ns at slow (the
+eighth round of the layout of record had +0.205), hold +0.043 ns, recovery
++1.804 ns and removal +0.383 ns at worst, clock slew 138.24 ps at typ,
+frozen check 0 changes in logic, ports, pins, outline, clock tree and
+both TopMetal layers, 0.276% of cells changed, IR drop 0.589% (VDD) and
+0.514% (VSS), 74.12 mW on the workload at 140 MHz (typ).
+
+A first attempt at the miss (``flow/eco_antenna.tcl``, run by hand
+on a copy of this ``final.odb`` at 4 threads, not
+part of the build): the net loses its wire, is routed again globally
+(the global router's antenna repair found no violation on the new global
+route) and in detail. ``pass_addr[81]`` then met the rule, but two clock
+nets, ``clktree_core_1_0_1_net`` and ``clktree_gate11_0_1_0_net``, came
+out over it, and stayed over it after attempts 2 and 3, which routed
+them again (43 minutes, FAIL). Why the detailed router's pass changed the
+clock nets' wires in that session was not analysed.
+
+Own checks (``tests/own_checks.sh``, ``build/own/summary.txt``), 23:56 to
+00:16:47: all 19 passed, bad cases included. ``check_clocks``: ``core_clk``
+insertion 3.111 ns and skew 0.445 ns at slow on rev135 (3.114 and 0.449 ns
+on rev140); ``check_eco_cells``: 395 of 90,504 standard cells changed
+(0.44%); ``check_final_floorplan``: 55.3%, six scan chains; ``row_fill``
+and ``row_fill_rev140`` pass (no empty row site); ``net_connect_rev135``
+and ``net_connect_rev140`` had no net to check, since both parasitics
+checks passed. The rows ``irx_own:row_fill`` and ``irx_own:row_fill_rev140``
+of ``signoff/pending``, which described the layouts of record, were then
+removed.
+
+``make signoff`` ended at 00:16:47 with exit status 2 (rev140's sign-off
+failed); part 4 took 2 h 27 min. The layout picture and ``runs/signoff.csv``
+(both revisions' rows, written by ``--record``) are committed from this
+build.

@@ -289,15 +289,23 @@ worst over the corners.
      - main rules: no marker
      - 1.669
      - eco-round-8
-   * - ``701736a`` to ``e969aba`` (first clean build)
-     - ``make signoff`` on a clean clone: synthesis to the fifth 135 MHz
-       ECO round, stopped in the sixth; slack from the fifth round's
-       start on the flow's extraction of the fourth round's layout, not a
-       sign-off run
-     - +0.340
+   * - ``b66e1ea`` to ``afeab28`` (first clean build), rev135
+     - ``make signoff`` on a clean clone, in four parts: seven 135 MHz ECO
+       rounds, whole sign-off: SIGNOFF PASS
+     - +0.415
      - 0
-     - +0.019
+     - +0.044
      - 0
-     - not run
-     - not measured
+     - main rules: no marker
+     - 1.667
+     - clean-build-1
+   * - ``afeab28`` (first clean build), rev140
+     - the 140 MHz round on the clean rev135 layout, whole sign-off with
+       ``-D rev=rev140``: SIGNOFF FAIL on one net's antenna ratio
+     - +0.083
+     - 0
+     - +0.043
+     - 0
+     - main rules: no marker
+     - 1.668
      - clean-build-1

@@ -13,54 +13,61 @@ sends a report with the amplitude of every range gate and the echo list on a
 
 ## Targets and results
 
-The rev135 figures come from the seventh closure layout of the 135 MHz
-revision (`runs/closure-rev135-7.rst`): the RTL of commit `5fa68a1` through
-the flow, the four ECO rounds of the fifth closure layout
-(`runs/closure-rev135-5.rst`) and the fifth round of the sixth
-(`runs/closure-rev135-6.rst`), then a sixth round with the raise bar
-relative to each driver's own limit and a seventh that moves one far clock
-sink (the `final.odb` rule of `flow/Makefile`, settings
-`IRX_ECO_135_LATE`), signed off in one whole run
-(`build/signoff/irx_top-rev135`, configuration of commit `c6811ba`,
-`--record`, which wrote the rev135 rows of `runs/signoff.csv`): **SIGNOFF
-OPEN irx_top-rev135**, 28 checks passed, open only on parasitics, a `tool:`
-row (the extraction gives two nets in pieces, the BIST tie net of one SRAM
-and `net14377`; an own check of the nets' geometry stands in). The rev140 figures come from its eighth ECO round, on the seventh closure layout (`runs/eco-round-8.rst`, the `REV140_ECO` settings of the top `Makefile`, which `make signoff` runs), and its sign-off run (`build/signoff/irx_top-rev140`, `-D rev=rev140 --record`, configuration of commit `242a27a` with the rev140 pending row of the commit after it): **SIGNOFF OPEN irx_top-rev140**, 29 checks passed, open only on parasitics, the BIST tie net's `tool:` row. The own checks (`tests/own_checks.sh`, `build/own/summary.txt`, run after both layouts were in place): all 16 passed. Three own checks came later (`row_fill`, `row_fill_rev140`, `row_fill_bad`, run by hand on 2026-12-28, not yet through `tests/own_checks.sh`): the bad case fails as it must, and both layouts fail, with 315 and 732 empty row sites (`runs/extra-rules-1.rst`).
-Release 1.0 is **not signed off**. The layouts of record were built round by
-round, each ECO round with the scripts of its day, and the committed scripts
-do not give them again: the first clean build (`runs/clean-build-1.rst`),
-the first run of the whole chain at one commit, gave the same databases as
-the working build up to the flow's final one and its first ECO round's
-extraction and clock changes, and a different layout from the first ECO
-round on; it stopped in the second round on an overlap that the later lock
-of the clock buffers caused (fixed in commit `701736a`), and has not yet
-ended.
+The figures of both revisions come from the first clean build
+(`runs/clean-build-1.rst`): `make signoff RECORD=--record` on a clean clone
+with an empty `build/` of its own, started at commit `b66e1ea` and, after
+stops between sessions, resumed by make at later commits (the fixes of
+commits `701736a` and `be389ff` in the ECO rounds, the parallel sign-off
+recipe of commit `eec95a4`); its last part ran at commit `afeab28`, which
+is the release candidate's commit. Its `runs/signoff.csv` rows are
+committed.
 
-| Target | Required | rev135, seventh closure layout | rev140, ECO round 8 (on the seventh closure layout) | Run |
+* **rev135: SIGNOFF PASS irx_top-rev135** (`build/signoff/irx_top-rev135`,
+  `-j 7 --record`): 28 checks passed, none open. This closes the 135 MHz
+  revision. The RTL froze at commit `5fa68a1` (`rtl/` unchanged since);
+  the 140 MHz round starts from the routed rev135 database of this build.
+* **rev140: SIGNOFF FAIL irx_top-rev140** (`build/signoff/irx_top-rev140`,
+  `-D rev=rev140 --record`): 28 checks passed, failed: antenna, one net,
+  `u_core/u_pass/pass_addr[81]`, at a Metal3 ratio of 469.65 against 200,
+  whose four diodes from the round's antenna rounds the detailed router
+  joined to the net through Metal4 (`signoff/pending`; one repair attempt,
+  `flow/eco_antenna.tcl`, mended the net but put two clock nets over the
+  rule).
+* own checks (`tests/own_checks.sh`, `build/own/summary.txt`): all 19
+  passed on both layouts, bad cases included. `make signoff` exited with 2
+  (rev140's FAIL); the last part took 2 h 27 min.
+
+Release 1.0 is **not signed off**: rev140 misses the antenna rule on one
+net. The layouts of record before this build (the seventh closure layout
+and ECO round 8, built round by round with the scripts of their day, both
+SIGNOFF OPEN on `tool:` rows for nets in pieces) are superseded; their
+records stay in `runs/`.
+
+| Target | Required | rev135 (clean build) | rev140 (clean build, round on rev135) | Run |
 | --- | --- | --- | --- | --- |
-| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,392 (sign-off goal check) | bench run `workload`, sign-off goals |
+| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,392 at 7.143 ns | bench run `workload`, sign-off goals |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
-| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.294 ns at 7.407 ns | met, +0.205 ns at 7.143 ns | sign-off slack |
-| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.042 ns, fast) | met (worst +0.039 ns, fast) | same |
-| recovery and removal on the core reset | slack >= 0 | met (recovery +2.343 ns, removal +0.370 ns) | met (recovery +2.140 ns, removal +0.375 ns) | same |
-| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.074 ns and 0.401 ns at slow (0.383 typ, 0.406 fast) | 3.073 ns and 0.405 ns at slow (0.388 typ, 0.409 fast) | `check_clocks` |
-| clock edges at the pins | sign-off's 150 ps at typ | met (worst 142.78 ps) | met (worst 130.78 ps) | sign-off clocks |
+| setup, slow corner, OCV 5%, 200 ps | WNS >= 0 at the revision's period | met, +0.415 ns at 7.407 ns | met, +0.083 ns at 7.143 ns | sign-off slack |
+| hold, 50 ps, every corner, SRAM inputs included | slack >= 0 | met (worst +0.044 ns, fast) | met (worst +0.043 ns, fast) | same |
+| recovery and removal on the core reset | slack >= 0 | met (recovery +2.190 ns, removal +0.380 ns) | met (recovery +1.804 ns, removal +0.383 ns) | same |
+| `core_clk` insertion and skew, every corner and mode | at most 3.5 ns and 0.6 ns | 3.111 ns and 0.445 ns at slow (0.391 typ, 0.401 fast) | 3.114 ns and 0.449 ns at slow (0.390 typ, 0.400 fast) | `check_clocks` |
+| clock edges at the pins | sign-off's 150 ps at typ | met (worst 114.88 ps) | met (worst 138.24 ps) | sign-off clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | met at every corner in both modes | sign-off electrical |
-| global and detailed routing | no overflow, no violation | 0 router violations, 0 antenna violations; two nets in pieces in the extraction, one SRAM's BIST tie net and `net14377` (`tool:` row, own geometric check passes) | 0 router violations, 0 antenna violations; the BIST tie net in pieces (`tool:` row) | ECO logs, sign-off antenna, routing, parasitics |
+| global and detailed routing, antennas | no overflow, no violation | 0 router violations, 0 antenna violations, every net whole in the extraction | 0 router violations; **1 net over the antenna rule** (`pass_addr[81]`, Metal3, 469.65 against 200); every net whole | sign-off routing, antenna, parasitics |
 | signal layers Metal1 to Metal5 | as specified, ports included | met, ports on the pads' Metal5 | met | sign-off routing |
 | DRC | no marker | no marker | no marker | sign-off drc (main rules) |
 | LVS | clean | clean (23 of 23) | clean (23 of 23) | sign-off lvs |
-| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.52% on VSS | sign-off ir |
+| static IR drop, from the supply pads | at most 2.5% per rail | 0.57% on VDD, 0.50% on VSS | 0.59% on VDD, 0.51% on VSS | sign-off ir |
 | die area | at most 10,086,976 um2 | 10,086,976 um2 (die 3,176 um) | same | sign-off goals |
-| cells changed by the 140 MHz rounds | at most 4% | - | 433 of 90,469 (108 added with 70 diodes, 4 resized, 321 moved, 0.48%; the sign-off's frozen count 0.32%): passes | `check_eco_cells` |
-| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes: SRAMs, pads, grid, all 3,413 clock cells and the clock nets' pins unchanged (sign-off frozen passes) | `check_eco_fixed` |
-| square core at 53% utilization | 53% +/- 3 | 55.3%, passes (sixth closure layout 56.5%) | - | `check_final_floorplan` |
+| cells changed by the 140 MHz round | at most 4% | - | 395 of 90,504 (117 added with 83 diodes, 5 resized, 273 moved, 0.44%; the sign-off's frozen count 0.28%): passes | `check_eco_cells`, sign-off goals |
+| SRAMs, pads, grid, clock tree held | unchanged against rev135 | - | passes (`check_eco_fixed`; sign-off frozen: 0 changes in logic, ports, pins, outline, clock tree, TopMetal1 and TopMetal2) | `check_eco_fixed`, sign-off frozen |
+| square core at 53% utilization | 53% +/- 3 | 55.3%, passes | - | `check_final_floorplan` |
 | full scan | every flip-flop, 5 + 1 chains | six chains reach the scan inputs | - | `check_final_floorplan` |
-| no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI) |
-| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.668 mm2 of standard cells | 63,761 logic cells, 1.669 mm2 | sign-off size |
-| power | reported | 72.0 mW on the workload at 135 MHz, typ | 74.2 mW on the workload at 140 MHz, typ | sign-off power |
+| no unknown control output after reset | four-state simulation | none | same RTL | `make xcheck` (CI, own checks) |
+| size | planned 32,000 cells (ceiling 96,000 synthesized) | 63,761 logic cells, 1.667 mm2 of standard cells | 63,761 logic cells, 1.668 mm2 | sign-off size |
+| power | reported | 71.9 mW on the workload at 135 MHz, typ | 74.1 mW on the workload at 140 MHz, typ | sign-off power |
 
 ## What is closed and what is open
 
@@ -83,72 +90,50 @@ Closed:
   ports on the pads' Metal5, the project's own tiled fill;
 * the wire capacitance of the flow's estimates fitted to the sign-off's
   extraction (`flow/fit_rc.py`, `flow/irx_top/set_rc.tcl`);
-* setup, hold, recovery and removal of rev135 at every corner in both
-  modes, after the third ECO round raised the core reset tree's slow
-  `sg13g2_buf_1` fanout buffers and the drivers over 240 fF on the second
-  round's extraction (`flow/eco_repair.tcl`); every clock pin under 150 ps
-  at typ, after far clock sinks moved to nearer leaves
-  (`flow/balance_clock.tcl`; the seventh round moved one of a gated tree,
-  151.75 ps before); every fanout limit, after the fourth round gave that
-  leaf's ninth sink to a leaf under it;
-* `core_clk` insertion (3.074 ns) and skew (0.406 ns at worst) of rev135 at
-  every corner and in both modes, after the fourth round routed the clock
-  trunk and branch nets at double width and spacing (fourth closure layout:
-  3.438 ns and 0.552 ns);
-* every slew, capacitance and fanout limit of rev135 at every corner in
-  both modes, after the fifth to seventh rounds added no weak buffers,
-  buffered the SRAM outputs and the top-size drivers over 250 fF and
-  raised the other drivers over 160 and then 120 fF (fifth closure layout:
-  4 pins over capacitance and 4 over slew at slow);
-* rev135's utilization, 55.3% of cells and macros (`check_final_floorplan`
-  passes), after the sixth and seventh rounds judged each driver against
-  0.4 of its own Liberty limit (`ECO_UPSIZE_CAP_FRACTION`; sixth closure
-  layout, one bar for every driver: 56.5%);
-* LVS, DRC, equivalence, structure, crossings, grid, macros, placement,
-  antenna, routing, corners, gate-level simulation, power and IR drop on
-  the rev135 layout;
-* rev140 (round 8 on the seventh closure layout), every item of its whole
-  sign-off but the parasitics `tool:` row: setup, hold, recovery and
-  removal at 7.143 ns at every corner in both modes, every slew,
-  capacitance and fanout limit, every clock pin under 150 ps, `core_clk`
-  insertion (3.073 ns) and skew (0.409 ns at worst), 0.32% of the cells
-  changed in the frozen check's count (0.48% in `check_eco_cells`), SRAMs,
-  pads, grid and clock tree held;
-* every own check of the 16 run through `tests/own_checks.sh` on both layouts;
+* rev135, from one clean build: SIGNOFF PASS with no pending row (setup,
+  hold, recovery and removal at every corner in both modes, every slew,
+  capacitance and fanout limit, clock pins under 150 ps, `core_clk`
+  insertion 3.111 ns and skew 0.445 ns at worst, LVS, DRC, antenna,
+  routing, parasitics, IR drop, equivalence, rtl, gate-level simulation),
+  after the seven ECO rounds of the `final.odb` rule of `flow/Makefile`
+  (the closure records `runs/closure-rev135-*.rst` give the cause of each
+  round's settings) and the refill after each round;
+* rev140, from the same build: every item of its whole sign-off but one
+  net's antenna ratio: setup, hold, recovery and removal at 7.143 ns at
+  every corner in both modes, every slew, capacitance and fanout limit,
+  clock pins under 150 ps, `core_clk` insertion 3.114 ns and skew 0.449 ns
+  at worst, 0.28% of the cells changed in the frozen check's count (0.44%
+  in `check_eco_cells`), SRAMs, pads, grid and clock tree held;
+* every one of the 19 own checks run through `tests/own_checks.sh` on both
+  layouts of the clean build, bad cases included;
 * the scripted ECO checks (at most 4% of cells changed; SRAMs, pads, grid
   and clock trees held) and the geometric connectivity check of routed
-  nets, each failing on its bad cases, the 140 MHz sign-off
-  configuration, the hand-off views (`make handoff`), the pad list and the
-  integration guide; the hand-off views read the flow platform's
-  standard-cell and SRAM Liberty, as the sign-off does, and their sessions'
-  flat worst setup slack at slow and hold at fast equal the sign-off's
-  within 1 ps (rev140 +0.205 and +0.039 ns, rev135 +0.293 and +0.042 ns;
-  with the kit's later standard-cell Liberty they had read -0.027 ns of
-  setup on rev140; Bubaque-IRX integration, section Hand-off views).
+  nets (which now takes its nets from the sign-off report of the same
+  layout), each failing on its bad cases, the 140 MHz sign-off
+  configuration, the hand-off views (`make handoff`, each corner's timing
+  view written in a session that holds only that corner's libraries), the
+  pad list and the integration guide. The hand-off views' figures in the
+  integration guide (Bubaque-IRX integration, section Hand-off views) were
+  made on the layouts of record, not on the clean build's.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-* rev135 parasitics (`tool:` row): the sign-off's extraction gives two
-  nets of the seventh closure layout in pieces, `u_sram_a0_s0/_3__17_tie`,
-  a tie-low to four BIST inputs of one SRAM (as on the sixth closure layout
-  and rev140's rounds 2 to 4), and `net14377`, from a fanout buffer to one
-  inverter in each of two ports, where the detailed router ends Metal2
-  branches on the middle of another Metal2 wire; the own check
-  `net_connect_rev135` (`flow/check_net_connect.py`) finds both nets whole
-  and fails on its bad case, and LVS finds no open. The hand-off timing
-  views let those two nets' drivers be partly annotated and fail on any
-  other (`handoff_spef_bad`, case `unlisted`);
-* rev140 parasitics (`tool:` row): the BIST tie net in pieces on round 8
-  (`net14377`, routed again, is whole); `net_connect_rev140` finds it
-  whole;
-  both `tool:` rows were run again with signoff 1.6d on 2026-12-28
-  (`--only parasitics`, `build/signoff/p135_s13` and `p140_s13`), with the
-  same nets in pieces;
+* rev140 antenna: the clean build's round leaves `u_core/u_pass/pass_addr[81]`
+  at a Metal3 ratio of 469.65 against 200 at a port's nand2 input; each of
+  the round's three antenna rounds added one more diode beside the pin,
+  and the detailed router joined all four to the net through Metal4, above
+  the Metal3 run; the round's script does not fail on a net left over the
+  rule. One attempt (`flow/eco_antenna.tcl`, run by hand on a copy, not
+  part of the build) routed the net again and met the rule on it, but put
+  two clock nets over it (`runs/clean-build-1.rst`). Release 1.0 waits on
+  this net: a fix, rev140's round and its sign-off again (about 2.5 hours);
 * each full route of an ECO round lays out again the nets that it judged
   under its bars: port read-data nets came out up to 2.6 times as long as
   on the extraction before (`runs/closure-rev135-6.rst`); giving the
   untouched nets their global routes back (`ECO_KEEP_SIGNAL_GUIDES`) kept
-  most of them within 1%, but the touched ones still move;
+  most of them within 1%, but the touched ones still move; rev140's setup
+  margin on the clean build is +0.083 ns where the layout of record's
+  round had +0.205 ns;
 * the fanout repair of every ECO round counts antenna diodes as loads (the
   flow's timer does, the sign-off does not), and so buffers nets that only
   their diodes put over 8;
@@ -157,23 +142,15 @@ Open (each in `signoff/pending` with its figure and cause):
   and stopped on DRT-1231 at six attempts in each of two trials
   (`runs/eco-round-3.rst`), and at five attempts with 38 changed cells
   (`runs/trial-rev135-round5.rst`);
-* the fill of both layouts of record: the seventh 135 MHz round left 315
-  row sites empty in the core's bottom-left corner and round 8 left 732,
-  and the lone fill cell at the end of the bottom row breaks pSD.k (one
-  marker) in the kit's extra DRC rules, which the sign-off's drc leaves out
-  at this size; every round now fills again in a session of its own
-  (`flow/eco_refill.tcl`, commit `be389ff`), and the own checks `row_fill`
-  and `row_fill_rev140` fail on these two layouts (`runs/extra-rules-1.rst`);
-  a refilled copy of rev135's layout passes the drc check with the extra
-  rules (`build/signoff/drc_extra135r`), but was not signed off whole;
-* `make signoff` in one piece from a clean checkout: the first clean build
-  (`runs/clean-build-1.rst`) ran synthesis to the first ECO round in about 3
-  hours at commit `b66e1ea` and stopped in the second round (DPL-0033,
-  fixed); from commit `701736a` on it ran the second to fifth rounds in 53
-  to 96 minutes each and was stopped in the sixth. The whole chain (seven rounds, rev140's round and both
-  sign-offs) takes longer than one working session, and a stopped build
-  starts again at the round it was in; its layouts, not those of record,
-  will be the release's.
+* `make signoff` in one piece: the clean build ran in four parts across
+  sessions (about 3 hours for synthesis to the first round, 51 to 96
+  minutes for each later round, 2 h 27 min for rev140's round and both
+  sign-offs); a stopped build starts again at the round it was in, and the
+  sign-offs and rev140's round always run again;
+* the kit's extra DRC rules and its stricter antenna deck were run on the
+  layouts of record (one pSD.k marker at an unfilled corner, since
+  filled in every round; one register input at a ratio of 201.2), not on
+  the clean build's layouts (`runs/extra-rules-1.rst`).
 
 Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons and the flat-synthesis comparison);
@@ -188,9 +165,9 @@ interface specification, section Direction); two drawn mutants survive (a
 synchroniser stage without reset and a formatter guard), and
 `doc/testbench.rst` gives the argument for each; the `core_stop` bench run
 stops `core_clk` for 200 ns, which the specification neither allows nor
-forbids; the kit's stricter antenna deck finds one pair of gates of one
-register on rev135 at a ratio of 201.2 against 200 (rev140: none), and the
-kit's extra DRC rules were run on rev135 only (`runs/extra-rules-1.rst`).
+forbids; on the layout of record the kit's stricter antenna deck found one
+pair of gates of one register at a ratio of 201.2 against 200
+(`runs/extra-rules-1.rst`).
 
 ## Documents
 
