@@ -399,13 +399,14 @@ SRAMs' -55 C view at the fast corner.
 Status and open items
 ---------------------
 
-Neither revision is signed off. Each sign-off run (``irx_top-rev135`` on
-the seventh closure layout, run ``closure-rev135-7``; ``irx_top-rev140`` on
-ECO round 8 on that layout, run ``eco-round-8``) ends SIGNOFF OPEN on one
-item alone: the extraction gives one SRAM's BIST tie-low net in pieces
-(an open item of the tool; the net's wires and pins join, and LVS finds no
-open). On rev135 the extraction also gives a second net, ``net14377``, in
-pieces; its wires and pins join as well. rev135's utilization is 55.3%.
+Both revisions were built and signed off from one clean checkout in one
+build (run ``clean-build-1``). rev135 is signed off: SIGNOFF PASS, with no
+open item. rev140 is not: its sign-off fails on one item, the antenna rule
+on one net, ``u_core/u_pass/pass_addr[81]``, whose Metal3 wire reaches a
+ratio of 469.65 against 200 at a nand2 input in one port; its antenna
+diodes join the net above that wire. Until that is mended, release 1.0 is
+not signed off, and rev140's database is not for manufacture.
+rev135's utilization is 55.3%.
 
 .. list-table::
    :header-rows: 1
@@ -414,61 +415,61 @@ pieces; its wires and pins join as well. rev135's utilization is 55.3%.
      - rev135, at 7.407 ns
      - rev140, at 7.143 ns
    * - setup, every corner and mode
-     - met (+0.294 ns at slow_1p08V_125C)
-     - met (+0.205 ns at slow_1p08V_125C)
+     - met (+0.415 ns at slow_1p08V_125C)
+     - met (+0.083 ns at slow_1p08V_125C)
    * - hold, every corner
-     - met (+0.042 ns at fast_1p32V_m40C)
-     - met (+0.039 ns at fast_1p32V_m40C)
+     - met (+0.044 ns at fast_1p32V_m40C)
+     - met (+0.043 ns at fast_1p32V_m40C)
    * - recovery and removal on the core reset
      - met
      - met
-   * - slew and capacitance at slow_1p08V_125C
-     - met
-     - met
-   * - fanout
+   * - slew, capacitance and fanout, every corner and mode
      - met
      - met
    * - ``core_clk`` insertion and skew at slow_1p08V_125C
-     - 3.074 ns and 0.401 ns (limits 3.5 ns and 0.6 ns); 0.406 ns at fast_1p32V_m40C
-     - 3.073 ns and 0.405 ns; 0.409 ns at fast_1p32V_m40C
+     - 3.111 ns and 0.445 ns (limits 3.5 ns and 0.6 ns); 0.401 ns at fast_1p32V_m40C
+     - 3.114 ns and 0.449 ns; 0.400 ns at fast_1p32V_m40C
    * - clock pins slower than 150 ps at typ_1p20V_25C
-     - none (worst 142.78 ps)
-     - none (worst 130.78 ps)
+     - none (worst 114.88 ps)
+     - none (worst 138.24 ps)
    * - DRC, main rules
      - no marker
      - no marker
-   * - routing layers, antenna
-     - signals and ports on Metal1 to Metal5; no antenna violation
+   * - routing layers
+     - signals and ports on Metal1 to Metal5
      - the same
+   * - antenna
+     - no violation
+     - one net over the rule (open)
    * - parasitics
-     - every net extracted whole but one SRAM's BIST tie-low net, which
-       the extraction gives in pieces; its wires and pins join (own check)
-       and LVS finds no open (an open item of the sign-off, of the tool)
-     - as rev135
+     - every net extracted whole
+     - every net extracted whole
    * - RTL comparison, equivalence, LVS
      - pass; LVS clean
      - pass; LVS clean
    * - static IR drop
      - 0.57% on VDD, 0.50% on VSS
-     - 0.59% on VDD, 0.52% on VSS
+     - 0.59% on VDD, 0.51% on VSS
    * - power on the workload at typ
-     - 72.0 mW
-     - 74.2 mW
+     - 71.9 mW
+     - 74.1 mW
    * - cells changed against rev135; SRAMs, pads, grid and clock tree
      - -
-     - 0.48% of the cells (at most 4%); SRAMs, pads, grid, every clock
+     - 0.44% of the cells (at most 4%); SRAMs, pads, grid, every clock
        cell and the clock nets' pins unchanged
 
 These were not run or not checked:
 
-* the kit's extra DRC rules on rev140's GDS; on rev135's they found one
-  marker (pSD.k, a lone fill cell in a corner of the core that the last
-  ECO round left unfilled, open), and the kit's stricter antenna deck found
-  one register input at a ratio of 201.2 against 200 on rev135 and nothing
-  on rev140;
-* ``make handoff`` and ``handoff_compare`` were run on both revisions'
-  final layouts (seventh closure layout and round 8); the views were not
-  read by any tool other than OpenROAD and OpenSTA;
+* the kit's extra DRC rules and its stricter antenna deck on the clean
+  build's layouts; on the earlier layout of rev135 the extra rules found
+  one marker (pSD.k, at a lone fill cell in a corner of the core that was
+  left unfilled; every ECO round now fills again) and the stricter deck one
+  register input at a ratio of 201.2 against 200;
+* ``make handoff`` and ``handoff_compare`` on the clean build's layouts:
+  they were run on the earlier layouts of both revisions (seventh closure
+  layout and round 8), and the hand-off figures in this guide come from
+  those; the views were not read by any tool other than OpenROAD and
+  OpenSTA;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;
