@@ -465,11 +465,15 @@ These were not run or not checked:
   one marker (pSD.k, at a lone fill cell in a corner of the core that was
   left unfilled; every ECO round now fills again) and the stricter deck one
   register input at a ratio of 201.2 against 200;
-* ``make handoff`` and ``handoff_compare`` on the clean build's layouts:
-  they were run on the earlier layouts of both revisions (seventh closure
-  layout and round 8), and the hand-off figures in this guide come from
-  those; the views were not read by any tool other than OpenROAD and
-  OpenSTA;
+* ``make handoff`` and ``handoff_compare`` on the clean build's rev140
+  layout. On its rev135 layout both ran (``make handoff REV=rev135``, each
+  view in about 40 s, exit 0): the hand-off sessions' flat worst slack was
+  +0.415 ns of setup at slow_1p08V_125C and +0.044 ns of hold at
+  fast_1p32V_m40C, the sign-off's figures, and the pad list that it
+  generated equals the committed one. The other hand-off figures in this
+  guide come from the earlier layouts of both revisions (seventh closure
+  layout and round 8). The views were not read by any tool other than
+  OpenROAD and OpenSTA;
 * timing of scan capture (``test_mode`` at 1 and ``scan_en`` at 0), which
   is not a mode of the constraints, and test patterns, of which none are
   delivered;
