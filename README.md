@@ -84,7 +84,8 @@ Closed:
   clone of commit `1861d2a`, 11 minutes on a clean clone of commit `0665a48`, 12 minutes
   on a clean clone of commit `5f30d89`, 15 minutes on a clean clone of
   commit `b221087`, 16 minutes on a clean clone of commit `ecc0513` beside
-  an ECO round and a drc run);
+  an ECO round and a drc run, 13 minutes on a clean clone of commit
+  `6b9ae47` beside a hand-off run);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
