@@ -598,6 +598,10 @@ ECO_BUFFER_SLEW ?= 0
 ECO_UPSIZE_CAP_LIMIT ?= 0
 ECO_UPSIZE_CAP_FRACTION ?= 0
 ECO_DONT_USE ?=
+# The round's script: flow/eco.tcl (the 135 MHz rounds), or flow/eco_rev140.tcl,
+# which runs it with a last antenna stage before the fill (the 140 MHz round)
+ECO_SCRIPT ?= eco.tcl
+ECO_FINAL_ANTENNA_ATTEMPTS ?= 3
 IRX_ECO_OUT := $(abspath $(ECO_OUT))
 IRX_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IRX_CONFIG) \
   WORK_HOME=$(IRX_ECO_OUT)/orfs IRX_ROOT=$(IRX_ROOT) IRX_BUILD=$(IRX_ECO_OUT) IRX_RTL="$(IRX_RTL)"
@@ -608,8 +612,8 @@ eco:
 	@if [ -z "$(CORE_PERIOD)" ]; then echo "eco: give CORE_PERIOD (ns)"; exit 1; fi
 	mkdir -p $(IRX_ECO_OUT)
 	cp $(ECO_IN) $(IRX_ECO_OUT)/start.odb
-	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_IN=$(abspath $(ECO_IN)) ECO_OUT=$(IRX_ECO_OUT) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
+	  ECO_FINAL_ANTENNA_ATTEMPTS=$(ECO_FINAL_ANTENNA_ATTEMPTS) ECO_IN=$(abspath $(ECO_IN)) ECO_OUT=$(IRX_ECO_OUT) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
 	  SIGNOFF_MODE=flow CORE_PERIOD=$(CORE_PERIOD) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS) \
@@ -622,13 +626,13 @@ eco:
 	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco_refill.tcl RUN_LOG_NAME_STEM=eco_refill ECO_OUT=$(IRX_ECO_OUT)
 	$(MAKE) --no-print-directory -f $(IRX_ROOT)/flow/Makefile eco_gds ECO_OUT=$(IRX_ECO_OUT)
 
-# The last antenna repair of a round on its routed database, in a session of
-# its own (flow/eco_antenna.tcl): nets still over the rule are routed again
-# with the global router's jumpers; fails unless none is left. No build runs
-# it: its one trial failed (flow/eco_antenna.tcl says how)
-.PHONY: eco_antenna
-eco_antenna:
-	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna ECO_OUT=$(IRX_ECO_OUT)
+# The bad case of the 140 MHz round's last antenna stage (flow/eco_rev140.tcl):
+# its check alone, on a layout given as ECO_FINAL_ANTENNA_CHECK_ODB, fails
+# if any net is over the antenna rule (as the round fails on a net left over)
+.PHONY: eco_antenna_check
+eco_antenna_check:
+	@test -n "$(ECO_FINAL_ANTENNA_CHECK_ODB)" || { echo "eco_antenna_check: give ECO_FINAL_ANTENNA_CHECK_ODB"; exit 1; }
+	ECO_FINAL_ANTENNA_CHECK_ODB=$(abspath $(ECO_FINAL_ANTENNA_CHECK_ODB)) $(IRX_OPENROAD) $(IRX_ROOT)/flow/eco_rev140.tcl
 
 # Stream the ECO's DEF as the final stage does, then seal and fill it as the gds rule does
 eco_gds:
