@@ -84,3 +84,42 @@ configuration with ``[files]`` naming the refilled database and GDS):
 That copy is not a layout of record: making it one takes a whole sign-off
 run of it, which was not run. The clean build carries the refill from its
 fifth 135 MHz round on.
+
+On the clean build's rev135 layout
+----------------------------------
+
+Run on 2026-12-29, at commit ``7e15c65`` of the clone, on the clean
+build's rev135 ``build/irx_top/final.gds`` (the GDS that its SIGNOFF PASS
+read, ``runs/clean-build-1.rst``), beside a trial of the 140 MHz round.
+
+Extra DRC rules: ``signoff run`` with a copy of ``signoff/irx_top.toml``
+whose ``[decks]`` sets ``extra_rules = true`` (not committed), ``--only
+drc -j 3``: **PASS**, 3 of 3 items passed, in 5,597 s::
+
+  PASS  drc          3 of 3 items passed, 5597 s
+
+Stricter antenna deck (the same ``strict.drc`` as above, four threads,
+01:05:22 to 01:47, about 42 minutes): 20 markers, ``Ant.b`` on Metal3,
+Metal4, Metal5, TopMetal1 and TopMetal2 for each of two pairs of gates, at
+cumulative ratios (the deck's ``sum_m1_m3``) of 201.4 and 202.4 against
+200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates (marker boxes)
+     - Cell at that place (read from the database)
+     - Ratio
+   * - 2204.02 to 2205.04, 1610.87 to 1613.34 um
+     - ``u_core/u_pass/g_lane[1].u_lane/s2_k2[54]$_DFF_P_``
+       (``sg13g2_sdfrbpq_1``), its D or SCD input, not told apart
+     - 201.4
+   * - 1206.86 to 1206.99, 1595.75 to 1598.14 um
+     - ``u_core/u_pass/u_cube/u_port_a2_s0/hold15771``
+       (``sg13g2_dlygate4sd3_1``), input A
+     - 202.4
+
+Both lie under the ratio of 220 that the sign-off's help on closing
+(ihp-sg13g2) gives as one that may stand; they are left as they are and
+listed as a weakness. The stricter deck was not run on the rev140 layout
+of this build, which failed the sign-off's own antenna check.
