@@ -216,7 +216,32 @@ proc irx_diodes_beside {pins attempt} {
     }
     step "final antenna stage, attempt $attempt: [$diode getName] on $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) $orient, [format %.2f [ord::dbu_to_microns $distance]] um from $pin"
   }
+  if {$count > 0} {
+    irx_refresh_placer
+  }
   return $nets
+}
+
+# The detailed placer keeps the cells that it read at the round's
+# legalization, and filler_placement in the same session fills around those:
+# a diode made here is unknown to it, and in the clean build's second
+# 140 MHz round the fill went over ANTENNA_FINAL_1_1 (DPL-0005, overlap
+# check failed (2), and the round stopped with DPL-0033). detailed_placement
+# with every placed cell locked reads the database again and moves nothing;
+# each cell's status is then set back.
+proc irx_refresh_placer {} {
+  set statuses {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isPlaced]} {
+      lappend statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  step "the detailed placer read the layout again, every cell locked"
 }
 
 proc irx_final_antenna_stage {} {
