@@ -611,6 +611,8 @@ IRX_ECO_RESULTS := $(IRX_ECO_OUT)/orfs/results/ihp-sg13g2/irx_top/base
 eco:
 	@if [ -z "$(CORE_PERIOD)" ]; then echo "eco: give CORE_PERIOD (ns)"; exit 1; fi
 	mkdir -p $(IRX_ECO_OUT)
+	@# A round that stops leaves no result of an earlier one for a sign-off to read
+	rm -f $(addprefix $(IRX_ECO_OUT)/,final.odb final.v final.gds flow.gds sealed.gds)
 	cp $(ECO_IN) $(IRX_ECO_OUT)/start.odb
 	$(IRX_ECO_ORFS) run RUN_SCRIPT=$(IRX_ROOT)/flow/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
 	  ECO_FINAL_ANTENNA_ATTEMPTS=$(ECO_FINAL_ANTENNA_ATTEMPTS) ECO_IN=$(abspath $(ECO_IN)) ECO_OUT=$(IRX_ECO_OUT) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
