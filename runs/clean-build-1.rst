@@ -299,3 +299,86 @@ removed.
 failed); part 4 took 2 h 27 min. The layout picture and ``runs/signoff.csv``
 (both revisions' rows, written by ``--record``) are committed from this
 build.
+
+Part 5: commit ``3a2b8d9``, the 140 MHz round's last antenna stage
+------------------------------------------------------------------
+
+The miss of part 4 was worked at its cause. The net's global route, kept
+from rev135 by ``ECO_KEEP_SIGNAL_GUIDES``, leaves the sequencer's buffer
+(829, 1207 um) on Metal2, climbs to Metal5 to run west to x = 598 um, and
+comes down at x = 598 um through Metal4 to Metal3 (west to x = 420 um at
+y = 1,156 um), Metal2 (south to y = 990 um) and a run of 360 um along
+Metal3 at y = 989 um that ends at the nand2's B pin (read from the DEF of
+part 4's layout). Below Metal4, those 550 um or so of Metal3 join only the
+gate. The diodes of the antenna rounds stand one and two rows lower,
+and the router joined them to the pin's Metal3 through a Metal4 jog of
+3.8 um at x = 800.64 um, so none of them counts for Metal3.
+
+Two trials on copies, before the fix:
+
+* the net routed again in the round's own session, then the antenna
+  repair once more (a first form of the stage, on a copy of this round
+  with 8 threads, stopped by hand): the router laid the net along the same
+  global route, and the repair's fifth diode was joined the same way; the
+  net stayed over the rule (Metal3 ratio 471.23 after the new route,
+  479.97 after the repair);
+* a diode put by script into the free sites nearest to the pin (two rows
+  below it, 7.80 um from the pin), then the net routed in detail (a fresh
+  session on part 4's ``final.odb`` at 3 threads): ``pass_addr[81]``
+  within the rule; as in the trial of part 4, the fresh session's router
+  first found 869 to 880 violations across the layout, and two clock nets
+  came out over the rule (the same two).
+
+The stage (``flow/eco_rev140.tcl``, commit ``3a2b8d9``): ``flow/eco.tcl``,
+the script of the 135 MHz rounds as well, stays as it is, and
+``eco_rev140.tcl`` runs it in its session with the stage ahead of the fill
+(the one ``filler_placement`` call of ``eco.tcl`` runs the stage first).
+While a net is over the rule, a diode goes into the free sites nearest to
+each gate pin over the rule, the net is routed globally and in detail in
+the round's session, and the round fails on a net left over the rule or a
+new diode on a clock or port net. Its check alone (``make -f flow/Makefile
+eco_antenna_check ECO_FINAL_ANTENNA_CHECK_ODB=...``) fails on part 4's
+rev140 layout as it must: "FAIL 1 nets over the antenna rule" (49 s).
+
+``make signoff RECORD=--record`` in the clone, pulled to ``3a2b8d9``,
+from 02:45:19:
+
+* rev135's extraction (``--only parasitics``) and whole sign-off again
+  (``-j 7``, beside the round): **SIGNOFF PASS irx_top-rev135**, 28
+  passed, the same figures as in part 4 (setup +0.41511 ns, hold +0.04424
+  ns, 71.887 mW); each corner's SPEF that the round read equals the whole
+  sign-off's but for the date line;
+* rev140's round: the same path as in part 4 to the end of its three
+  antenna rounds (5,260 s; slower than part 4's 4,637 s, since CI ran on a
+  clean clone beside it at low priority), then the stage: "1 nets over the
+  rule: u_core/u_pass/pass_addr\[81\]", ``ANTENNA_FINAL_1_1`` at (796.32,
+  979.02) um, 7.80 um from the pin, routed in the session: "0 nets over
+  the rule" (5,878 s). The router's iterations in that session went from
+  39 violations to none, and no clock net changed over the rule. The fill
+  then went over the new diode::
+
+    [INFO DPL-0001] Placed 216729 filler instances.
+    [WARNING DPL-0005] Overlap check failed (2).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+  and the round stopped before writing its database.
+
+Cause: the detailed placer keeps the cells that it last read (at the
+round's legalization, and again at each antenna repair, whose diodes it
+places), and ``filler_placement`` fills around those; a diode made by the
+stage through the database alone was unknown to it. A fresh-session test
+on part 4's layout reproduces it (the placer read once, the diode placed,
+the fill: "Overlap check failed (2)"), and passes ``check_placement`` when
+the placer reads the layout again after the diode. The same kept state
+may be why the long session's fill left rows empty that a fresh session
+filled (the refill of every round); that was not traced further. Fix
+(commit ``ec4e898``): after placing its diodes, the stage runs
+``detailed_placement`` with every placed cell locked (it reads the
+database again and moves nothing) and sets each cell's status back.
+
+The recipe then went on, with the round failed, to rev140's whole
+sign-off, which would have read part 4's ``final.odb`` still in the
+round's folder; it was stopped by hand. Fix (commit ``41f85d1``): each
+round first removes its folder's result files (``final.odb``,
+``final.v``, the GDS files), so that a sign-off after a stopped round
+fails on the missing layout.
