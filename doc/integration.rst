@@ -461,10 +461,10 @@ rev135's utilization is 55.3%.
 These were not run or not checked:
 
 * the kit's extra DRC rules and its stricter antenna deck on the clean
-  build's layouts; on the earlier layout of rev135 the extra rules found
-  one marker (pSD.k, at a lone fill cell in a corner of the core that was
-  left unfilled; every ECO round now fills again) and the stricter deck one
-  register input at a ratio of 201.2 against 200;
+  build's rev140 layout. On its rev135 layout the extra rules pass, and the
+  stricter deck finds two pairs of gates (one register input, one delay
+  cell input) at cumulative ratios of 201.4 and 202.4 against 200, which
+  are left as they are (run ``extra-rules-1``);
 * ``make handoff`` and ``handoff_compare`` on the clean build's rev140
   layout. On its rev135 layout both ran (``make handoff REV=rev135``, each
   view in about 40 s, exit 0): the hand-off sessions' flat worst slack was

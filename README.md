@@ -85,7 +85,8 @@ Closed:
   on a clean clone of commit `5f30d89`, 15 minutes on a clean clone of
   commit `b221087`, 16 minutes on a clean clone of commit `ecc0513` beside
   an ECO round and a drc run, 13 minutes on a clean clone of commit
-  `6b9ae47` beside a hand-off run);
+  `6b9ae47` beside a hand-off run, 15 minutes on a clean clone of commit
+  `41f85d1` at low priority beside the 140 MHz round);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
@@ -148,10 +149,12 @@ Open (each in `signoff/pending` with its figure and cause):
   minutes for each later round, 2 h 27 min for rev140's round and both
   sign-offs); a stopped build starts again at the round it was in, and the
   sign-offs and rev140's round always run again;
-* the kit's extra DRC rules and its stricter antenna deck were run on the
-  layouts of record (one pSD.k marker at an unfilled corner, since
-  filled in every round; one register input at a ratio of 201.2), not on
-  the clean build's layouts (`runs/extra-rules-1.rst`).
+* the kit's extra DRC rules and its stricter antenna deck on the clean
+  build's rev140 layout: not run. On the clean build's rev135 layout the
+  extra rules pass (3 of 3 items, 5,597 s) and the stricter deck finds two
+  pairs of gates (a register input and a delay cell input) at cumulative
+  ratios of 201.4 and 202.4 against 200, under the 220 that the sign-off's
+  help gives as one that may stand (`runs/extra-rules-1.rst`).
 
 Known weaknesses: the size is about 2.2 times the planned 32,000 cells (the
 plan's sizing section gives the reasons and the flat-synthesis comparison);
@@ -166,9 +169,13 @@ interface specification, section Direction); two drawn mutants survive (a
 synchroniser stage without reset and a formatter guard), and
 `doc/testbench.rst` gives the argument for each; the `core_stop` bench run
 stops `core_clk` for 200 ns, which the specification neither allows nor
-forbids; on the layout of record the kit's stricter antenna deck found one
-pair of gates of one register at a ratio of 201.2 against 200
-(`runs/extra-rules-1.rst`).
+forbids; on the clean build's rev135 layout the kit's stricter antenna
+deck finds two pairs of gates at ratios of 201.4 and 202.4 against 200
+(`runs/extra-rules-1.rst`); the detailed placer of an ECO session keeps
+the cells that it last read, so a cell that a script adds by the database
+alone must be followed by a placer run that reads them again (the 140 MHz
+round's stage does so), and it may be why the long session's fill left row
+sites empty that a fresh session filled (not traced further).
 
 ## Documents
 
