@@ -9,6 +9,7 @@ all: place checks
 # Own checks of the chip's netlist
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/bench/bench.mk
 
 # Run the model's known-answer tests
 model:

@@ -13,11 +13,12 @@ from two files in ``tests/cases``:
    * - File
      - Contents
    * - ``NAME.stim.hex``
-     - one entry for each sample-bus word, run of equal words, reset pulse or
-       clock stop
+     - one entry for each sample-bus word, run of equal words, reset pulse,
+       clock stop or change of the ``core_clk`` period
    * - ``NAME.expect.hex``
      - every report word in order, with the first word of each report and the
-       reports that a reset may cut marked, and a mark at each reset
+       reports that a reset may cut marked, a mark at each reset, and a mark
+       at the first change of the ``core_clk`` period
 
 Both files are written by ``tb/gen_cases.py``, which builds the stimulus with
 the model's stimulus helpers, feeds every word that the receiver takes to the
@@ -27,8 +28,9 @@ Clocks and bus timing
 ---------------------
 
 ``io_clk`` runs at 50 ns and ``core_clk`` at the period given by
-``+period_ns`` (7.407 ns if none is given). Either clock stops only where a
-case asks for it. ``test_mode``, ``scan_en`` and
+``+period_ns`` (7.407 ns if none is given), until a case sets another
+period: the workload does so to time its worst-case pass at both
+revisions' periods. Either clock stops only where a case asks for it. ``test_mode``, ``scan_en`` and
 ``scan_in`` are held at 0. The testbench changes ``smp_data`` and
 ``smp_tag`` 25 ns after each rising edge of ``io_clk`` and samples
 ``res_data``, ``res_valid`` and ``res_frame`` 40 ns after it, so that both
@@ -53,13 +55,24 @@ Every run makes these checks:
 * At the end every expected word has arrived, within 25,000 ``io_clk``
   cycles of the last stimulus entry.
 * Each pass takes at most 16,000 ``core_clk`` cycles, measured as the
-  interface specification defines the pass time. Passes during which
-  ``io_clk`` was stopped are not timed.
+  interface specification defines the pass time and counted at the
+  ``core_clk`` period at which the pass started. Passes during which
+  ``io_clk`` was stopped are not timed, and a period change within a pass
+  fails the run. ``+max_pass_cycles=N`` lowers the bound, and a value above
+  16,000 fails the run.
 
 A watchdog stops a run that exceeds its stimulus length by more than the
 drain time. The last line is ``BENCH PASS`` when no check failed, else
 ``BENCH FAIL``. The workload run also prints ``FIGURE pass_cycles N``, the
-longest pass in ``core_clk`` cycles.
+longest of all its passes in ``core_clk`` cycles, and ``FIGURE
+pass_cycles_135mhz`` and ``FIGURE pass_cycles_140mhz``, the longest of those
+timed at 7.407 ns and at 7.143 ns; it fails when it has timed no pass at
+either period. The sign-off holds ``bench_pass_cycles`` to 16,000 in both
+revisions, and each revision's own figure as well. ``make pass_time_bad``
+runs the workload with the bound at 14,500 cycles, between the worst-case
+pass at 7.407 ns and at 7.143 ns, and passes only when the bench fails on
+the pass timed at 7.143 ns and on nothing else; CI and the own checks run
+it.
 
 The testbench does not depend on the timing of the design. Report words may
 come with any gaps, and the generator keeps every event whose outcome
@@ -117,9 +130,13 @@ new case must be added to an existing run.
        limit at 255, then echoes only in gates 112 to 127 (pair 0 alone lit,
        so every bin of those gates is above threshold and every other cell is
        0), then every cell above threshold with gate offset 37 and two
-       repeats
+       repeats, all at the run's period; then the late-echo dwell again with
+       ``core_clk`` at 7.407 ns and at 7.143 ns. ``+period_passes=0`` ends
+       the run at the first period change, as the power check of each
+       revision runs it, so that its activity is that of the three dwells at
+       the revision's period
      - reports under sustained load, and the longest pass (``FIGURE
-       pass_cycles``), whose worst case is the late-echo dwell
+       pass_cycles``), whose worst case is the late-echo dwell at 7.143 ns
    * - ``reset_traffic``
      - resets in a pulse, in a pass and in a long report on a code pair
        other than the reset one, the last two with control words held on the
@@ -283,7 +300,7 @@ off::
         $LIB/sg13g2_io/verilog/sg13g2_io.v \
         rtl/*.sv tb/irx_tb.sv -Mdir build/tb/obj
 
-and run each case from the project's root::
+which ``make bench_build`` runs, and run each case from the project's root::
 
     build/tb/obj/Virx_tb +test=workload +period_ns=7.143
 

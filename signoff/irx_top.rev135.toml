@@ -21,3 +21,16 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.963]
 load_ff = 10000
+
+# Power comes from the workload's three dwells at the 135 MHz period:
+# +period_passes=0 ends the run before the workload's passes timed at both
+# revisions' periods, since the one at 7.143 ns runs core_clk faster than the
+# SDC's period.
+[power]
+workload = "test=workload +period_passes=0"
+
+# The Doppler pass at the 135 MHz period: the longest pass of the workload
+# timed at 7.407 ns (FIGURE pass_cycles_135mhz)
+[[goal]]
+figure = "bench_pass_cycles_135mhz"
+max = 16000

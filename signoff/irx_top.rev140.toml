@@ -14,11 +14,12 @@ start = "build/irx_top/final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 
-# The workload runs at the 140 MHz period, which the power check holds to the
-# SDC's. Sign-off appends design.json's 7.407 ns after these plusargs, but the
-# bench reads the first +period_ns. The bench check itself keeps 7.407 ns.
+# Power comes from the workload's three dwells at the 140 MHz period, which
+# the power check holds to the SDC's: the bench reads the first +period_ns, the
+# one given here before the sign-off's, and +period_passes=0 ends the run
+# before the workload's passes timed at both revisions' periods.
 [power]
-workload = "test=workload +period_ns=7.143"
+workload = "test=workload +period_ns=7.143 +period_passes=0"
 
 # Scan port budgets of operation at the 140 MHz period: scan_in changes from
 # 4 ns to 60% of the period after the clock edge at the pins, and scan_out
@@ -38,6 +39,12 @@ load_ff = 10000
 [[goal]]
 figure = "period_ns"
 max = 7.143
+
+# The Doppler pass at the 140 MHz period: the longest pass of the workload's
+# worst-case dwell timed at 7.143 ns (FIGURE pass_cycles_140mhz)
+[[goal]]
+figure = "bench_pass_cycles_140mhz"
+max = 16000
 
 # The rounds remove no cell, and change at most 4% of the placed cells. A
 # cell that is resized and moved counts in both figures here, once in

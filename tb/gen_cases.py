@@ -24,11 +24,13 @@ OP_MARK = 0x1
 OP_RESET = 0x2
 OP_STOP_IO = 0x3
 OP_STOP_CORE = 0x4
+OP_PERIOD = 0x5
 OP_END = 0xF
 
 KIND_FIRST = 0x1
 KIND_CUT = 0x2
 KIND_RESET = 0x4
+KIND_PERIOD = 0x8
 KIND_END = 0xF
 
 IO_PERIOD = 50.0
@@ -50,6 +52,13 @@ FULL_SCALE = 127
 # The words of the first 8 io_clk cycles after a release may be lost, so the
 # model takes words from the 9th and smp_tag must not rise before it.
 LOST_CYCLES = 8
+
+# core_clk periods of the two revisions in ps, at which the workload times its
+# worst-case pass
+REV_PERIODS_PS = (7407, 7143)
+
+# Idle io_clk cycles at the end of every run
+END_IDLE = 200
 
 # core_clk holds in core_stop
 # The RTL keeps every word across holds of up to 250 ns. A full flag that rises at five waiting
@@ -236,6 +245,15 @@ class Case:
         self._entry(OP_STOP_IO, cycles - 1)
         self.time += cycles * IO_PERIOD
 
+    def set_core_period(self, period_ps):
+        """Run core_clk at period_ps from here on. The first change marks the end of
+        the reports before it in the expected words."""
+        if self.receiver.running:
+            raise CaseError("%s: core_clk period changed in a pass" % self.name)
+        if not any(kind == KIND_PERIOD for kind, _ in self.expected):
+            self.expected.append((KIND_PERIOD, 0))
+        self._entry(OP_PERIOD, period_ps)
+
     def stop_core(self, delay, length):
         """Hold core_clk low for length ns, from delay ns after the next word is driven."""
         start = self.time + delay
@@ -277,7 +295,7 @@ class Case:
     def write(self):
         if self.receiver.running:
             self.settle()
-        self.idle(200)
+        self.idle(END_IDLE)
         if self.pending_resets or not self.released:
             raise CaseError("%s: ends in reset" % self.name)
         self.expected.append((KIND_END, 0))
@@ -295,9 +313,10 @@ class Case:
             for kind, value in self.expected:
                 handle.write("%X%04X\n" % (kind, value))
         reports = sum(1 for kind, _ in self.expected if kind & KIND_FIRST and kind != KIND_END)
+        words = sum(1 for kind, _ in self.expected if kind not in (KIND_END, KIND_PERIOD))
         print("%-16s %8d io cycles (%.1f ms), %3d resets, %2d reports, %5d words" % (
             self.name, self.cycles, self.cycles * IO_PERIOD * 1e-6, self.resets - 1, reports,
-            len(self.expected) - 1))
+            words))
         for line in self.log:
             print("    " + line)
 
@@ -507,14 +526,7 @@ def case_workload(seed):
     case.send(stim.threshold_packet(1))
     late = [Echo(gate=g, bin=0, amplitude=rng.uniform(3.0, 6.0), l=l, m=m, phase=rng.random())
             for g in range(112, 128) for l, m in [random_direction(rng)]]
-    case.send(exact_dwell(lambda p: late if p == 0 else [], WIDE_ARRAY))
-    case.require_pass("late echoes")
-    result = case.last_pass()
-    gates = sorted(set(e[0] for e in result["echoes"]))
-    if gates[0] != 112 or len(result["echoes"]) != 255:
-        raise CaseError("workload: late dwell has echoes in gates %s" % gates)
-    describe(case, "echoes in gates 112 to 127")
-    case.settle()
+    late_dwell(case, late, "echoes in gates 112 to 127")
 
     # every cell above threshold again, with a gate offset and two repeats
     case.send(settings_words(threshold=0, echo_limit=255, positions=WIDE_ARRAY, gate_offset=37,
@@ -524,7 +536,30 @@ def case_workload(seed):
     case.require_pass("offset dwell")
     describe(case, "gate offset 37, two repeats")
     case.settle()
+
+    # The late-echo dwell again at each revision's core_clk period. The three
+    # dwells above end with the idle cycles that end every run, and the bench
+    # stops at the first period change when given +period_passes=0, so that
+    # the power check reads the workload at the revision's period alone.
+    case.idle(END_IDLE)
+    for period_ps in REV_PERIODS_PS:
+        case.set_core_period(period_ps)
+        case.send(settings_words(threshold=1, echo_limit=255, positions=WIDE_ARRAY))
+        late_dwell(case, late, "echoes in gates 112 to 127 at %d ps" % period_ps)
     return case
+
+
+def late_dwell(case, late, what):
+    """The dwell with every cell of gates 112 to 127 above threshold and the rest 0, on
+    settings with threshold 1 and echo limit 255."""
+    case.send(exact_dwell(lambda p: late if p == 0 else [], WIDE_ARRAY))
+    case.require_pass(what)
+    result = case.last_pass()
+    gates = sorted(set(e[0] for e in result["echoes"]))
+    if gates[0] != 112 or len(result["echoes"]) != 255:
+        raise CaseError("workload: late dwell has echoes in gates %s" % gates)
+    describe(case, what)
+    case.settle()
 
 
 def case_reset_traffic(seed):

@@ -10,15 +10,21 @@ module irx_tb;
   localparam logic [3:0] OP_RESET = 4'h2;
   localparam logic [3:0] OP_STOP_IO = 4'h3;
   localparam logic [3:0] OP_STOP_CORE = 4'h4;
+  localparam logic [3:0] OP_PERIOD = 4'h5;
   localparam logic [3:0] OP_END = 4'hF;
 
   // expected entry kinds, bit 0 marks a first word and bit 1 a report that a reset may cut
   localparam logic [3:0] KIND_RESET = 4'h4;
+  localparam logic [3:0] KIND_PERIOD = 4'h8;
   localparam logic [3:0] KIND_END = 4'hF;
 
   localparam int STIMULUS_DEPTH = 1 << 20;
   localparam int EXPECTED_DEPTH = 1 << 18;
   localparam int MAX_PASS_CYCLES = 16000;
+  // core_clk periods of the two revisions, at which the workload times its
+  // worst-case pass
+  localparam real REV135_PERIOD_NS = 7.407;
+  localparam real REV140_PERIOD_NS = 7.143;
   localparam int DRAIN_CYCLES = 25000;
   localparam int MAX_REPORTED_ERRORS = 12;
 
@@ -71,9 +77,16 @@ module irx_tb;
   int io_stops;
   int longest_pass;
   int passes_measured;
+  int longest_pass_135;
+  int longest_pass_140;
+  int max_pass_cycles;
+  int period_passes;
+  logic periods_changed;
+  real period_changed_at;
   int verbose;
   real mark_times [$];
   int mark_io_stops [$];
+  real mark_periods [$];
 
   // count an error, printing only the first few
   function automatic void fail(string message);
@@ -110,10 +123,16 @@ module irx_tb;
     return $sformatf("word %0d (report %0d word %0d)", expected_index, expected_report, expected_word);
   endfunction
 
+  // whether two core_clk periods agree within 0.1%
+  function automatic logic same_period(real a, real b);
+    return (a - b) < 0.001 * b && (b - a) < 0.001 * b;
+  endfunction
+
   // close the report in progress and time its pass
   function automatic void close_report();
     real start_time;
     int stops_at_mark;
+    real period_at_mark;
     int cycles;
     if (!report_open) begin
       return;
@@ -126,18 +145,29 @@ module irx_tb;
     end
     start_time = mark_times.pop_front();
     stops_at_mark = mark_io_stops.pop_front();
-    cycles = $rtoi($ceil((last_launch - start_time) / core_period));
+    period_at_mark = mark_periods.pop_front();
+    cycles = $rtoi($ceil((last_launch - start_time) / period_at_mark));
     if (stops_at_mark != io_stops) begin
       $display("report %0d: %0d words, pass %0d core cycles with io_clk stopped", reports_received, received_words, cycles);
       return;
     end
-    $display("report %0d: %0d words, pass %0d core cycles", reports_received, received_words, cycles);
+    if (period_changed_at > start_time && period_changed_at < last_launch) begin
+      fail($sformatf("report %0d: core_clk period changed during the pass", reports_received));
+      return;
+    end
+    $display("report %0d: %0d words, pass %0d core cycles at %0.3f ns", reports_received, received_words, cycles, period_at_mark);
     passes_measured++;
     if (cycles > longest_pass) begin
       longest_pass = cycles;
     end
-    if (cycles > MAX_PASS_CYCLES) begin
-      fail($sformatf("report %0d: pass took %0d core cycles", reports_received, cycles));
+    if (same_period(period_at_mark, REV135_PERIOD_NS) && cycles > longest_pass_135) begin
+      longest_pass_135 = cycles;
+    end
+    if (same_period(period_at_mark, REV140_PERIOD_NS) && cycles > longest_pass_140) begin
+      longest_pass_140 = cycles;
+    end
+    if (cycles > max_pass_cycles) begin
+      fail($sformatf("report %0d: pass took %0d core cycles at %0.3f ns", reports_received, cycles, period_at_mark));
     end
   endfunction
 
@@ -183,7 +213,7 @@ module irx_tb;
     if (verbose > 1) begin
       $display("word %0d: %04h frame %b, expected %04h", expected_index, res_data, res_frame, want);
     end
-    if (kind == KIND_RESET || kind == KIND_END) begin
+    if (kind == KIND_RESET || kind == KIND_END || kind == KIND_PERIOD) begin
       fail($sformatf("word %0d: unexpected word %04h frame %b after report %0d", expected_index, res_data, res_frame, expected_report));
       return;
     end
@@ -233,6 +263,7 @@ module irx_tb;
     end
     mark_times.delete();
     mark_io_stops.delete();
+    mark_periods.delete();
   endfunction
 
   // pulse rst_n low for length ns after delay ns
@@ -291,6 +322,7 @@ module irx_tb;
       end
       mark_times.push_back($realtime);
       mark_io_stops.push_back(io_stops);
+      mark_periods.push_back(core_period);
     end
     #25;
     io_clk = 1'b0;
@@ -303,6 +335,14 @@ module irx_tb;
     $finish;
     #1;
   endtask
+
+  // whether every expected word has arrived: up to the end, or up to the first
+  // period change when the run stopped there
+  function automatic logic expected_done();
+    logic [3:0] kind;
+    kind = expected[expected_index][19:16];
+    return kind == KIND_END || (kind == KIND_PERIOD && period_passes == 0);
+  endfunction
 
   // watchdog on simulated time
   task automatic start_watchdog(longint cycles);
@@ -347,8 +387,24 @@ module irx_tb;
     io_stops = 0;
     longest_pass = 0;
     passes_measured = 0;
+    longest_pass_135 = 0;
+    longest_pass_140 = 0;
+    periods_changed = 1'b0;
+    period_changed_at = 0.0;
     verbose = 0;
     void'($value$plusargs("verbose=%d", verbose));
+
+    // +max_pass_cycles=N lowers the bound on the pass time, to show the check
+    // failing on the workload; +period_passes=0 ends a run at its first
+    // period change, so that the power check reads the workload at the
+    // revision's period alone
+    max_pass_cycles = MAX_PASS_CYCLES;
+    void'($value$plusargs("max_pass_cycles=%d", max_pass_cycles));
+    if (max_pass_cycles > MAX_PASS_CYCLES) begin
+      abandon_run($sformatf("+max_pass_cycles may only lower the bound of %0d cycles", MAX_PASS_CYCLES));
+    end
+    period_passes = 1;
+    void'($value$plusargs("period_passes=%d", period_passes));
 
     // load the case
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -410,6 +466,28 @@ module irx_tb;
         OP_STOP_CORE: begin
           stop_core_clock(int'(entry[27:20]), count);
         end
+        OP_PERIOD: begin
+          // every report before the first period change has arrived
+          if (!periods_changed) begin
+            periods_changed = 1'b1;
+            if (expected[expected_index][19:16] != KIND_PERIOD) begin
+              fail($sformatf("missing words from %s on at the first period change", expected_position()));
+              while (expected[expected_index][19:16] != KIND_PERIOD && expected[expected_index][19:16] != KIND_END) begin
+                expected_index++;
+              end
+            end
+            if (period_passes == 0) begin
+              $display("run ends at the first period change, at %0.1f ns", $realtime);
+              break;
+            end
+            if (expected[expected_index][19:16] == KIND_PERIOD) begin
+              expected_index++;
+            end
+          end
+          core_period = real'(count) / 1000.0;
+          period_changed_at = $realtime;
+          $display("core_clk period %0.3f ns from %0.1f ns", core_period, $realtime);
+        end
         default: begin
           fail($sformatf("stimulus entry %0d has unknown operation %h", index, op));
         end
@@ -422,14 +500,14 @@ module irx_tb;
 
     // drain the last report
     drain = 0;
-    while (expected[expected_index][19:16] != KIND_END && drain < DRAIN_CYCLES) begin
+    while (!expected_done() && drain < DRAIN_CYCLES) begin
       play_cycle(16'h0000, 1'b0, 1'b0);
       drain++;
     end
     repeat (20) begin
       play_cycle(16'h0000, 1'b0, 1'b0);
     end
-    if (expected[expected_index][19:16] != KIND_END) begin
+    if (!expected_done()) begin
       fail($sformatf("missing words from %s on", expected_position()));
     end
 
@@ -438,11 +516,21 @@ module irx_tb;
     if (passes_measured > 0) begin
       $display("longest of %0d passes: %0d core cycles", passes_measured, longest_pass);
     end
+    // The workload's figure is its longest pass, the worst-case pass timed at
+    // both revisions' periods included
     if (test_name == "workload") begin
       if (passes_measured == 0) begin
         fail("no pass measured");
       end
+      if (period_passes != 0 && longest_pass_135 == 0) begin
+        fail($sformatf("no pass timed at %0.3f ns", REV135_PERIOD_NS));
+      end
+      if (period_passes != 0 && longest_pass_140 == 0) begin
+        fail($sformatf("no pass timed at %0.3f ns", REV140_PERIOD_NS));
+      end
       $display("FIGURE pass_cycles %0d", longest_pass);
+      $display("FIGURE pass_cycles_135mhz %0d", longest_pass_135);
+      $display("FIGURE pass_cycles_140mhz %0d", longest_pass_140);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -11,6 +11,7 @@ cd "$(dirname "$0")/.."
 checks=(
   "xcheck:make --no-print-directory xcheck"
   "xcheck_bad:make --no-print-directory xcheck_bad"
+  "pass_time_bad:make --no-print-directory pass_time_bad"
   "scan_shift:make --no-print-directory scan_shift"
   "scan_shift_bad:make --no-print-directory scan_shift_bad"
   "clocks:make --no-print-directory -f flow/Makefile check_clocks"
