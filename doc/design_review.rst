@@ -26,8 +26,10 @@ README.
      - Cross-spectra are formed only for echoes within the echo limit, the
        transforms never wait for the output, and detection and output trail
        behind through the cube.
-     - bench run ``workload`` (``FIGURE pass_cycles``) at 7.407 ns, and the
-       same run at 7.143 ns by hand
+     - bench run ``workload``, which times its worst-case dwell at 7.407 ns
+       and at 7.143 ns (``FIGURE pass_cycles``, the longest pass: 14,651
+       cycles at 7.143 ns, 14,392 at 7.407 ns, in the sign-off bench runs of
+       commit ``6c865be``, run record pass-time-1)
    * - R2
      - One gate with all 16 bins above threshold and three lanes: 96
        cross-spectra in 32 cycles against 384 cycles of direction fitting,

@@ -309,3 +309,10 @@ worst over the corners.
      - main rules: no marker
      - 1.668
      - clean-build-1
+
+Records of checks outside the flow's stages:
+
+* ``extra-rules-1``: the kit's extra DRC rules and stricter antenna deck on
+  the layouts of record and on the clean build's rev135 layout;
+* ``pass-time-1``: the workload's pass timed at both revisions' periods,
+  its sign-off bench figures and the run that shows the check failing.

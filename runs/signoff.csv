@@ -1,5 +1,7 @@
 name,figure,value
-irx_top-rev135,bench_pass_cycles,14392
+irx_top-rev135,bench_pass_cycles,14651
+irx_top-rev135,bench_pass_cycles_135mhz,14392
+irx_top-rev135,bench_pass_cycles_140mhz,14651
 irx_top-rev135,cell_area_um2,1.66745e+06
 irx_top-rev135,core_area_um2,5.70713e+06
 irx_top-rev135,die_area_um2,1.0087e+07
@@ -13,7 +15,9 @@ irx_top-rev135,setup_slack_ns,0.415106
 irx_top-rev135,synth_cells,69873
 irx_top-rev135,timed_endpoints,55231
 irx_top-rev135,wire_length_um,8.51414e+06
-irx_top-rev140,bench_pass_cycles,14392
+irx_top-rev140,bench_pass_cycles,14651
+irx_top-rev140,bench_pass_cycles_135mhz,14392
+irx_top-rev140,bench_pass_cycles_140mhz,14651
 irx_top-rev140,cell_area_um2,1.66844e+06
 irx_top-rev140,cells_changed_pct,0.275874
 irx_top-rev140,core_area_um2,5.70713e+06

@@ -20,7 +20,8 @@ stops between sessions, resumed by make at later commits (the fixes of
 commits `701736a` and `be389ff` in the ECO rounds, the parallel sign-off
 recipe of commit `eec95a4`); its last part ran at commit `afeab28`, which
 is the release candidate's commit. Its `runs/signoff.csv` rows are
-committed.
+committed, apart from the Doppler pass figures, which come from the
+sign-off bench runs of commit `6c865be` (`runs/pass-time-1.rst`).
 
 * **rev135: SIGNOFF PASS irx_top-rev135** (`build/signoff/irx_top-rev135`,
   `-j 7 --record`): 28 checks passed, none open. This closes the 135 MHz
@@ -34,8 +35,10 @@ committed.
   `flow/eco_antenna.tcl`, mended the net but put two clock nets over the
   rule).
 * own checks (`tests/own_checks.sh`, `build/own/summary.txt`): all 19
-  passed on both layouts, bad cases included. `make signoff` exited with 2
-  (rev140's FAIL); the last part took 2 h 27 min.
+  passed on both layouts, bad cases included. The twentieth,
+  `pass_time_bad`, came later and has run on its own on the RTL of commit
+  `6c865be` (`runs/pass-time-1.rst`), not in a build. `make signoff`
+  exited with 2 (rev140's FAIL); the last part took 2 h 27 min.
 
 Release 1.0 is **not signed off**: rev140 misses the antenna rule on one
 net. The layouts of record before this build (the seventh closure layout
@@ -45,7 +48,7 @@ records stay in `runs/`.
 
 | Target | Required | rev135 (clean build) | rev140 (clean build, round on rev135) | Run |
 | --- | --- | --- | --- | --- |
-| Doppler pass | at most 16,000 `core_clk` cycles | 14,392 at 7.407 ns | 14,392 at 7.143 ns | bench run `workload`, sign-off goals |
+| Doppler pass | at most 16,000 `core_clk` cycles at both periods | 14,392 at 7.407 ns | 14,651 at 7.143 ns | bench run `workload`, which times its worst-case pass at both periods, and sign-off goals; both figures from the sign-off bench runs of commit `6c865be` (`runs/pass-time-1.rst`) |
 | testbench, gate level | every run passes on RTL, synthesized and final netlist | every bench run; gatesim 24 of 24 | gatesim 24 of 24 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.7% and 98.6% | same RTL | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | same RTL | sign-off mutants |
@@ -118,7 +121,15 @@ Closed:
   integration guide (Bubaque-IRX integration, section Hand-off views) were
   made on the layouts of record, not on the clean build's.
 
-Open (each in `signoff/pending` with its figure and cause):
+Open (each in `signoff/pending` with its figure and cause, unless said
+otherwise):
+
+* the whole sign-off of either revision with the current workload, which
+  since commit `6c865be` also times its worst-case pass at both periods,
+  with the power check ending the run before those passes: its bench,
+  coverage and mutants checks run in CI on the RTL, but its gate-level
+  simulation of the netlists and the power check have not run, since no
+  layout was on the machine (no pending row: nothing failed);
 
 * rev140 antenna: the clean build's round leaves `u_core/u_pass/pass_addr[81]`
   at a Metal3 ratio of 469.65 against 200 at a port's nand2 input; each of
@@ -201,6 +212,7 @@ committed.
 | `python3 -m unittest model/test_model.py` | known-answer tests of the reference model |
 | `python3 tb/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
 | `make bench` | the testbench on the RTL, as CI runs it |
+| `make pass_time_bad` | builds the testbench with Verilator (`make bench_build`) and runs the workload with the pass-time bound lowered to 14,500 cycles; passes only when the bench fails on the pass timed at 7.143 ns and on nothing else |
 | `make -f flow/Makefile place` | synthesis, floorplan, power grid and placement into `build/irx_top/` |
 | `make -f flow/Makefile gds` | the rest of rev135: clock trees, routing, the flow's final database, then seven timing ECO rounds, each on the extraction of the layout before it, with the clock balancing (every net routed again; the fourth routes the clock trunk at double width and spacing; the first four run at eight threads, the fifth at five, the sixth and seventh at twelve), each ending in a stamp (`build/irx_top/ecoN/round.done`) so that a stopped build starts again at the round it was in, GDS with seal ring and the project's fill |
 | `make -f flow/Makefile balance` | sizes and delays the `core_clk` tree of a routed layout on its extraction (`flow/balance_clock.tcl`), for the ECO stage |
@@ -215,7 +227,7 @@ committed.
 | `make -f flow/Makefile check_net_connect` | joins the wire and pin shapes of each net that the parasitics check of a sign-off report names as in pieces (`IRX_NET_CONNECT_REPORT`, which must have been made on the layout `IRX_NET_CONNECT_ODB`; rev140's by default) and fails unless each net is whole; with no net named there (the parasitics check passed) it has nothing to judge and says so (`check_net_connect_bad` shows it failing on a tie cell off its wire, on a report whose items don't parse and on rev135's report for rev140's layout) |
 | `make -f flow/Makefile power_sources` | rewrites `signoff/irx_top.power.toml`, the supply feed points beside the core supply pads, from the floorplan |
 | `make -f flow/Makefile pad_list` | regenerates the pad table in `doc/pads.rst` from a revision's database |
-| `.ci/run` | the CI test: sign-off lock, design, bench, coverage and mutants, the four-state check, the flow through placement, the placed-design checks, early sign-off, the floorplan checks and their bad cases, and the scan shift simulation of the placed netlist, side by side where they are independent |
+| `.ci/run` | the CI test: sign-off lock, design, bench, coverage and mutants, the four-state check, the workload failing on a lowered pass-time bound, the flow through placement, the placed-design checks, early sign-off, the floorplan checks and their bad cases, and the scan shift simulation of the placed netlist, side by side where they are independent |
 
 The test command is `.ci/run`. It installs what it uses and needs no home
 folder. The own checks that fail are open only where `signoff/pending` has an
