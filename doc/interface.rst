@@ -53,7 +53,9 @@ Pins
      - in
      - 1
      - south
-     - 135 MHz processing clock (140 MHz in the second revision)
+     - 135 MHz processing clock (140 MHz in the second revision); apart from a
+       stop as ``rst_n`` rises, it must run without pause while ``rst_n`` is
+       high
    * - ``rst_n``
      - in
      - 1
@@ -102,7 +104,9 @@ pin.
      - valid at the pin within 25 ns of the launching edge of ``io_clk`` into
        a 10 pF load, so that you can sample them on the next rising edge
 
-One word moves on each bus in every ``io_clk`` cycle at most.
+One word moves on each bus in every ``io_clk`` cycle at most. ``io_clk`` may
+run slower than 20 MHz, with no cycle or half cycle shorter than at 20 MHz,
+and may stop in any cycle, which only delays the words on both buses.
 
 Sample bus
 ----------
@@ -186,8 +190,8 @@ Pulse header
 
 The sample words that follow a pulse header are the pulse's chips, chip 0
 first. A pulse needs ``gate_offset + 143`` chips. Sample words after those
-are ignored up to the next control word. A pulse whose chips are cut short by
-a control word is a short pulse.
+are ignored up to the next control word. An accepted pulse whose chips are
+cut short by a control word is a short pulse.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -278,7 +282,10 @@ pulse are ignored.
 
 The dwell is complete after the B pulse of its last pair. The Doppler pass
 then starts. A pass ends when its report's last word has entered the output
-buffer. A pulse header that arrives during a pass is dropped, dwell start or
+buffer. A pulse header sampled within the 16 ``io_clk`` cycles before the
+edge that launches the report's last word is either dropped, with the
+overrun flag, or taken; one sampled earlier in the pass is dropped. A pulse
+header that arrives during a pass is dropped, dwell start or
 not, and sets the overrun flag of that pass's report (of the next report if
 the report's word T0 has already been sent). The receiver then waits for a
 dwell start that arrives after the pass has ended.
@@ -299,7 +306,8 @@ computed separately on I and on Q. Every ``y`` lies within -2032 to 2032.
 Integration and block exponent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each antenna has a block exponent ``e``, set to 0 at each dwell start. The
+Each antenna has a block exponent ``e`` and a flag, both cleared at each
+dwell start. The
 rounding shift is ``rnd(v, k) = floor((v + 2^(k-1)) / 2^k)`` for k > 0 and
 ``v`` for k = 0. For pair p in repeat ``r = p div 16``, slot ``s = p mod 16``,
 gate g and antenna a, on I and Q alike:
@@ -475,10 +483,16 @@ words are, in order:
    * - T0
      - 2:0
      - flags: bit 0 overrun during this pass, bit 1 packet error since the
-       previous report, bit 2 short pulse since the previous report
+       previous report, bit 2 short pulse since the previous report; other
+       bits 0
    * - T1
      - 15:0
      - cells above threshold that were not sent, up to 65,535
+
+The flags are sampled as T0 enters the output buffer: an event sampled
+within the 16 ``io_clk`` cycles before the edge that launches T0 is flagged
+in this report or in the next, exactly once. Earlier events are flagged in
+this report, later ones in the next.
 
 A report has ``132 + 4 * echoes`` words. The amplitude and echo magnitude
 words count ``2^(E + 6)`` units of the correlator output.
@@ -521,7 +535,9 @@ After reset:
   That control word starts the first packet, so you can send configuration
   packets before the first dwell start;
 * the words of the first 8 ``io_clk`` cycles after ``rst_n`` rises may be
-  lost, so ``smp_tag`` must not rise within those cycles;
+  lost, so ``smp_tag`` must not rise within those cycles. A tag that is low in
+  the last of the cycles that may be lost counts as having been low, so a
+  control word in the next cycle starts the first packet;
 * ``res_valid``, ``res_data`` and ``res_frame`` are 0 from the start of reset
   until the first word of the next report.
 
@@ -531,7 +547,9 @@ A reset during a report cuts it short, and the next report starts with
 While only one domain is in reset, which happens when one clock is stopped as
 ``rst_n`` rises, the other domain runs normally but nothing crosses between
 them: no sample word is taken from the bus and a pass holds at its first
-report word. Transfers start once both domains are out of reset. No port
+report word. Transfers start once both domains are out of reset, and the
+words of the first 8 ``io_clk`` cycles after the later domain leaves reset
+may be lost, so ``smp_tag`` must not rise within them. No port
 accepts or sends a word while the logic behind it is in reset.
 
 Requests that meet

@@ -95,8 +95,9 @@ depends on timing away from the moments where it could change the result:
   have taken as it leaves reset, so both agree on when the first packet
   starts.
 
-``core_stop`` goes beyond the interface specification, which does not say
-what happens when ``core_clk`` stops outside reset. The run holds
+``core_stop`` goes beyond the interface specification, which requires
+``core_clk`` to run without pause while ``rst_n`` is high, apart from a stop
+as ``rst_n`` rises. The run holds
 ``core_clk`` low for 200 ns at a time while samples keep arriving, and it
 expects every word to be kept. On the RTL, holds of up to 250 ns keep every
 word and holds of 300 ns lose some. These limits come from this run with the

@@ -179,8 +179,9 @@ cross-spectra down but never up, so their phases are coarse (see the
 interface specification, section Direction); two drawn mutants survive (a
 synchroniser stage without reset and a formatter guard), and
 `doc/testbench.rst` gives the argument for each; the `core_stop` bench run
-stops `core_clk` for 200 ns, which the specification neither allows nor
-forbids; on the clean build's rev135 layout the kit's stricter antenna
+stops `core_clk` for 200 ns while `rst_n` is high, which goes beyond the
+specification: it requires `core_clk` to run without pause then, apart from
+a stop as `rst_n` rises; on the clean build's rev135 layout the kit's stricter antenna
 deck finds two pairs of gates at ratios of 201.4 and 202.4 against 200
 (`runs/extra-rules-1.rst`); the detailed placer of an ECO session keeps
 the cells that it last read, so a cell that a script adds by the database
