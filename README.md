@@ -91,7 +91,9 @@ Closed:
   `6b9ae47` beside a hand-off run, 15 minutes on a clean clone of commit
   `41f85d1` at low priority beside the 140 MHz round, 23 minutes on a clean
   clone of commit `6c865be`, whose workload is half as long again, beside
-  its sign-off bench runs for the first two minutes);
+  its sign-off bench runs for the first two minutes, 27 minutes on a clean
+  clone of commit `742f49f` alone, 19 of them in the flow through
+  placement);
 * the outline derived at RTL freeze (die 3,176 um), the strips of each pair
   1.89 um apart, the rows cut 2.5 um clear of every strip edge, the signal
   ports on the pads' Metal5, the project's own tiled fill;
